@@ -40,8 +40,8 @@ signoff_step() {
   fi
 }
 
-# Sources: lock, design, bench and mutants of the whole block
-signoff_step top_function signoff run signoff/aff_top.toml --only lock,design,bench,mutants --out build/signoff/ci.top.function
+# Sources: lock, design, bench, mutants and coverage of the whole block
+signoff_step top_function signoff run signoff/aff_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.top.function
 
 # Partition flow to global placement, with the floorplan and scan check
 step band_flow make band-ci THREADS=8
