@@ -69,6 +69,17 @@ modes = ["func", "bist"]
 output_ns = [0.0, 4.0]
 
 # The six supply taps per rail on TopMetal2, three on each of the north and
-# south edges, written by the top's power grid stage
+# south edges, as the top's power grid stage places them on the final partition
+# outline (its power_sources.toml)
 [power]
 mode = "func"
+sources.VDD = [
+  ["TopMetal2", 719.880, 0.500], ["TopMetal2", 719.880, 2212.480],
+  ["TopMetal2", 2071.560, 0.500], ["TopMetal2", 2071.560, 2212.480],
+  ["TopMetal2", 3514.920, 0.500], ["TopMetal2", 3514.920, 2212.480],
+]
+sources.VSS = [
+  ["TopMetal2", 694.680, 0.500], ["TopMetal2", 694.680, 2212.480],
+  ["TopMetal2", 2138.040, 0.500], ["TopMetal2", 2138.040, 2212.480],
+  ["TopMetal2", 3489.720, 0.500], ["TopMetal2", 3489.720, 2212.480],
+]
