@@ -10,9 +10,13 @@ read_constraints func
 # from the cells' positions.
 remove_buffers
 
-# Outline, about twice as tall as wide, on the site grid
-set die_width 1009.44
-set die_height 1882.44
+# Outline, on the site grid. The north-south nets all pass the spine, since the
+# banks block Metal2 to Metal4: on the 203 um spine of the previous outline,
+# 1,034 nets crossed one line at three-fifths height against 846 vertical tracks,
+# and detailed routing did not converge. The spine is now 300 um wide, and the
+# north band is cut to the table's rows and ten more.
+set die_width 1105.44
+set die_height 1837.08
 set core_margin 6.72
 set core_bottom 7.56
 initialize_floorplan -site CoreSite \

@@ -54,7 +54,7 @@ foreach lower [lrange $bank_boxes 0 end-1] upper [lrange $bank_boxes 1 end] {
 
 # Place the cells, timing-driven: it gained 0.8 ns of slack over the plain
 # placer here, with the chains stitched only afterwards
-global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.56 -pad_left 1 -pad_right 1
 
 foreach channel $channels {
   odb::dbBlockage_destroy $channel

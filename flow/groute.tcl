@@ -16,13 +16,16 @@ if {[buffer_bank_crossings route_crossing]} {
 }
 
 # Route signals and clocks on Metal2 to Metal5. Every north-south net must pass
-# the spine on Metal2 or Metal4, since the banks block both, and at mid-height
-# the spine needs every vertical track: with 30% of Metal2 and 10% of Metal4
-# held back, the overflow there was 11,482. Metal3 keeps 20% for pin access.
+# the spine on Metal2 or Metal4, since the banks block both. With Metal2 left
+# whole, the router put two vertical routes on Metal2 for each one on Metal4 and
+# left the cells' pin access too few tracks: detailed routing then had 49,085
+# markers after its first pass and 2,748 after 3.5 hours. A fifth of Metal2 and
+# Metal3 is held back for pin access, so that vertical routes move up to Metal4.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.0
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.0
+set adjustments [expr {[info exists ::env(GROUTE_ADJUSTMENTS)] ? $::env(GROUTE_ADJUSTMENTS) : {0.2 0.2 0.05 0.05}}]
+foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 utl::teeStringBegin
 global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion.rpt \
   -allow_congestion -verbose

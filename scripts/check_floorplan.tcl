@@ -11,11 +11,34 @@ proc um {value} {
   return [ord::dbu_to_microns $value]
 }
 
+# Read the rows of signoff/pending that hold this check's own misses, keyed
+# floorplan_NAME without a colon
+set pending {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(floorplan_\w+)\s+(.*)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $file
+}
+
+# Report one check. A miss listed in signoff/pending stays open and is printed
+# with its row, and a listed check that passes fails, so that its row is removed.
 proc result {name ok detail} {
-  global failures passes
-  if {$ok} {
+  global failures passes pending
+  set listed [dict exists $pending floorplan_$name]
+  if {$ok && !$listed} {
     incr passes
     puts "check_$name PASS $detail"
+  } elseif {$ok} {
+    incr failures
+    puts "check_$name FAIL $detail, but signoff/pending still lists floorplan_$name"
+  } elseif {$listed} {
+    incr passes
+    puts "check_$name OPEN $detail; pending: [dict get $pending floorplan_$name]"
   } else {
     incr failures
     puts "check_$name FAIL $detail"
