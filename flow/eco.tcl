@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set reports $build/reports
 
-# Time on the extracted parasitics of the views
+# Time on the routed partition's extracted parasitics
 foreach corner $timing_corners {
-  read_spef -corner $corner $build/views/aff_band_$corner.spef
+  read_spef -corner $corner $build/eco/6_final_$corner.spef
 }
 write_timing_summary $reports/eco_before.txt
 

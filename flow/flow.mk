@@ -44,7 +44,7 @@ band-place: $(BAND_BUILD)/4_place.odb
 band-cts: $(BAND_BUILD)/5_cts.odb
 band-groute: $(BAND_BUILD)/5_1_groute.odb
 band-route: $(BAND_BUILD)/6_final.odb
-band-gds: $(BAND_BUILD)/6_final.gds
+band-gds: $(BAND_BUILD)/6_1_eco.gds
 band-views: $(BAND_BUILD)/views/aff_band.lef
 band-eco: $(BAND_BUILD)/6_1_eco.odb
 
@@ -102,17 +102,33 @@ $(BAND_BUILD)/6_final.odb: $(BAND_BUILD)/6_final.hash
 	$(call band_run,6_final,$(BAND_ROUTE_OPENROAD) flow/route.tcl)
 	@cat $(BAND_BUILD)/reports/route_summary.txt
 
-# Stream the layout with the kit's cell and SRAM layouts
-$(BAND_BUILD)/6_final.gds: $(BAND_BUILD)/6_final.odb flow/stream.py
-	$(call band_run,6_gds,klayout -zz -r flow/stream.py -rd design=aff_band -rd def=$(BAND_BUILD)/6_final.def \
+# Extract the routed partition for the ECO
+$(BAND_BUILD)/eco/6_final.hash: $(BAND_BUILD)/6_final.odb FORCE
+	$(call band_hash,flow/eco_parasitics.tcl flow/extract.tcl flow/load.tcl $(BAND_BUILD)/6_final.odb)
+
+$(BAND_BUILD)/eco/6_final_slow.spef: $(BAND_BUILD)/eco/6_final.hash
+	$(call band_run,6_eco_parasitics,$(BAND_OPENROAD) flow/eco_parasitics.tcl)
+
+# Repair timing on the routed partition, where its extracted parasitics show a miss
+$(BAND_BUILD)/6_1_eco.hash: $(BAND_BUILD)/eco/6_final_slow.spef FORCE
+	$(call band_hash,flow/eco.tcl flow/load.tcl $(BAND_BUILD)/6_final.odb $(BAND_BUILD)/eco/6_final_slow.spef \
+	  $(BAND_BUILD)/eco/6_final_fast.spef $(BAND_SDC))
+
+$(BAND_BUILD)/6_1_eco.odb: $(BAND_BUILD)/6_1_eco.hash
+	$(call band_run,6_1_eco,$(BAND_ROUTE_OPENROAD) flow/eco.tcl)
+	@cat $(BAND_BUILD)/reports/eco_before.txt $(BAND_BUILD)/reports/eco_after.txt
+
+# Stream the repaired layout with the kit's cell and SRAM layouts
+$(BAND_BUILD)/6_1_eco.gds: $(BAND_BUILD)/6_1_eco.odb flow/stream.py
+	$(call band_run,6_gds,klayout -zz -r flow/stream.py -rd design=aff_band -rd def=$(BAND_BUILD)/6_1_eco.def \
 	  -rd lyt=$(BAND_PLATFORM)/sg13g2.lyt -rd layer_map=$(BAND_PLATFORM)/sg13g2.map \
 	  -rd lefs="$(BAND_LEFS)" -rd libraries="$(BAND_GDS_LIBRARIES)" -rd out=$@)
 	@grep "^stream: wrote" $(BAND_BUILD)/logs/6_gds.log
 
 # Write the timing view of each corner in a session of its own, so that no view
 # takes another corner's delays
-$(BAND_BUILD)/views/aff_band.hash: $(BAND_BUILD)/6_final.odb FORCE
-	$(call band_hash,flow/views.tcl flow/load.tcl $(BAND_BUILD)/6_final.odb $(BAND_SDC))
+$(BAND_BUILD)/views/aff_band.hash: $(BAND_BUILD)/6_1_eco.odb FORCE
+	$(call band_hash,flow/views.tcl flow/extract.tcl flow/load.tcl $(BAND_BUILD)/6_1_eco.odb $(BAND_SDC))
 
 $(BAND_BUILD)/views/aff_band.lef: $(BAND_BUILD)/views/aff_band.hash
 	$(call band_run,6_views_slow,TIMING_CORNERS=slow $(BAND_OPENROAD) flow/views.tcl)
@@ -120,19 +136,10 @@ $(BAND_BUILD)/views/aff_band.lef: $(BAND_BUILD)/views/aff_band.hash
 	$(call band_run,6_views_fast,TIMING_CORNERS=fast $(BAND_OPENROAD) flow/views.tcl)
 	@cat $(foreach corner,slow typ fast,$(BAND_BUILD)/reports/views_$(corner).txt)
 
-# Repair timing on the routed partition, where the extracted views show a miss
-$(BAND_BUILD)/6_1_eco.hash: $(BAND_BUILD)/views/aff_band.lef FORCE
-	$(call band_hash,flow/eco.tcl flow/load.tcl $(BAND_BUILD)/6_final.odb $(BAND_BUILD)/views/aff_band_slow.spef \
-	  $(BAND_BUILD)/views/aff_band_fast.spef $(BAND_SDC))
-
-$(BAND_BUILD)/6_1_eco.odb: $(BAND_BUILD)/6_1_eco.hash
-	$(call band_run,6_1_eco,$(BAND_ROUTE_OPENROAD) flow/eco.tcl)
-	@cat $(BAND_BUILD)/reports/eco_before.txt $(BAND_BUILD)/reports/eco_after.txt
-
 # Build every hand-off file of the partition and hold the routed partition to
 # the floorplan targets, utilisation at 56% among them
-band-final: $(BAND_BUILD)/6_final.gds $(BAND_BUILD)/views/aff_band.lef $(BAND_BUILD)/6_1_eco.odb
-	$(MAKE) --no-print-directory band-check BAND_CHECKED=$(BAND_BUILD)/6_final.odb
+band-final: $(BAND_BUILD)/6_1_eco.gds $(BAND_BUILD)/views/aff_band.lef
+	$(MAKE) --no-print-directory band-check BAND_CHECKED=$(BAND_BUILD)/6_1_eco.odb
 
 # Hold a placed database to the floorplan and scan targets
 BAND_CHECKED ?= $(BAND_BUILD)/4_1_gplace.odb

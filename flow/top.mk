@@ -8,7 +8,7 @@ TOP_SDC = $(sort $(wildcard $(TOP_SDC_DIR)/aff_top.*.sdc))
 BAND_LEF ?= build/aff_band/views/aff_band.lef
 BAND_LIB_SLOW ?= build/aff_band/views/aff_band_slow.lib
 BAND_LIB_FAST ?= build/aff_band/views/aff_band_fast.lib
-BAND_GDS ?= build/aff_band/6_final.gds
+BAND_GDS ?= build/aff_band/6_1_eco.gds
 # The partition's own clock latency at the slow corner, which the top's register tree
 # is balanced to: the partition flow's report with its timing views, 1.0 ns without one
 BAND_CLOCK_LATENCY ?= $(or $(shell sed -n 's/^clock_latency_ns //p' build/aff_band/reports/views_slow.txt 2>/dev/null),1.0)

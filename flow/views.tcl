@@ -1,29 +1,15 @@
 # Band partition timing view, parasitics and abstract of one corner
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 set corner $::env(TIMING_CORNERS)
 set views $build/views
 file mkdir $views
-read_db $build/6_final.odb
+read_db $build/6_1_eco.odb
 set block [ord::get_db_block]
 
-# Extract with the platform's rules, which are nominal. The slow and fast views
-# take the spread of the kit's other rule sets on the capacitance (1.12 and
-# 0.88), as sign-off does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/aff_band_$corner.nominal.spef
-set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-set file [open $views/aff_band_$corner.nominal.spef]
-set text [read $file]
-close $file
-file delete $views/aff_band_$corner.nominal.spef
-if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
-  error "no capacitance unit in the extracted parasitics"
-}
-set file [open $views/aff_band_$corner.spef w]
-puts -nonewline $file $text
-close $file
+# Extract this corner alone
+write_corner_parasitics $corner $views/aff_band
 read_spef $views/aff_band_$corner.spef
 
 # Read the functional constraints with the tree built and no input drivers.
