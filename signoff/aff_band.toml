@@ -25,6 +25,11 @@ sdc = ["constraints/aff_band.shift.sdc"]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"]
 
+# The top's estimator SRAM, which the bench around the partition needs
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
+
 # Port budgets, derived from the top's in the specification, section Clocks, resets and modes
 [[timing.port]]
 name = ["*"]

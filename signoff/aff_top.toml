@@ -6,8 +6,8 @@ patience = 6
 
 [files]
 synth = "build/aff_top/1_synth.v"
-odb = "build/aff_top/6_final.odb"
-gds = "build/aff_top/6_final.gds"
+odb = "build/aff_top/6_1_eco.odb"
+gds = "build/aff_top/6_1_eco.gds"
 
 [[mode]]
 name = "func"
@@ -33,7 +33,7 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 [[macro]]
 name = "aff_band"
 lef = "build/aff_band/views/aff_band.lef"
-gds = "build/aff_band/6_final.gds"
+gds = "build/aff_band/6_1_eco.gds"
 lib = { slow = "build/aff_band/views/aff_band_slow.lib", typical = "build/aff_band/views/aff_band_typ.lib", fast = "build/aff_band/views/aff_band_fast.lib" }
 
 # Scan chains are stitched after placement
