@@ -14,6 +14,7 @@ help:
 	@echo "make bench      the testbench on the RTL through signoff"
 	@echo "make model      the Murphi models of the map pipeline and the register bridge"
 	@echo "make signoff    every level from a clean checkout to GDS, then signoff run and the project's own checks"
+	@echo "make handoff    the hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC"
 
 # Sign-off groups that need only the sources
 bench:
@@ -26,13 +27,34 @@ ci:
 signoff:
 	$(MAKE) band-gds band-views
 	signoff run signoff/aff_band.toml --out build/signoff/aff_band
-	$(MAKE) top-eco top-gds
+	$(MAKE) top-eco top-gds top-views
 	signoff run signoff/aff_top.toml --out build/signoff/aff_top
 	$(MAKE) checks
+
+# Hand-off views of both levels, with the memory BIST runs on the final netlists
+# from the last sign-off run of the top
+HANDOFF := build/handoff
+handoff: band-gds band-views top-gds top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/aff_band $(HANDOFF)/aff_top $(HANDOFF)/mbist
+	cp build/aff_band/6_1_eco.gds $(HANDOFF)/aff_band/aff_band.gds
+	cp build/aff_band/views/aff_band.lef build/aff_band/views/aff_band.v build/aff_band/views/aff_band_*.lib \
+	  build/aff_band/views/aff_band_*.spef $(HANDOFF)/aff_band/
+	cp constraints/aff_band.*.sdc $(HANDOFF)/aff_band/
+	cp build/aff_top/6_1_eco.gds $(HANDOFF)/aff_top/aff_top.gds
+	cp build/aff_top/views/aff_top.lef build/aff_top/views/aff_top.v build/aff_top/views/aff_top_*.lib \
+	  build/aff_top/views/aff_top_*.spef $(HANDOFF)/aff_top/
+	cp constraints/aff_top.*.sdc $(HANDOFF)/aff_top/
+	@found=0; for log in $$(find build/signoff/aff_top/gatesim -path '*mbist*' -name '*.log' 2>/dev/null); do \
+	  cp $$log $(HANDOFF)/mbist/$$(echo $${log#build/signoff/aff_top/gatesim/} | tr / _); found=1; \
+	done; \
+	if [ $$found = 0 ]; then echo "handoff: no BIST runs on the final netlists under build/signoff/aff_top/gatesim; run make signoff first"; exit 1; fi
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
 
 -include flow/flow.mk
 -include flow/top.mk
 -include model/model.mk
 -include scripts/checks.mk
 
-.PHONY: help bench ci signoff
+.PHONY: help bench ci signoff handoff

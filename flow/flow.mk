@@ -126,14 +126,15 @@ $(BAND_BUILD)/6_1_eco.gds: $(BAND_BUILD)/6_1_eco.odb flow/stream.py
 	@grep "^stream: wrote" $(BAND_BUILD)/logs/6_gds.log
 
 # Write the timing view of each corner in a session of its own, so that no view
-# takes another corner's delays
+# takes another corner's delays. The slow session comes last, since it writes the
+# abstract that names the target, and each session clears the target first.
 $(BAND_BUILD)/views/aff_band.hash: $(BAND_BUILD)/6_1_eco.odb FORCE
 	$(call band_hash,flow/views.tcl flow/extract.tcl flow/load.tcl $(BAND_BUILD)/6_1_eco.odb $(BAND_SDC))
 
 $(BAND_BUILD)/views/aff_band.lef: $(BAND_BUILD)/views/aff_band.hash
-	$(call band_run,6_views_slow,TIMING_CORNERS=slow $(BAND_OPENROAD) flow/views.tcl)
 	$(call band_run,6_views_typ,TIMING_CORNERS=typ $(BAND_OPENROAD) flow/views.tcl)
 	$(call band_run,6_views_fast,TIMING_CORNERS=fast $(BAND_OPENROAD) flow/views.tcl)
+	$(call band_run,6_views_slow,TIMING_CORNERS=slow $(BAND_OPENROAD) flow/views.tcl)
 	@cat $(foreach corner,slow typ fast,$(BAND_BUILD)/reports/views_$(corner).txt)
 
 # Build every hand-off file of the partition and hold the routed partition to

@@ -47,6 +47,7 @@ top-groute: $(TOP_BUILD)/5_1_groute.odb
 top-route: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_1_eco.gds
 top-eco: $(TOP_BUILD)/6_1_eco.odb
+top-views: $(TOP_BUILD)/views/aff_top.lef
 
 $(TOP_BUILD)/1_synth.hash: FORCE
 	$(call top_hash,flow/top_synth.tcl $(TOP_RTL))
@@ -130,6 +131,19 @@ $(TOP_BUILD)/6_1_eco.gds: $(TOP_BUILD)/6_1_eco.gds.hash
 	  -rd top=aff_top -rd band=aff_band -rd out=$@)
 	@grep "^top_gds" $(TOP_BUILD)/logs/6_1_eco_gds.log
 
+# Write the top's timing view of each corner in a session of its own, with its abstract
+# and netlist, for the block's integration. The slow session comes last, since it writes
+# the abstract that names the target.
+$(TOP_BUILD)/views/aff_top.hash: $(TOP_BUILD)/6_1_eco.odb FORCE
+	@mkdir -p $(TOP_BUILD)/views
+	$(call top_hash,flow/top_views.tcl flow/extract.tcl flow/top_load.tcl flow/load.tcl $(TOP_BUILD)/6_1_eco.odb $(TOP_SDC))
+
+$(TOP_BUILD)/views/aff_top.lef: $(TOP_BUILD)/views/aff_top.hash
+	$(call top_run,7_views_typ,TIMING_CORNERS=typ $(TOP_OPENROAD) flow/top_views.tcl)
+	$(call top_run,7_views_fast,TIMING_CORNERS=fast $(TOP_OPENROAD) flow/top_views.tcl)
+	$(call top_run,7_views_slow,TIMING_CORNERS=slow $(TOP_OPENROAD) flow/top_views.tcl)
+	@cat $(foreach corner,slow typ fast,$(TOP_BUILD)/reports/views_$(corner).txt)
+
 # ECO on the routed database: repairs, or the edits in TOP_ECO_EDITS, else an unchanged
 # copy. Each round is a session of its own on the previous round's database, since a
 # session that has extracted parasitics leaves wires that the router can't read.
@@ -181,5 +195,5 @@ top-check-selftest: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/6_final.odb
 	@grep "FAIL" $(TOP_BUILD)/logs/check_trunk.broken.log
 	@echo "=== check_trunk failed on the broken copy, as it must"
 
-.PHONY: top-synth top-floorplan top-pdn top-gplace top-place top-cts top-groute top-route top-gds top-eco \
+.PHONY: top-synth top-floorplan top-pdn top-gplace top-place top-cts top-groute top-route top-gds top-eco top-views \
   top-check top-check-trunk top-check-selftest
