@@ -139,7 +139,27 @@ puts "ECO: [llength $changed] cells added or resized, [llength $moved] moved, $t
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/eco_antennas.txt
+
+# Repair the antennas that the rerouted nets break again, and route the repairs.
+# One round of 541 rerouted nets left 22 nets over the rule, trunk nets among them.
+proc count_antenna_nets {} {
+  global reports
+  utl::teeStringBegin
+  check_antennas -report_file $reports/eco_antennas.txt
+  regexp {Found (\d+) net violations} [utl::teeStringEnd] -> nets
+  return $nets
+}
+set antenna_nets [count_antenna_nets]
+for {set pass 1} {$antenna_nets > 0 && $pass <= 3} {incr pass} {
+  puts "ECO: antenna pass $pass on $antenna_nets nets"
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $reports/eco_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+  set antenna_nets [count_antenna_nets]
+}
 
 write_db $build/6_1_eco.odb
 write_def $build/6_1_eco.def
@@ -157,7 +177,7 @@ if {[file exists $reports/eco_drc.rpt]} {
   close $file
 }
 puts $report "round $round: cells added or resized [llength $changed], moved [llength $moved], nets routed again $touched"
-puts $report [format "round $round, after: setup %.3f ns, hold %.3f ns, electrical violations %d, router markers %d" \
-  [sta::worst_slack -max] [sta::worst_slack -min] [count_electrical] $markers]
+puts $report [format "round $round, after: setup %.3f ns, hold %.3f ns, electrical violations %d, router markers %d, antenna nets %d" \
+  [sta::worst_slack -max] [sta::worst_slack -min] [count_electrical] $markers $antenna_nets]
 close $report
 timing_summary $reports/eco_timing.txt
