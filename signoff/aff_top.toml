@@ -69,17 +69,17 @@ modes = ["func", "bist"]
 output_ns = [0.0, 4.0]
 
 # The six supply taps per rail on TopMetal2, three on each of the north and
-# south edges, as the top's power grid stage places them on the final partition
-# outline (its power_sources.toml)
+# south edges, where the top's power grid stage places them on the partition's
+# 1105.44 x 1837.08 um outline (its power_sources.toml)
 [power]
 mode = "func"
 sources.VDD = [
-  ["TopMetal2", 719.880, 0.500], ["TopMetal2", 719.880, 2212.480],
-  ["TopMetal2", 2071.560, 0.500], ["TopMetal2", 2071.560, 2212.480],
-  ["TopMetal2", 3514.920, 0.500], ["TopMetal2", 3514.920, 2212.480],
+  ["TopMetal2", 770.280, 0.500], ["TopMetal2", 770.280, 2167.120],
+  ["TopMetal2", 2355.240, 0.500], ["TopMetal2", 2355.240, 2167.120],
+  ["TopMetal2", 3802.920, 0.500], ["TopMetal2", 3802.920, 2167.120],
 ]
 sources.VSS = [
-  ["TopMetal2", 694.680, 0.500], ["TopMetal2", 694.680, 2212.480],
-  ["TopMetal2", 2138.040, 0.500], ["TopMetal2", 2138.040, 2212.480],
-  ["TopMetal2", 3489.720, 0.500], ["TopMetal2", 3489.720, 2212.480],
+  ["TopMetal2", 745.080, 0.500], ["TopMetal2", 745.080, 2167.120],
+  ["TopMetal2", 2330.040, 0.500], ["TopMetal2", 2330.040, 2167.120],
+  ["TopMetal2", 3828.120, 0.500], ["TopMetal2", 3828.120, 2167.120],
 ]
