@@ -25,9 +25,16 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    foreach box [$wire getShapes] {
-      if {![$box isVia] && [$box getTechLayer] eq $tm2} {
-        incr signal_shapes
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set box [$path_shape cget -shape]
+        if {![$box isVia] && [$box getTechLayer] eq $tm2} {
+          incr signal_shapes
+        }
       }
     }
   }
