@@ -37,6 +37,15 @@ define top_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
+# Run layout checks on the stage's database, which a failure removes
+define top_checks
+	@for check in $(1); do \
+	  log=$(TOP_BUILD)/logs/$$check.$(basename $(@F)).log; \
+	  ODB=$@ $(TOP_OPENROAD) scripts/$$check.tcl > $$log 2>&1 || { grep "^check_" $$log; rm -f $@; exit 1; }; \
+	  grep "^check_" $$log | tail -n 2; \
+	done
+endef
+
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
@@ -69,11 +78,7 @@ $(TOP_BUILD)/3_pdn.hash: $(TOP_BUILD)/2_floorplan.odb FORCE
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.hash
 	$(call top_run,3_pdn,$(TOP_OPENROAD) flow/top_pdn.tcl)
-	@for check in check_channels check_tm2_spacing; do \
-	  ODB=$@ $(TOP_OPENROAD) scripts/$$check.tcl > $(TOP_BUILD)/logs/$$check.log 2>&1 || { \
-	    grep "^check_" $(TOP_BUILD)/logs/$$check.log; rm -f $@; exit 1; }; \
-	  grep "^check_" $(TOP_BUILD)/logs/$$check.log | tail -n 2; \
-	done
+	$(call top_checks,check_channels check_tm2_spacing)
 	@cat $(TOP_BUILD)/reports/pdn.txt
 
 $(TOP_BUILD)/4_1_gplace.hash: $(TOP_BUILD)/3_pdn.odb FORCE
@@ -104,13 +109,11 @@ $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/5_1_groute.hash
 	@cat $(TOP_BUILD)/reports/groute_summary.txt
 
 $(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_1_groute.odb FORCE
-	$(call top_hash,flow/top_route.tcl flow/top_load.tcl flow/load.tcl flow/top_image.py scripts/check_trunk.tcl $(TOP_BUILD)/5_1_groute.odb $(TOP_SDC) $(BAND_LIB_SLOW) $(BAND_LIB_FAST))
+	$(call top_hash,flow/top_route.tcl flow/top_load.tcl flow/load.tcl flow/top_image.py scripts/check_trunk.tcl scripts/check_tm2_spacing.tcl $(TOP_BUILD)/5_1_groute.odb $(TOP_SDC) $(BAND_LIB_SLOW) $(BAND_LIB_FAST))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
 	$(call top_run,6_final,$(TOP_OPENROAD) flow/top_route.tcl)
-	@ODB=$@ $(TOP_OPENROAD) scripts/check_trunk.tcl > $(TOP_BUILD)/logs/check_trunk.log 2>&1 || { \
-	  grep "^check_trunk" $(TOP_BUILD)/logs/check_trunk.log; rm -f $@; exit 1; }
-	@grep "^check_trunk" $(TOP_BUILD)/logs/check_trunk.log | tail -n 5
+	$(call top_checks,check_trunk check_tm2_spacing)
 	@cat $(TOP_BUILD)/reports/route_summary.txt
 
 # Stream the repaired top with the kit's cells, the SRAMs and the partitions' own layout
@@ -150,7 +153,8 @@ $(TOP_BUILD)/views/aff_top.lef: $(TOP_BUILD)/views/aff_top.hash
 TOP_ECO_EDITS ?=
 TOP_ECO_ROUNDS ?= 1
 $(TOP_BUILD)/6_1_eco.hash: $(TOP_BUILD)/6_final.odb FORCE
-	$(call top_hash,flow/top_eco.tcl flow/top_load.tcl flow/load.tcl $(TOP_BUILD)/6_final.odb $(TOP_SDC) $(TOP_ECO_EDITS),$(TOP_ECO_ROUNDS))
+	$(call top_hash,flow/top_eco.tcl flow/top_load.tcl flow/load.tcl scripts/check_trunk.tcl scripts/check_tm2_spacing.tcl \
+	  $(TOP_BUILD)/6_final.odb $(TOP_SDC) $(TOP_ECO_EDITS),$(TOP_ECO_ROUNDS))
 
 $(TOP_BUILD)/6_1_eco.odb: $(TOP_BUILD)/6_1_eco.hash
 	@rm -f $@
@@ -162,6 +166,7 @@ $(TOP_BUILD)/6_1_eco.odb: $(TOP_BUILD)/6_1_eco.hash
 	  fi; \
 	  echo "=== top 6_1_eco round $$round done in $$((SECONDS - start)) s"; \
 	done
+	$(call top_checks,check_trunk check_tm2_spacing)
 	@cat $(TOP_BUILD)/reports/eco_summary.txt
 
 # Channel and TopMetal2 spacing checks on the power grid's database
