@@ -341,30 +341,33 @@ adds are removed, with 2,393 flip-flops, against the planned 12,500.
 Floorplan
 ---------
 
-A partition is 1,009.44 um wide and 1,882.44 um tall (runs 021 and 022). Its
+A partition is 1,105.44 um wide and 1,837.08 um tall (run 023). Its
 four banks (784.48 x 336.46 um each) stack in one column against the west
 edge as two facing pairs: bank 0 (MX) and bank 1 (R0) face channel A, bank 2
 (MX) and bank 3 (R0) face channel B. Each channel is 98.28 um high and holds
 only its two banks' read-data, write and BIST registers, in front of the pins.
-The spine on the east, 203 um wide, carries the pipeline from the event pins
+The spine on the east, 300 um wide, carries the pipeline from the event pins
 on the south edge to the output pins on the north edge, with the write in
 flight at mid-height between the channels. The prediction table sits as an
 array of 52 rows above the north bank. Metal5 is horizontal and the banks
 block Metal1 to Metal4, so every north-south net uses Metal2 or Metal4 in the
-spine; the channels and the spine's width are sized from that.
+spine. About 1,080 nets cross the spine between the write in flight and
+channel B, so the spine needs its 1,250 vertical tracks: at 203 um (846
+tracks) detailed routing did not converge (runs 022 and 023).
 
-The core is sized for 56% utilization of the final partition: standard cells
-over the core less the banks. Global placement leaves 45.9%, detailed
-placement 50.3%, and the clock tree with timing and hold repair brings it to
-56.7%, so the floorplan check holds the earlier stages to 56% divided by 1.23
-and by 1.12.
+The utilization target is 56% of the final partition: standard cells over
+the core less the banks. The spine's width leaves the partition at 48.5%
+after global routing (run 023), a miss that stands in the pending list.
+Global placement leaves about 81% of the final figure and detailed placement
+about 89%, so the floorplan check holds the earlier stages to 56% divided by
+1.23 and by 1.12.
 
-The top places the four partitions side by side along the south, 39.76 um
-apart, above a 30.24 um south margin for the event nets and the south supply
+The top places the four partitions side by side along the south, at most
+40 um apart, above a 30.24 um south margin for the event nets and the south supply
 buses, with a 300 um strip to the north for the top's own logic and its two
 SRAMs (pins facing south, a gap between them for the output bus). The
-partition grew from the planned 950 um to 1,009.44 um, so the block is about
-4.2 mm wide; the top's run records give its current outline.
+partition grew from the planned 950 um to 1,105.44 um, so the block is about
+4.6 mm wide; the top's run records give its current outline.
 
 The partition's grid is TopMetal1 straps 4 um wide, 50.4 um apart per rail,
 which are its supply pins, and Metal5 stripes across each bank's Metal4

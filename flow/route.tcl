@@ -27,6 +27,10 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# Write the routed partition before extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
 # Count the router's remaining violations
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {
@@ -35,17 +39,6 @@ if {[file exists $reports/route_drc.rpt]} {
   close $file
 }
 
-# Measure the signal wire length
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  incr wire_length [[$net getWire] getLength]
-}
-
-# Write the routed partition before extraction, which drops the router's patches
-write_db $build/6_final.odb
-write_def $build/6_final.def
-
 # Report timing on estimated wires; the views stage extracts parasitics
 estimate_parasitics -global_routing
 write_timing_summary $reports/route_summary.txt
@@ -53,7 +46,6 @@ set summary [open $reports/route_summary.txt a]
 puts $summary "router_violations $violations"
 puts $summary "antenna_nets $antennas"
 puts $summary "antenna_rounds $rounds"
-puts $summary [format "wire_length_um %.0f" [ord::dbu_to_microns $wire_length]]
 close $summary
 
 # Draw the routed partition
