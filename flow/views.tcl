@@ -26,7 +26,7 @@ puts $report [format "clock_latency_ns %.3f" $mean]
 puts $report [format "clock_spread_ns %.3f" [expr {$latest - $earliest}]]
 set slews {}
 foreach pin [all_registers -clock_pins] {
-  lappend slews [list [sta::time_sta_ui [get_property $pin slew_max]] [get_full_name $pin]]
+  lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
 }
 lassign [lindex [lsort -real -index 0 $slews] end] slew slew_pin
 puts $report [format "clock_pin_slew_ns %.3f at %s" $slew $slew_pin]
