@@ -6,7 +6,8 @@ working concrete cases through it: area and pins against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Every finding below was shown with a failing case and
 fixed in the plan, and the specification carries the fix. A second review of
-the fixed plan added Cases 1 to 3.
+the fixed plan added Cases 1 to 3, and the models and the flow added the rows
+M-1, M-2 and P-1.
 
 Each row names the bench run (by its plusargs), the model or the flow run
 that covers it. A row stays open until that run exists and passes. The status
@@ -194,6 +195,17 @@ results table.
        port).
      - register bridge model; ``+test=resets``
      - closed
+   * - P-1
+     - Found by the partition's detailed routing. About 1,030 nets cross the
+       spine between the write in flight and channel B, since the pipeline
+       is stretched over the spine's height, against 846 vertical tracks in
+       a 203 um spine. Detailed routing had 2,748 markers after 3.5 hours.
+     - serious
+     - The spine is 300 um wide (1,250 tracks) and the north band is cut to
+       the table, so the partition is 1,105.44 x 1,837.08 um. Utilization
+       falls to 48.5% against 56%, which stands in the pending list.
+     - runs 022 and 023 (detailed routing to no marker)
+     - closed; utilization open
 
 The runs ``+test=workload``, ``+test=regs``, ``+test=errors``,
 ``+test=mbist_pass`` and ``+test=mbist_fault`` cover no finding here. They

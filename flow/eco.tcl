@@ -61,6 +61,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Route again the signal nets that the router's last report marks
+if {[file exists $reports/route_drc.rpt]} {
+  set file [open $reports/route_drc.rpt]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+  close $file
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
