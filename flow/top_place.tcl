@@ -49,6 +49,62 @@ puts "Ports: $index inputs that feed partitions alone buffered at their pins"
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
+# Buffer the estimator SRAMs' pins. Each read data pin drives a buffer beside it, because
+# the read registers sit up to 1 mm away and repair_design, which judges a net by its
+# estimate, left routed read nets at 0.07 pF against the pins' 0.064 pF limit. Each input
+# net that reaches several pins of one SRAM (BIST data, addresses and enables) gets buffers
+# at those pins, because the routed broadcast nets reached 0.61 ns at sign-off's slow
+# corner against the pins' 0.595 ns limit.
+proc sram_pin {inst iterm} {
+  return [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+}
+set output_buffers 0
+set input_buffers 0
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_2P_* [[$sram getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] < 2} continue
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [sram_pin $sram $iterm]] \
+        -location [list $x [expr {$y - 3.0}]] -buffer_name sram_read_buffer_$output_buffers \
+        -net_name sram_read_net_$output_buffers
+      incr output_buffers
+    } else {
+      dict lappend loads $net [list $iterm $x $y]
+    }
+  }
+  dict for {net pins} $loads {
+    set driver [$net getFirstOutput]
+    if {[llength $pins] < 2 || ($driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]])} continue
+
+    # Drive at most eight neighbouring pins from each buffer, the kit's fanout limit
+    set pins [lsort -real -index 1 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first 8} {
+      set group [lrange $pins $first [expr {$first + 7}]]
+      set load_pins {}
+      set x_sum 0.0
+      set y_min Inf
+      foreach pin $group {
+        lassign $pin iterm x y
+        lappend load_pins [sram_pin $sram $iterm]
+        set x_sum [expr {$x_sum + $x}]
+        set y_min [expr {min($y_min, $y)}]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $load_pins 0]] -load_pins $load_pins \
+        -location [list [expr {$x_sum / [llength $group]}] [expr {$y_min - 3.0}]] \
+        -buffer_name sram_input_buffer_$input_buffers -net_name sram_input_net_$input_buffers
+      incr input_buffers
+    }
+  }
+}
+puts "SRAMs: $output_buffers read data pins and $input_buffers groups of shared inputs buffered at the pins"
+
 # Repair slew, capacitance, fanout and long wires. Configuration, scan and BIST nets run
 # up to 4 mm along the strip to the partitions' pins, and without a length limit their
 # far ends kept slews of several nanoseconds.
