@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_flow_constraints
+set_wire_estimates
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set reports $build/reports
