@@ -37,9 +37,9 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messa
   error "no final congestion table in the router's output"
 }
 
-# Repair antenna violations with diodes on the global routes. At a margin of
-# 20%, 63 nets still broke the rule on the detailed routes, and the three rounds
-# of repair and rerouting after detailed routing took 35 minutes.
+# Repair antenna violations with diodes on the global routes. These routes show
+# few of them: at a margin of 20% and of 40% alike, 63 nets broke the rule on
+# the detailed routes, and the detailed routing stage repairs those.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
 check_antennas -report_file $reports/groute_antennas.txt
 check_placement -verbose
