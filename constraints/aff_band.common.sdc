@@ -72,10 +72,17 @@ set_input_delay {*}$core -min $input_min $scan_inputs
 set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
-# Core reset, asynchronous, released by the partition's own synchronizer
-set_input_delay {*}$core 0.0 [get_ports core_rst_n]
+# Core reset, asynchronous, released by the partition's own synchronizer.
 # Bound the reset from its pin to every reset pin in place of recovery and removal:
 # it is asserted asynchronously and its release is synchronized inside the partition.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports core_rst_n]
+# In shift the synchronizer is bypassed and the tester drives every reset pin
+# directly, so the reset is timed as a shift input within the 10 ns budget.
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$core -max 10.0 [get_ports core_rst_n]
+  set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
+} else {
+  set_input_delay {*}$core 0.0 [get_ports core_rst_n]
+  set_max_delay 5.0 -ignore_clock_latency -from [get_ports core_rst_n]
+}
 # Drop the removal check of the asynchronous reset for the same reason.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -112,12 +112,19 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[19]}]
 set_input_delay {*}$fabric -max $test_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min $input_min -add_delay [get_ports scan_en]
 
-# Core reset, asynchronous, released by synchronizers here and in each partition
-set_input_delay {*}$core 0.0 [get_ports core_rst_n]
+# Core reset, asynchronous, released by synchronizers here and in each partition.
 # Bound the reset from its pin to every reset pin and partition pin in place of
 # recovery and removal: it is asserted asynchronously and released through synchronizers.
 # One core period from the registers' mean clock arrival, because the bound counts
 # from that arrival and the top's tree is balanced to the partitions' latency.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports core_rst_n]
+# In shift the synchronizers are bypassed and the tester drives every reset pin
+# directly, so the reset is timed as a shift input within the 10 ns budget.
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$core -max 10.0 [get_ports core_rst_n]
+  set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
+} else {
+  set_input_delay {*}$core 0.0 [get_ports core_rst_n]
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports core_rst_n]
+}
 # Drop the removal check of the asynchronous reset for the same reason.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -55,7 +55,16 @@
     "seconds": 15,
     "instance": "dut.u_band0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=flicker",
+      "+test=hazards",
+      "+test=aging",
+      "+test=regs",
+      "+test=resets",
+      "+test=mbist_pass",
+      "+test=mbist_fault +mbist_fault=10020",
+      "+test=errors"
     ]
   },
   "spec": "doc/spec.rst",
