@@ -76,13 +76,17 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 # Bound the reset from its pin to every reset pin in place of recovery and removal:
 # it is asserted asynchronously and its release is synchronized inside the partition.
 # In shift the synchronizer is bypassed and the tester drives every reset pin
-# directly, so the reset is timed as a shift input within the 10 ns budget.
+# directly, so the reset is timed as a shift input within the 10 ns budget,
+# removal included.
 if {$sdc_mode eq "shift"} {
   set_input_delay {*}$core -max 10.0 [get_ports core_rst_n]
   set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
+  # The synchronizer's own reset pins stay asynchronous in shift too, and its
+  # two stages resolve their release, so they get no removal check.
+  set_false_path -hold -from [get_ports core_rst_n] -to [get_pins {u_reset_sync.*/RESET_B}]
 } else {
   set_input_delay {*}$core 0.0 [get_ports core_rst_n]
   set_max_delay 5.0 -ignore_clock_latency -from [get_ports core_rst_n]
+  # Drop the removal check of the asynchronous reset for the same reason.
+  set_false_path -hold -from [get_ports core_rst_n]
 }
-# Drop the removal check of the asynchronous reset for the same reason.
-set_false_path -hold -from [get_ports core_rst_n]
