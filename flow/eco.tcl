@@ -15,16 +15,6 @@ foreach corner $timing_corners {
 }
 write_timing_summary $reports/eco_before.txt
 
-# Stop here when timing is met at both corners
-set misses [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}]
-if {!$misses} {
-  puts "ECO: setup and hold are met at both corners, nothing to change"
-  file copy -force $build/6_final.odb $build/6_1_eco.odb
-  file copy -force $build/6_final.def $build/6_1_eco.def
-  file copy -force $reports/eco_before.txt $reports/eco_after.txt
-  exit
-}
-
 # Note every cell's master and place, so that the nets of new, resized and
 # moved cells can be found after the repair
 set before {}
@@ -35,6 +25,70 @@ foreach inst [$block getInsts] {
 # Repair on the extracted parasitics. Cells that were there keep their places.
 remove_fillers
 global_route -start_incremental
+
+# Buffer each bank input pin whose driver is over 100 um away. The read
+# addresses run from the spine's S0 register straight to the pins, and 14 of
+# them reached 0.77 ns at sign-off's slow corner against the pins' 0.595 ns.
+set bank_buffers 0
+foreach bank [$block getInsts] {
+  if {![[$bank getMaster] isBlock]} continue
+  set centre_y [expr {([[$bank getBBox] yMin] + [[$bank getBBox] yMax]) / 2}]
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match *CLK [[$iterm getMTerm] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < [ord::microns_to_dbu 100]} continue
+    set offset [expr {$y > $centre_y ? 3.0 : -3.0}]
+    set pin [get_pins [$bank getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + $offset}]] \
+      -buffer_name bank_pin_buffer_$bank_buffers -net_name bank_pin_net_$bank_buffers
+    incr bank_buffers
+  }
+}
+puts "ECO: $bank_buffers bank input pins buffered"
+
+# Split every clock buffer's load over eight sinks into groups of eight, each
+# behind a buffer of the same kind, so that the branches stay balanced. The
+# tree's root buffer of the forward stage's gated clock drove 16 against the
+# kit's limit of 8.
+set clock_splits 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    set sinks {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] found x y
+        lappend sinks [list [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] $x $y]
+      }
+    }
+    if {[llength $sinks] <= 8} continue
+    set sinks [lsort -integer -index 1 $sinks]
+    for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+      set group [lrange $sinks $first [expr {$first + 7}]]
+      set x_sum 0
+      set y_sum 0
+      foreach sink $group {
+        set x_sum [expr {$x_sum + [lindex $sink 1]}]
+        set y_sum [expr {$y_sum + [lindex $sink 2]}]
+      }
+      set count [llength $group]
+      insert_buffer -buffer_cell [[$inst getMaster] getName] -net [get_nets -of_objects [lindex $group 0 0]] \
+        -load_pins [lmap sink $group {lindex $sink 0}] \
+        -location [list [ord::dbu_to_microns [expr {$x_sum / $count}]] [ord::dbu_to_microns [expr {$y_sum / $count}]]] \
+        -buffer_name clock_split_buffer_$clock_splits -net_name clock_split_net_$clock_splits
+      incr clock_splits
+    }
+  }
+}
+puts "ECO: $clock_splits clock groups split off"
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 foreach inst [$block getInsts] {

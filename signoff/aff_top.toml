@@ -83,3 +83,8 @@ sources.VSS = [
   ["TopMetal2", 2330.040, 0.500], ["TopMetal2", 2330.040, 2167.120],
   ["TopMetal2", 3828.120, 0.500], ["TopMetal2", 3828.120, 2167.120],
 ]
+
+# The kit's main DRC rules, as at a release of a block over 10,000 cells; the
+# extra rules on the whole 10 mm2 die take over an hour
+[decks]
+extra_rules = false
