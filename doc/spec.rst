@@ -538,3 +538,16 @@ loaded for it, that a write completing with OKAY has landed exactly once, that
 no acknowledge arrives while the hclk side is idle, and that every transfer
 ends with both sides back at idle. Its minimum reset lengths are the ones given
 above.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d347680, the last commit that changed ``rtl/``.
+Every layout, sign-off run and hand-off view in this repository is built from
+it. A later change to ``rtl/`` needs a reason from a sign-off report, a row of
+the review table or a failing test, and is made as an ECO.
+
+One difference from this specification is known at the freeze: under long
+output stalls the partition's output FIFO holds at most seven events, one
+fewer than the eight given in section Pipeline. It stands in the README's open
+items until such an ECO.
