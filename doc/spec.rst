@@ -547,7 +547,7 @@ Every layout, sign-off run and hand-off view in this repository is built from
 it. A later change to ``rtl/`` needs a reason from a sign-off report, a row of
 the review table or a failing test, and is made as an ECO.
 
-One difference from this specification is known at the freeze: under long
-output stalls the partition's output FIFO holds at most seven events, one
-fewer than the eight given in section Pipeline. It stands in the README's open
-items until such an ECO.
+One weakness is known at the freeze: under long output stalls the
+partition's output FIFO holds at most seven events, one fewer than its eight
+entries. The cause in the credit logic has not been traced. It stands in the
+README's open items until such an ECO.
