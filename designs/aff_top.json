@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=mbist_pass",
       "+test=mbist_fault +mbist_fault=10020",
-      "+test=errors"
+      "+test=errors",
+      "+test=table"
     ]
   },
   "spec": "doc/spec.rst",
