@@ -45,6 +45,13 @@ reason = "the flow swaps flops for scan flops and stitches the top's four chains
 
 # Asynchronous core reset into the top's and the partitions' synchronizers
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_band*.core_rst_n"]
+modes = ["func", "bist"]
+reason = "each partition releases the core reset through its own synchronizer, which its own sign-off run checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func", "bist"]
@@ -55,6 +62,28 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "in scan the reset synchronizers are bypassed so that the tester controls every reset pin"
+
+# Register bridge between hclk and core_clk, as the specification's Register port section gives it
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_bridge_core.acknowledge_reg", "u_registers.u_bridge_host.request_reg"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage_reg"]
+reason = "the core's reset state reaches the hclk side through a synchronizer that the core reset sets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_bridge_core.held_read_data[*]_reg", "u_registers.u_bridge_host.held_write_reg", "u_registers.u_bridge_host.held_write_data[*]_reg", "u_registers.u_bridge_host.held_address[*]_reg"]
+reason = "held request and read data, loaded only while the handshake is idle and sampled after the synchronized request or acknowledge"
+
+# AHB-Lite inputs that a word-aligned slave without burst handling does not read
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "registers are word-aligned, so haddr[1:0] is not read, and htrans[0] (sequential or not) does not change a single-register transfer"
 
 # Scan ports outside shift: the chains' first and last flops stay timed in the
 # functional and BIST modes at the event ports' budget
