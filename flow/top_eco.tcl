@@ -71,6 +71,25 @@ proc snapshot {} {
 }
 lassign [snapshot] cells_before nets_before
 
+# Keep the clock trunks as routed. Their nets carry the double-width rule, and
+# once an earlier ECO had rerouted some, sign-off found 13 of them open at a
+# partition's clock pin or a trunk buffer, with Metal2 to Metal4 below their
+# minimum area, where the routed database before the ECO had none.
+set trunk_nets {}
+set trunk_cells {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  lappend trunk_nets $net
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      dict set trunk_cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
+set_dont_touch [get_cells [dict keys $trunk_cells]]
+puts "ECO: [llength $trunk_nets] trunk nets and [dict size $trunk_cells] trunk cells kept as routed"
+
 # Make the edits with the router tracking them
 remove_fillers
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
@@ -96,7 +115,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED" || [dict exists $trunk_cells $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -130,7 +149,7 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$redo && [$net getWire] ne "NULL"} {
+  if {$redo && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr touched
   }
