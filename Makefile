@@ -41,7 +41,7 @@ handoff: band-gds band-views top-gds top-views
 	cp build/aff_band/views/aff_band.lef build/aff_band/views/aff_band.v build/aff_band/views/aff_band_*.lib \
 	  build/aff_band/views/aff_band_*.spef $(HANDOFF)/aff_band/
 	cp constraints/aff_band.*.sdc $(HANDOFF)/aff_band/
-	cp build/aff_top/6_1_eco.gds $(HANDOFF)/aff_top/aff_top.gds
+	cp build/aff_top/6_final.gds $(HANDOFF)/aff_top/aff_top.gds
 	cp build/aff_top/views/aff_top.lef build/aff_top/views/aff_top.v build/aff_top/views/aff_top_*.lib \
 	  build/aff_top/views/aff_top_*.spef $(HANDOFF)/aff_top/
 	cp constraints/aff_top.*.sdc $(HANDOFF)/aff_top/
