@@ -10,3 +10,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct,notes
 020,2026-12-25,aff_top,rtl,,,,,,,,bench 10 of 10; 200.0 Mevents/s; latency 10; coverage 99.8/99.4 %; mutants 27/30 and 17/20; region size 20 from 17538 / 15758 / 14671 cells at 20 / 30 / 40
 021,2026-12-25,aff_band,cts,0.061,0.000,0.047,,,454886,56.6,banks clocked 1.2 ns ahead of their pin registers; 516 hold cells in place of 2054; latency 2.878 ns slow and 1.458 ns fast on estimated wires
 022,2026-12-25,aff_band,groute,-0.495,-4.147,-0.302,0,,455906,56.7,table array and pipeline anchors; channels 98.28 um; die 1009.44 um wide; overflow 70257 before
+023,2026-12-25,aff_band,route,-0.036,-0.036,-0.385,0,1,452972,48.5,spine 300 um and die 1105.44 x 1837.08 um; detailed routing 0 markers in 16 min (2748 after 3.5 h on the 203 um spine); timing at global route; one Metal5 short after the antenna rounds
+024,2026-12-25,aff_band,signoff,0.016,0.000,0.022,0,0,459687,49.2,second ECO (61 bank pin buffers; 7 clock splits; 284 hold buffers); signoff 26 passed; clocks and electrical port_buffers pending; IR 0.044 %; EM 0.59 of bar
