@@ -111,12 +111,12 @@ set_output_delay {*}$fabric -max $test_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[19]}]
 set_input_delay {*}$fabric -max $test_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min $input_min -add_delay [get_ports scan_en]
-# In shift, scan_en reaches both domains and is timed against each domain's own
-# clock. Its launch on the other clock is no crossing, so the bounds between the
-# clocks leave it out.
+# In shift, scan_en reaches both domains, and the one-period bound between the
+# clocks would leave it no time for its 10 ns budget and the partitions' 5.4 ns of
+# setup. It is a tester control that settles within a shift cycle, so its paths are
+# bounded to three quarters of the 40 ns shift period.
 if {$sdc_mode eq "shift"} {
-  set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks core_clk]
-  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks hclk]
+  set_max_delay 30.0 -ignore_clock_latency -from [get_ports scan_en]
 }
 
 # Core reset, asynchronous, released by synchronizers here and in each partition.
@@ -133,9 +133,10 @@ if {$sdc_mode eq "shift"} {
   # The synchronizer's own reset pins stay asynchronous in shift too, and its
   # two stages resolve their release, so they get no removal check.
   set_false_path -hold -from [get_ports core_rst_n] -to [get_pins {u_core_reset_sync.*/RESET_B}]
-  # The hclk side's copy of the core's reset state is set asynchronously by the
-  # reset and resolved by its own synchronizer on hclk, so it is not timed.
-  set_false_path -from [get_ports core_rst_n] -to [get_pins {u_registers.u_bridge_host.u_core_ready_sync.*/RESET_B}]
+  # The hclk side's copy of the core's reset state is set by the reset and resolved
+  # by its own synchronizer on hclk. The tester holds the reset for whole shift
+  # cycles, so the crossing is bounded to three quarters of the shift period.
+  set_max_delay 30.0 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_registers.u_bridge_host.u_core_ready_sync.*/RESET_B}]
 } else {
   set_input_delay {*}$core 0.0 [get_ports core_rst_n]
   set_max_delay 10.0 -ignore_clock_latency -from [get_ports core_rst_n]
