@@ -45,10 +45,10 @@ handoff: band-gds band-views top-gds top-views
 	cp build/aff_top/views/aff_top.lef build/aff_top/views/aff_top.v build/aff_top/views/aff_top_*.lib \
 	  build/aff_top/views/aff_top_*.spef $(HANDOFF)/aff_top/
 	cp constraints/aff_top.*.sdc $(HANDOFF)/aff_top/
-	@found=0; for log in $$(find build/signoff/aff_top/gatesim -path '*mbist*' -name '*.log' 2>/dev/null); do \
-	  cp $$log $(HANDOFF)/mbist/$$(echo $${log#build/signoff/aff_top/gatesim/} | tr / _); found=1; \
+	@found=0; for log in $$(find build/signoff/aff_top/gatesim/final -name 'run.test=mbist*.log' 2>/dev/null); do \
+	  cp "$$log" $(HANDOFF)/mbist/; found=1; \
 	done; \
-	if [ $$found = 0 ]; then echo "handoff: no BIST runs on the final netlists under build/signoff/aff_top/gatesim; run make signoff first"; exit 1; fi
+	if [ $$found = 0 ]; then echo "handoff: no BIST runs on the final netlist under build/signoff/aff_top/gatesim/final; run make signoff first"; exit 1; fi
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
 
