@@ -88,6 +88,14 @@ strictly "reading $sdc_dir/aff_top.$mode.sdc" {
   read_sdc $sdc_dir/aff_top.$mode.sdc
 }
 
+# Add the partition's own exception inside each instance: in shift its reset
+# synchronizer's reset pins get no removal check
+if {$mode eq "shift"} {
+  strictly "adding the partitions' synchronizer exception" {
+    set_false_path -hold -from [get_ports core_rst_n] -to [get_pins -hierarchical {u_reset_sync.*/RESET_B}]
+  }
+}
+
 # Check that every loaded net carries parasitics. A driver listed without any
 # passes only when its net has no load.
 proc has_load {name} {
