@@ -1,8 +1,9 @@
 WINCANTON-AFF integration notes
 ===============================
 
-WINCANTON-AFF is one hardened block in IHP SG13G2, about 4.0 mm wide and
-2.2 mm tall (the floorplan run records give the current outline). It sits
+WINCANTON-AFF is one hardened block in IHP SG13G2, 4,581.60 um wide and
+2,167.62 um tall (run 025). The hand-off views (``make handoff``) give its
+abstract, timing views per corner, netlist, parasitics and constraints. It sits
 between the pixel array's readout and the link formatter. Four band
 partitions lie side by side along the south edge, band 0 at the west end, and
 a strip of top-level logic lies north of them. The ports, registers and
