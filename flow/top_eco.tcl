@@ -168,6 +168,9 @@ proc count_antenna_nets {} {
   regexp {Found (\d+) net violations} [utl::teeStringEnd] -> nets
   return $nets
 }
+# A diode may join a trunk net, so the trunks are released for the antenna passes
+unset_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
+unset_dont_touch [get_cells [dict keys $trunk_cells]]
 set antenna_nets [count_antenna_nets]
 for {set pass 1} {$antenna_nets > 0 && $pass <= 3} {incr pass} {
   puts "ECO: antenna pass $pass on $antenna_nets nets"
