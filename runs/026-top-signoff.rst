@@ -24,6 +24,10 @@ listed (handshake synchronizers, reset state, held data qualified by the
 handshake). The third miss is ``levels``: the partition's run is not PASS while
 its clock and port-buffer rows are open.
 
+The second whole run, with these constraints and the partition's run at
+SIGNOFF OPEN, gave SIGNOFF OPEN: 29 checks passed and ``levels`` is open.
+The table below is from that run; all levels hold 74,648 cells.
+
 =====  ======  ==============  ==============  ==============
 Mode   Corner  setup WNS (ns)  TNS (ns)        hold WNS (ns)
 =====  ======  ==============  ==============  ==============
@@ -33,7 +37,7 @@ func   fast    +3.640          0               +0.024
 bist   slow    +0.081          0               +0.152
 bist   typ     +2.563          0               +0.070
 bist   fast    +3.640          0               +0.024
-shift  slow    +8.277          0               +0.152
+shift  slow    +6.649          0               +0.152
 shift  typ     +8.980          0               +0.070
 shift  fast    +9.372          0               +0.024
 =====  ======  ==============  ==============  ==============

@@ -12,3 +12,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct,notes
 022,2026-12-25,aff_band,groute,-0.495,-4.147,-0.302,0,,455906,56.7,table array and pipeline anchors; channels 98.28 um; die 1009.44 um wide; overflow 70257 before
 023,2026-12-25,aff_band,route,-0.036,-0.036,-0.385,0,1,452972,48.5,spine 300 um and die 1105.44 x 1837.08 um; detailed routing 0 markers in 16 min (2748 after 3.5 h on the 203 um spine); timing at global route; one Metal5 short after the antenna rounds
 024,2026-12-25,aff_band,signoff,0.016,0.000,0.022,0,0,459687,49.2,second ECO (61 bank pin buffers; 7 clock splits; 284 hold buffers); signoff 26 passed; clocks and electrical port_buffers pending; IR 0.044 %; EM 0.59 of bar
+025,2026-12-25,aff_top,route,0.599,0.000,0.026,0,0,313507,29.1,on the routed partition's views; die 4581.60 x 2167.62 um; channels 39.84 um; trunk and TopMetal2 checks pass; ECO database left 13 trunk nets open so the routed database is signed off
+026,2026-12-25,aff_top,signoff,0.081,0.000,0.024,0,0,313507,29.1,second whole run SIGNOFF OPEN with 29 passed and levels open (first run 27 passed; constrained and exceptions then fixed by the shift bounds); IR 0.278 %; flat timing -0.237 setup and -0.002 hold; EM 1.47 of bar on one Metal1 segment
