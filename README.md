@@ -23,8 +23,10 @@ and through the whole `signoff run`: the partition gives SIGNOFF OPEN with 26
 checks passed and clocks and electrical open (run 024), the top SIGNOFF OPEN
 with 29 passed and levels open (run 026). The RTL is frozen at commit d347680
 (specification, section RTL freeze). The figures below come from the runs
-named in the table, made on the scripts of commit 0086be0 (the flat timing
-check of 54bdc50); later commits change only documents and records.
+named in the table. The whole sign-off runs were made on commit 0086be0,
+whose top ECO script lacked only the change of 3325c72 that the run already
+used; the flat timing figures come from the check of 54bdc50, and the
+hand-off from the Makefile of d360a89.
 
 Closed: specification, Murphi models, RTL, testbench, constraints of every
 mode, the flow of both levels to GDS with ECO stages and hand-off views, and
