@@ -1,6 +1,7 @@
 # Band partition floorplan and scan check
 
 source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] wire_segments.tcl]
 read_db $::env(ODB)
 read_flow_constraints
 set block [ord::get_db_block]
@@ -179,22 +180,11 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set above 0
-  while {!$above && [$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        set above 1
-        break
-      }
+  foreach segment [wire_segments $wire] {
+    if {[[lindex $segment 0] getRoutingLevel] > $top_level} {
+      lappend high [$net getName]
+      break
     }
-  }
-  if {$above} {
-    lappend high [$net getName]
   }
 }
 set max_layer [$block getMaxRoutingLayer]

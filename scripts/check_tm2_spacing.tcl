@@ -3,6 +3,7 @@
 set min_space 5.0
 set wide_width 5.0
 set parallel_run 50.0
+source [file join [file dirname [info script]] wire_segments.tcl]
 set odb_file $::env(ODB)
 puts "check_tm2_spacing: reading $odb_file"
 read_db $odb_file
@@ -25,16 +26,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    set paths [odb::dbWirePathItr]
-    $paths begin $wire
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set box [$path_shape cget -shape]
-        if {![$box isVia] && [$box getTechLayer] eq $tm2} {
-          incr signal_shapes
-        }
+    foreach segment [wire_segments $wire] {
+      if {[lindex $segment 0] eq $tm2} {
+        incr signal_shapes
       }
     }
   }

@@ -1,5 +1,6 @@
 # Clock trunk rule on the routed top
 
+source [file join [file dirname [info script]] wire_segments.tcl]
 set odb_file $::env(ODB)
 puts "check_trunk: reading $odb_file"
 read_db $odb_file
@@ -84,39 +85,31 @@ proc check_net {net} {
   set segments 0
   set tapers 0
   set narrow 0
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} continue
-      incr segments
-      set layer [$shape getTechLayer]
-      set width [expr {min([$shape getDX], [$shape getDY])}]
-      set ::trunk_length [expr {$::trunk_length + max([$shape getDX], [$shape getDY])}]
-      if {$width >= 2 * [$layer getWidth]} continue
+  foreach segment [wire_segments $wire] {
+    lassign $segment layer x_min y_min x_max y_max
+    incr segments
+    set width [expr {min($x_max - $x_min, $y_max - $y_min)}]
+    set length [expr {max($x_max - $x_min, $y_max - $y_min)}]
+    set ::trunk_length [expr {$::trunk_length + $length}]
+    if {$width >= 2 * [$layer getWidth]} continue
 
-      # Allow the router's short single-width taper where the wire lands on a cell pin
-      set length [expr {max([$shape getDX], [$shape getDY])}]
-      set gap 1e12
-      foreach box $pins {
-        set dx [expr {max(0, [$box xMin] - [$shape xMax], [$shape xMin] - [$box xMax])}]
-        set dy [expr {max(0, [$box yMin] - [$shape yMax], [$shape yMin] - [$box yMax])}]
-        set gap [expr {min($gap, max($dx, $dy))}]
-      }
-      if {$gap <= [ord::microns_to_dbu $::taper_length] && $length <= [ord::microns_to_dbu $::taper_length]} {
-        set ::taper_total [expr {$::taper_total + $length}]
-        incr tapers
-        continue
-      }
-      if {!$narrow} {
-        fail [format "%s: %.3f um wide over %.3f um on %s at (%.3f, %.3f), %.3f um from a pin, under twice %.3f" \
-          [$net getName] [um $width] [um $length] [$layer getName] [um [$shape xMin]] [um [$shape yMin]] [um $gap] [um [$layer getWidth]]]
-      }
-      incr narrow
+    # Allow the router's short single-width taper where the wire lands on a cell pin
+    set gap 1e12
+    foreach box $pins {
+      set dx [expr {max(0, [$box xMin] - $x_max, $x_min - [$box xMax])}]
+      set dy [expr {max(0, [$box yMin] - $y_max, $y_min - [$box yMax])}]
+      set gap [expr {min($gap, max($dx, $dy))}]
     }
+    if {$gap <= [ord::microns_to_dbu $::taper_length] && $length <= [ord::microns_to_dbu $::taper_length]} {
+      set ::taper_total [expr {$::taper_total + $length}]
+      incr tapers
+      continue
+    }
+    if {!$narrow} {
+      fail [format "%s: %.3f um wide over %.3f um on %s at (%.3f, %.3f), %.3f um from a pin, under twice %.3f" \
+        [$net getName] [um $width] [um $length] [$layer getName] [um $x_min] [um $y_min] [um $gap] [um [$layer getWidth]]]
+    }
+    incr narrow
   }
   if {$narrow > 1} {
     fail "[$net getName]: $narrow of $segments segments under twice their layer's width"
