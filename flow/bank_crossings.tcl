@@ -90,8 +90,33 @@ proc buffer_bank_crossings {prefix} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $output
       incr added
+
+      # A clock's loads over 100 um west of the spine get a second buffer at
+      # their centre, so that the long wire from the spine ends on one buffer
+      # and not on the registers' clock pins: from the spine alone, a leaf
+      # 786 um away reached 0.2 ns of clock slew at the typical corner
+      # against sign-off's 0.15.
+      set x 0
+      foreach iterm $iterms {
+        incr x [lindex [box_centre [$iterm getBBox]] 0]
+      }
+      set x [expr {$x / [llength $iterms]}]
+      if {[$net getSigType] eq "CLOCK" && $spine_x - $x > [ord::microns_to_dbu 100.0]} {
+        set local [odb::dbInst_create $block $clock_master ${name}_local]
+        $local setLocation $x $y
+        $local setPlacementStatus PLACED
+        set local_net [odb::dbNet_create $block ${name}_local_net]
+        $local_net setSigType CLOCK
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $local_net
+        }
+        [$local findITerm A] connect $output
+        [$local findITerm X] connect $local_net
+        incr added
+      }
     }
   }
-  puts "Bank crossings: [llength $crossing] nets, $added buffers in the spine"
+  puts "Bank crossings: [llength $crossing] nets, $added buffers"
   return $added
 }

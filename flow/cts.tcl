@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] bank_crossings.tcl]
+source [file join [file dirname [info script]] gated_clocks.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 read_db $build/4_place.odb
 read_flow_constraints
 set_wire_estimates
@@ -69,6 +71,11 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 # Legalise the tree's buffers
 detailed_placement -max_displacement {1000 250}
 
+# Build again each gated branch whose leaves the tree builder spread wide
+set rebuilt [rebuild_wide_gated_branches 150.0 $reports/cts_gated.txt]
+puts "Clock: $rebuilt gated branches rebuilt"
+detailed_placement -max_displacement {1000 250}
+
 # Time the tree as sign-off does: the constraints read again with the tree
 # built, so that the port budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1
@@ -76,6 +83,62 @@ read_flow_constraints
 estimate_parasitics -placement
 file delete $reports/cts_latency.txt
 report_clock_latencies $reports/cts_latency.txt "tree built"
+
+# Clock arrival at a pin, in ns, midway between early and late
+proc pin_arrival {iterm corner} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set seconds [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]
+  return [sta::time_sta_ui $seconds]
+}
+
+# Clock arrival at a pin, in ns, on the timing as it stands
+proc clock_arrival_now {iterm corner} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set seconds [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]
+  return [sta::time_sta_ui $seconds]
+}
+
+# Mean clock arrival over pins, in ns, on parasitics estimated afresh
+proc mean_pin_arrival {iterms corner} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [clock_arrival_now $iterm $corner]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Delay each rebuilt branch, whose few levels clock its registers early, by
+# buffers ahead of its gate, until its registers' mean arrival at slow is
+# within 0.15 ns of all registers' mean
+set report [open $reports/cts_gated.txt a]
+foreach inst [$block getInsts] {
+  if {![string match gated_*_root_0 [$inst getName]]} continue
+  set gate [[[$inst findITerm A] getNet] getFirstOutput]
+  set gate [$gate getInst]
+  lassign [gated_subtree [[$gate findITerm GCLK] getNet]] sinks
+  set added 0
+  while {1} {
+    set arrival [mean_pin_arrival $sinks slow]
+    set ahead [expr {[mean_clock_arrival core_clk slow] - $arrival}]
+    if {$ahead <= 0.15 || $added >= 16} break
+    set clock_pin [get_pins [$gate getName]/CLK]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+      -location [lmap value [$gate getLocation] {ord::dbu_to_microns $value}] \
+      -buffer_name [$inst getName]_delay_$added -net_name [$inst getName]_delay_net_$added
+    [[$gate findITerm CLK] getNet] setSigType CLOCK
+    incr added
+  }
+  set line [format "%s: %d delay buffers ahead of the gate; its registers %.3f ns before the mean at slow" \
+    [$gate getName] $added $ahead]
+  puts $report $line
+  puts "Clock: $line"
+}
+close $report
+detailed_placement -max_displacement {1000 250}
 
 # Find the leaf buffers, those that drive registers
 set leaves {}
@@ -103,15 +166,6 @@ while {[llength $nets]} {
   }
 }
 puts "Clock: [llength $leaves] leaf buffers drive registers"
-
-# Clock arrival at a pin, in ns, midway between early and late
-proc pin_arrival {iterm corner} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set seconds [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]
-  return [sta::time_sta_ui $seconds]
-}
 
 # Clock each bank ahead of its registers, from a buffer on the tree above the
 # nearest leaf. The banks sample their inputs about 1 ns after their clock
@@ -184,13 +238,75 @@ global_connect
 
 # Legalise the banks' buffers
 detailed_placement -max_displacement {1000 250}
+
+# Registers on the ports' paths, whose clock arrival sign-off holds within
+# 0.5 ns of the registers' mean
+proc port_register_clock_pins {} {
+  set found {}
+  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [string match sg13g2_sdf* [get_property $cell ref_name]]} {
+      dict set found [get_full_name $cell] [sta::sta_to_db_inst $cell]
+    }
+  }
+  return [lmap inst [dict values $found] {$inst findITerm CLK}]
+}
+
+# A port register clocked over 0.3 ns after the mean at slow through a
+# crossing buffer takes that buffer's input from one level higher up the
+# tree, while that level drives under eight loads. The crossings' long wires
+# clocked the BIST data register 0.6 ns late.
+set report [open $reports/cts_crossings.txt w]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set mean_slow [mean_clock_arrival core_clk slow]
+set late_sinks [lmap sink [port_register_clock_pins] {
+  expr {[clock_arrival_now $sink slow] - $mean_slow > 0.3 ? $sink : [continue]}
+}]
+foreach sink $late_sinks {
+  # The crossing buffer on the register's clock path, if any
+  set crossing ""
+  set net [$sink getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    if {[regexp {_crossing_\d+$} [$driver getName]]} {
+      set crossing $driver
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$crossing eq ""} continue
+  for {set climbs 0} {$climbs < 3} {incr climbs} {
+    set late [expr {[mean_pin_arrival [list $sink] slow] - [mean_clock_arrival core_clk slow]}]
+    if {$late <= 0.3} break
+    set parent [[[$crossing findITerm A] getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![string match sg13g2_buf_* [[[$parent getInst] getMaster] getName]]} break
+    set higher [[[$parent getInst] findITerm A] getNet]
+    if {[llength [$higher getITerms]] > 8} break
+    [$crossing findITerm A] disconnect
+    [$crossing findITerm A] connect $higher
+    set line [format "%s: %.3f ns late; %s now hangs from %s" [[$sink getInst] getName] $late \
+      [$crossing getName] [$higher getName]]
+    puts $report $line
+    puts "Clock: $line"
+  }
+  set line [format "%s: %.3f ns after the mean at slow" [[$sink getInst] getName] $late]
+  puts $report $line
+  puts "Clock: $line"
+}
+close $report
 estimate_parasitics -placement
 write_timing_summary $reports/cts_before_repair.txt
 
 # Repair slew and capacitance, then setup, then hold at both corners with a
-# margin for the difference between estimated and extracted wires
+# margin for the difference between estimated and extracted wires. The setup
+# margin of 0.3 ns covers the partition's timing inside the top: flat, its
+# thinnest path (s2_forward to forward_word, +0.016 ns alone) read 0.25 ns
+# slower, with the partition's clock pin driven by the top's trunk (run 026).
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 
 # Lead the repair's new nets between bands through the spine, and repair
@@ -199,9 +315,13 @@ if {[buffer_bank_crossings repair_crossing]} {
   global_connect
   detailed_placement -max_displacement {1000 250}
   estimate_parasitics -placement
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05
 }
+
+# Every port keeps its buffer
+require_port_buffers
+
 detailed_placement -max_displacement {1000 250}
 optimize_mirroring
 check_placement -verbose

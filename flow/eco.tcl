@@ -1,6 +1,7 @@
 # Band partition timing ECO on the routed partition
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_flow_constraints
@@ -89,8 +90,13 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $clock_splits clock groups split off"
 
-repair_timing -setup -repair_tns 100
+# The setup margin is the clock tree stage's, for the partition's paths inside the top
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
+
+# Every port keeps its buffer
+require_port_buffers
+
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

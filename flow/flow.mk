@@ -5,7 +5,7 @@ BAND_RTL := rtl/aff_pkg.sv $(filter-out rtl/aff_pkg.sv,$(sort $(wildcard rtl/*.s
 BAND_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist
 BAND_SDC := $(sort $(wildcard constraints/aff_band.*.sdc))
 BAND_THREADS ?= $(or $(THREADS),4)
-BAND_ROUTE_THREADS ?= 8
+BAND_ROUTE_THREADS ?= 12
 BAND_ENV = DESIGN=aff_band BUILD=$(BAND_BUILD) MACROS="$(BAND_MACROS)" SDC_DIR=constraints \
   THREADS=$(BAND_THREADS) TMPDIR=/tmp
 BAND_OPENROAD = openroad -exit -no_init -threads $(BAND_THREADS)
@@ -68,20 +68,20 @@ $(BAND_BUILD)/3_pdn.odb: $(BAND_BUILD)/3_pdn.hash
 	$(call band_run,3_pdn,$(BAND_OPENROAD) flow/pdn.tcl)
 
 $(BAND_BUILD)/4_1_gplace.hash: $(BAND_BUILD)/3_pdn.odb FORCE
-	$(call band_hash,flow/global_place.tcl flow/scan_chains.tcl flow/pin_registers.tcl flow/table_registers.tcl flow/load.tcl $(BAND_BUILD)/3_pdn.odb $(BAND_SDC))
+	$(call band_hash,flow/global_place.tcl flow/scan_chains.tcl flow/port_buffers.tcl flow/pin_registers.tcl flow/table_registers.tcl flow/load.tcl $(BAND_BUILD)/3_pdn.odb $(BAND_SDC))
 
 $(BAND_BUILD)/4_1_gplace.odb: $(BAND_BUILD)/4_1_gplace.hash
 	$(call band_run,4_1_gplace,$(BAND_OPENROAD) flow/global_place.tcl)
 
 $(BAND_BUILD)/4_place.hash: $(BAND_BUILD)/4_1_gplace.odb FORCE
-	$(call band_hash,flow/place.tcl flow/bank_crossings.tcl flow/image.py flow/load.tcl $(BAND_BUILD)/4_1_gplace.odb $(BAND_SDC))
+	$(call band_hash,flow/place.tcl flow/port_buffers.tcl flow/bank_crossings.tcl flow/image.py flow/load.tcl $(BAND_BUILD)/4_1_gplace.odb $(BAND_SDC))
 
 $(BAND_BUILD)/4_place.odb: $(BAND_BUILD)/4_place.hash
 	$(call band_run,4_place,$(BAND_OPENROAD) flow/place.tcl)
 	@cat $(BAND_BUILD)/reports/place_summary.txt
 
 $(BAND_BUILD)/5_cts.hash: $(BAND_BUILD)/4_place.odb FORCE
-	$(call band_hash,flow/cts.tcl flow/bank_crossings.tcl flow/load.tcl $(BAND_BUILD)/4_place.odb $(BAND_SDC))
+	$(call band_hash,flow/cts.tcl flow/gated_clocks.tcl flow/port_buffers.tcl flow/bank_crossings.tcl flow/load.tcl $(BAND_BUILD)/4_place.odb $(BAND_SDC))
 
 $(BAND_BUILD)/5_cts.odb: $(BAND_BUILD)/5_cts.hash
 	$(call band_run,5_cts,$(BAND_OPENROAD) flow/cts.tcl)
@@ -94,7 +94,7 @@ $(BAND_BUILD)/5_1_groute.odb: $(BAND_BUILD)/5_1_groute.hash
 	$(call band_run,5_1_groute,$(BAND_OPENROAD) flow/groute.tcl)
 	@cat $(BAND_BUILD)/reports/groute_summary.txt
 
-# Detailed routing runs on 8 threads
+# Detailed routing and the ECO run on 12 threads
 $(BAND_BUILD)/6_final.hash: $(BAND_BUILD)/5_1_groute.odb FORCE
 	$(call band_hash,flow/route.tcl flow/image.py flow/load.tcl $(BAND_BUILD)/5_1_groute.odb $(BAND_SDC))
 
@@ -111,7 +111,7 @@ $(BAND_BUILD)/eco/6_final_slow.spef: $(BAND_BUILD)/eco/6_final.hash
 
 # Repair timing on the routed partition, where its extracted parasitics show a miss
 $(BAND_BUILD)/6_1_eco.hash: $(BAND_BUILD)/eco/6_final_slow.spef FORCE
-	$(call band_hash,flow/eco.tcl flow/load.tcl $(BAND_BUILD)/6_final.odb $(BAND_BUILD)/eco/6_final_slow.spef \
+	$(call band_hash,flow/eco.tcl flow/port_buffers.tcl flow/load.tcl $(BAND_BUILD)/6_final.odb $(BAND_BUILD)/eco/6_final_slow.spef \
 	  $(BAND_BUILD)/eco/6_final_fast.spef $(BAND_SDC))
 
 $(BAND_BUILD)/6_1_eco.odb: $(BAND_BUILD)/6_1_eco.hash

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] pin_registers.tcl]
 source [file join [file dirname [info script]] table_registers.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 read_db $build/3_pdn.odb
 read_flow_constraints
 set_wire_estimates
@@ -63,6 +64,11 @@ foreach channel $channels {
 # Stitch four chains on core_clk between scan_in[3:0] and scan_out[3:0]
 set stitched [stitch_scan_chains {core_clk {0 1 2 3}} 20.0 $build/reports/scan_chains.txt]
 puts "Scan: $stitched flops stitched"
+
+# Buffer every port at its pin, scan ports included, now that the chains reach
+# them. Sign-off asks for a buffer at each port that switches, and the
+# buffers shield the partition's paths from the wires of the top.
+buffer_block_ports
 
 # Every endpoint must now be constrained, scan ports included
 check_constraints

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] bank_crossings.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 read_db $build/4_1_gplace.odb
 read_flow_constraints
 set_wire_estimates
@@ -20,6 +21,9 @@ repair_design
 # Lead the nets between bands west of the spine through the spine
 buffer_bank_crossings place_crossing
 global_connect
+
+# Every port keeps its buffer
+require_port_buffers
 
 # Legalise. Buffers that repair put on wires across a bank may sit up to half
 # a bank from the nearest row, beyond the default search.

@@ -95,6 +95,36 @@ foreach strap $straps {
   add_pdn_stripe -grid strip -layer TopMetal1 -width [expr {$x2 - $x1}] -pitch [expr {$die_width}] \
     -offset [expr {($x1 + $x2) / 2 - $west}] -number_of_straps 1 -nets $rail
 }
+
+# Add a strip strap of a rail in each gap of over 80 um between its straps, the
+# channels between partitions and the partitions' edges. There the strip's
+# rails ran 133 um between via stacks, past the trunks' delay buffers, and one
+# Metal1 segment carried 1.47 times the EM bar (run 026). Each new strap keeps
+# 10 um from every strap of the other rail.
+set strip_extra {}
+foreach rail {VDD VSS} {
+  set centres [lsort -real [lmap strap $straps {
+    expr {[lindex $strap 0] eq $rail ? ([lindex $strap 1] + [lindex $strap 2]) / 2 : [continue]}
+  }]]
+  foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
+    if {$right - $left <= 80.0} continue
+    set x [expr {($left + $right) / 2}]
+    foreach other [concat $straps $strip_extra] {
+      if {[lindex $other 0] eq $rail} continue
+      set other_x [expr {([lindex $other 1] + [lindex $other 2]) / 2}]
+      if {abs($other_x - $x) < 14.0} {
+        set x [expr {$other_x + ($x >= $other_x ? 14.0 : -14.0)}]
+      }
+    }
+    lappend strip_extra [list $rail [expr {$x - 2.0}] [expr {$x + 2.0}]]
+  }
+}
+foreach strap $strip_extra {
+  lassign $strap rail x1 x2
+  add_pdn_stripe -grid strip -layer TopMetal1 -width [expr {$x2 - $x1}] -pitch [expr {$die_width}] \
+    -offset [expr {($x1 + $x2) / 2 - $west}] -number_of_straps 1 -nets $rail
+}
+puts "Strip: [llength $strip_extra] straps added in gaps of over 80 um: [lmap strap $strip_extra {format %s@%.1f [lindex $strap 0] [expr {([lindex $strap 1] + [lindex $strap 2]) / 2}]}]"
 set metal5_pitch [expr {20 * $row_height}]
 add_pdn_stripe -grid strip -layer Metal5 -width 2.0 -pitch $metal5_pitch \
   -offset [expr {$rows_bottom + $row_height / 2 - $core_bottom + $metal5_pitch / 4}] \
