@@ -32,7 +32,11 @@ signoff:
 	$(MAKE) checks
 
 # Hand-off views of both levels, with the memory BIST runs on the final netlists
-# from the last sign-off run of the top
+# from the last sign-off run of the top. The constraints come twice: as written,
+# where the port budgets call the signoff command's sdc.tcl for the registers'
+# mean clock arrival, and as the effective SDC that each sign-off timing session
+# wrote (one per mode and corner), with that reference resolved to a register
+# clock pin of the final netlist.
 HANDOFF := build/handoff
 handoff: band-gds band-views top-gds top-views
 	rm -rf $(HANDOFF)
@@ -45,6 +49,14 @@ handoff: band-gds band-views top-gds top-views
 	cp build/aff_top/views/aff_top.lef build/aff_top/views/aff_top.v build/aff_top/views/aff_top_*.lib \
 	  build/aff_top/views/aff_top_*.spef $(HANDOFF)/aff_top/
 	cp constraints/aff_top.*.sdc $(HANDOFF)/aff_top/
+	@for level in aff_band aff_top; do \
+	  mkdir -p $(HANDOFF)/$$level/effective; found=0; \
+	  for sdc in build/signoff/$$level/timing/*/*/effective.sdc; do \
+	    [ -f "$$sdc" ] || continue; corner=$$(basename $$(dirname $$sdc)); mode=$$(basename $$(dirname $$(dirname $$sdc))); \
+	    cp "$$sdc" $(HANDOFF)/$$level/effective/$$level.$$mode.$$corner.sdc; found=1; \
+	  done; \
+	  if [ $$found = 0 ]; then echo "handoff: no effective SDC of $$level under build/signoff/$$level/timing; run make signoff first"; exit 1; fi; \
+	done
 	@found=0; for log in $$(find build/signoff/aff_top/gatesim/final -name 'run.test=mbist*.log' 2>/dev/null); do \
 	  cp "$$log" $(HANDOFF)/mbist/; found=1; \
 	done; \

@@ -30,6 +30,11 @@ global_route -start_incremental
 # Buffer each bank input pin whose driver is over 100 um away. The read
 # addresses run from the spine's S0 register straight to the pins, and 14 of
 # them reached 0.77 ns at sign-off's slow corner against the pins' 0.595 ns.
+# Buffer too each bank input pin whose slew on this stage's extracted wires
+# exceeds 0.35 ns: four BIST data pins of bank 3, nearer than 100 um to their
+# driver (a sg13g2_buf_1 with nine loads), reached 0.597 ns at sign-off's slow
+# corner against the pins' 0.595 (run 027), where this stage read 0.382 ns.
+set bank_pin_slew 0.35
 set bank_buffers 0
 foreach bank [$block getInsts] {
   if {![[$bank getMaster] isBlock]} continue
@@ -41,9 +46,10 @@ foreach bank [$block getInsts] {
     if {$driver eq "NULL" || [string match *CLK [[$iterm getMTerm] getName]]} continue
     lassign [$iterm getAvgXY] found x y
     lassign [$driver getAvgXY] found driver_x driver_y
-    if {abs($x - $driver_x) + abs($y - $driver_y) < [ord::microns_to_dbu 100]} continue
-    set offset [expr {$y > $centre_y ? 3.0 : -3.0}]
     set pin [get_pins [$bank getName]/[[$iterm getMTerm] getName]]
+    if {abs($x - $driver_x) + abs($y - $driver_y) < [ord::microns_to_dbu 100]
+        && [get_property $pin slew_max] < $bank_pin_slew} continue
+    set offset [expr {$y > $centre_y ? 3.0 : -3.0}]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + $offset}]] \
       -buffer_name bank_pin_buffer_$bank_buffers -net_name bank_pin_net_$bank_buffers
@@ -107,6 +113,15 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
+}
+
+# Where an upsized cell found no room among the held cells, place again with
+# every cell free: the few neighbours that move are rerouted with the rest.
+# With the 0.3 ns setup margin, 18 upsized cells left four overlaps (run 027).
+if {[catch {check_placement} message]} {
+  puts "ECO: overlaps left with the old cells held ($message); placing again with every cell free"
+  detailed_placement
+  check_placement -verbose
 }
 
 # Take the wires off every net that touches a changed cell, and route them again

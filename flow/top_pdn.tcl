@@ -96,27 +96,33 @@ foreach strap $straps {
     -offset [expr {($x1 + $x2) / 2 - $west}] -number_of_straps 1 -nets $rail
 }
 
-# Add a strip strap of a rail in each gap of over 80 um between its straps, the
-# channels between partitions and the partitions' edges. There the strip's
-# rails ran 133 um between via stacks, past the trunks' delay buffers, and one
-# Metal1 segment carried 1.47 times the EM bar (run 026). Each new strap keeps
-# 10 um from every strap of the other rail.
+# Fill each gap of over 80 um between a rail's straps, the channels between
+# partitions and the partitions' edges, with strip straps of that rail at a
+# pitch of 50 um at most, as over the partitions. There the strip's rails ran
+# 133 um between via stacks, past the trunks' delay buffers, and one Metal1
+# segment carried 1.47 times the EM bar (run 026); one strap in the middle of
+# each gap left 1.29 (run 027). Each new strap keeps 14 um, centre to centre,
+# from every strap of the other rail.
 set strip_extra {}
 foreach rail {VDD VSS} {
   set centres [lsort -real [lmap strap $straps {
     expr {[lindex $strap 0] eq $rail ? ([lindex $strap 1] + [lindex $strap 2]) / 2 : [continue]}
   }]]
   foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
-    if {$right - $left <= 80.0} continue
-    set x [expr {($left + $right) / 2}]
-    foreach other [concat $straps $strip_extra] {
-      if {[lindex $other 0] eq $rail} continue
-      set other_x [expr {([lindex $other 1] + [lindex $other 2]) / 2}]
-      if {abs($other_x - $x) < 14.0} {
-        set x [expr {$other_x + ($x >= $other_x ? 14.0 : -14.0)}]
+    set gap [expr {$right - $left}]
+    if {$gap <= 80.0} continue
+    set count [expr {int(ceil($gap / 50.0)) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set x [expr {$left + $gap * $index / ($count + 1)}]
+      foreach other [concat $straps $strip_extra] {
+        if {[lindex $other 0] eq $rail} continue
+        set other_x [expr {([lindex $other 1] + [lindex $other 2]) / 2}]
+        if {abs($other_x - $x) < 14.0} {
+          set x [expr {$other_x + ($x >= $other_x ? 14.0 : -14.0)}]
+        }
       }
+      lappend strip_extra [list $rail [expr {$x - 2.0}] [expr {$x + 2.0}]]
     }
-    lappend strip_extra [list $rail [expr {$x - 2.0}] [expr {$x + 2.0}]]
   }
 }
 foreach strap $strip_extra {
@@ -141,6 +147,36 @@ add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 6.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen -failed_via_report $build/reports/pdn_failed_vias_strip.rpt
+
+# Cut the added straps back to the strip. pdngen runs them down the channels
+# between partitions, where one crossed the other rail's bus along the south
+# edge (a VDD to VSS short at 1,141.3, 21.1 um in run 028's trial). Below 2 um
+# above the partitions, their TopMetal1 and the via stacks and pads under them go.
+set strip_floor [dbu [expr {$band_top + 2.0}]]
+set cut_boxes 0
+foreach net [list $vdd $vss] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set inside 0
+      foreach strap $strip_extra {
+        lassign $strap rail x1 x2
+        if {$rail ne [$net getName]} continue
+        if {[$box xMin] >= [dbu [expr {$x1 - 0.5}]] && [$box xMax] <= [dbu [expr {$x2 + 0.5}]]} {
+          set inside 1
+        }
+      }
+      if {!$inside || [$box yMin] >= $strip_floor} continue
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        if {[$box yMax] > $strip_floor} {
+          draw $net TopMetal1 [um [$box xMin]] [um $strip_floor] [um [$box xMax]] [um [$box yMax]]
+        }
+      }
+      odb::dbSBox_destroy $box
+      incr cut_boxes
+    }
+  }
+}
+puts "Strip: $cut_boxes shapes and vias of the added straps taken off below [um $strip_floor] um"
 
 # Find which rail runs along the bottom of the south row
 set outer ""
