@@ -27,18 +27,23 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Buffer each bank input pin whose driver is over 100 um away. The read
-# addresses run from the spine's S0 register straight to the pins, and 14 of
-# them reached 0.77 ns at sign-off's slow corner against the pins' 0.595 ns.
-# Buffer too each bank input pin whose slew on this stage's extracted wires
-# exceeds 0.35 ns: four BIST data pins of bank 3, nearer than 100 um to their
-# driver (a sg13g2_buf_1 with nine loads), reached 0.597 ns at sign-off's slow
-# corner against the pins' 0.595 (run 027), where this stage read 0.382 ns.
+# Buffer the bank input pins of a net, in each bank, when one of them lies
+# over 100 um from the net's driver or shows over 0.35 ns of slew on this
+# stage's extracted wires. The read addresses run from the spine's S0
+# register straight to the pins, and 14 of them reached 0.77 ns at sign-off's
+# slow corner against the pins' 0.595 ns (run 024). Four BIST data pins of
+# bank 3, nearer to their driver (a sg13g2_buf_1 with nine loads), reached
+# 0.597 ns at sign-off against 0.382 here; buffered one by one, the buffers
+# loaded that net further and the pins left on it reached 0.676 ns (run 027).
+# So one buffer drives all the net's pins on a bank: sg13g2_buf_4 for one
+# pin, beside it, and sg13g2_buf_8 for more, at their centre.
 set bank_pin_slew 0.35
 set bank_buffers 0
+set bank_pins 0
 foreach bank [$block getInsts] {
   if {![[$bank getMaster] isBlock]} continue
   set centre_y [expr {([[$bank getBBox] yMin] + [[$bank getBBox] yMax]) / 2}]
+  set groups {}
   foreach iterm [$bank getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
@@ -47,16 +52,25 @@ foreach bank [$block getInsts] {
     lassign [$iterm getAvgXY] found x y
     lassign [$driver getAvgXY] found driver_x driver_y
     set pin [get_pins [$bank getName]/[[$iterm getMTerm] getName]]
-    if {abs($x - $driver_x) + abs($y - $driver_y) < [ord::microns_to_dbu 100]
-        && [get_property $pin slew_max] < $bank_pin_slew} continue
+    set flagged [expr {abs($x - $driver_x) + abs($y - $driver_y) >= [ord::microns_to_dbu 100]
+      || [get_property $pin slew_max] >= $bank_pin_slew}]
+    dict lappend groups [$net getName] [list $pin $x $y $flagged]
+  }
+  dict for {name members} $groups {
+    if {![tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]]} continue
+    set pins [lmap member $members {lindex $member 0}]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
     set offset [expr {$y > $centre_y ? 3.0 : -3.0}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+    insert_buffer -buffer_cell [expr {[llength $pins] == 1 ? "sg13g2_buf_4" : "sg13g2_buf_8"}] \
+      -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + $offset}]] \
       -buffer_name bank_pin_buffer_$bank_buffers -net_name bank_pin_net_$bank_buffers
     incr bank_buffers
+    incr bank_pins [llength $pins]
   }
 }
-puts "ECO: $bank_buffers bank input pins buffered"
+puts "ECO: $bank_pins bank input pins buffered by $bank_buffers buffers"
 
 # Split every clock buffer's load over eight sinks into groups of eight, each
 # behind a buffer of the same kind, so that the branches stay balanced. The
