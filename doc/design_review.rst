@@ -7,7 +7,7 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Every finding below was shown with a failing case and
 fixed in the plan, and the specification carries the fix. A second review of
 the fixed plan added Cases 1 to 3, and the models and the flow added the rows
-M-1, M-2 and P-1.
+M-1, M-2 and P-1 to P-4.
 
 Each row names the bench run (by its plusargs), the model or the flow run
 that covers it. A row stays open until that run exists and passes. The status
@@ -102,7 +102,7 @@ results table.
        the top strip and the south margin.
      - top grid and IR drop in sign-off with the six taps; own TopMetal2
        spacing and EM checks
-     - closed: drop 0.278% VDD, 0.263% VSS with the six taps, TopMetal2 check passes (run 026); EM open on one Metal1 rail segment in the strip
+     - closed: drop 0.275% VDD, 0.265% VSS with the six taps, TopMetal2 check passes (run 028); EM open on one Metal1 segment in the strip (row P-4)
    * - DR-9
      - Merge hop rule broke the latency. One registered hop per partition
        width added a register for bands 0 and 3 (T7 to T8 up to 1.9 mm), so
@@ -206,6 +206,37 @@ results table.
        falls to 48.5% against 56%, which stands in the pending list.
      - runs 022 and 023 (detailed routing to no marker)
      - closed; utilization open
+   * - P-2
+     - Found by the partition's sign-off. The tree builder spread each bank
+       write gate's leaves over up to 1,148 um of channel and spine: 63
+       clock pins at up to 379 ps of slew at typical (limit 150 ps), and a
+       port register 0.61 ns before the registers' mean (limit 0.5 ns).
+     - moderate
+     - The clock tree stage rebuilds every gated branch whose leaves span
+       over 150 um as clustered groups of eight within 60 um, and balances
+       it by buffers ahead of the gate; clock crossings between bands end
+       on a buffer beside their registers.
+     - partition sign-off, clocks group (run 027)
+     - closed: clock slew 67 ps at typical, port skew 0.336 ns (run 027)
+   * - P-3
+     - Found by the partition's sign-off. 75 ports met logic with no buffer
+       between, so the partition's timing at its pins followed the top's
+       wires.
+     - moderate
+     - Global placement buffers every port at its pin; later stages keep
+       the buffers.
+     - partition sign-off, electrical group (run 027)
+     - closed: every port buffered, electrical passes (run 027)
+   * - P-4
+     - Found by the project's EM check. The top strip's rails ran 133 um
+       between via stacks in the channels between partitions, and one Metal1
+       segment beside the trunks' delay buffers carried 1.47 times the EM
+       bar.
+     - moderate
+     - Strip straps of each rail fill every gap of over 80 um at a pitch of
+       50 um at most, cut back to the strip.
+     - EM check on the top's sign-off currents (run 028)
+     - open: 1.36 of the bar on one Metal1 segment (run 028); the added straps lack TopMetal2 links to the north buses
 
 The runs ``+test=workload``, ``+test=regs``, ``+test=errors``,
 ``+test=mbist_pass`` and ``+test=mbist_fault`` cover no finding here. They

@@ -110,10 +110,16 @@ View              Content
 ================  ===========================================================
 GDS               the block with the partitions merged in
 LEF               the block's abstract, pins and blockages
-Liberty           timing views at the slow and fast corners
+Liberty           timing views at the slow, typical and fast corners, each
+                  written in a session of its own
 Verilog           final netlists of the top and of the partition
 SPEF              parasitics of the top and of the partition at each corner
-SDC               constraints for func, bist and shift
+SDC               constraints for func, bist and shift as written, whose port
+                  budgets call the sign-off tool's ``sdc.tcl`` for the
+                  registers' mean clock arrival; and under ``effective/``
+                  the SDC that each sign-off timing session wrote, one per
+                  mode and corner, with that reference resolved to a register
+                  clock pin of the final netlist
 ================  ===========================================================
 
 Figures that rest on an abstract or on typical-only SRAM models are

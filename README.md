@@ -9,7 +9,7 @@ SRAMs) under a top level (`aff_top`) with the flicker estimator (two 256 x 32
 two-port SRAMs), the output merge, an AHB-Lite register port and a March C-
 memory BIST over all 18 SRAMs.
 
-<img src="runs/025-top-route.png" alt="aff_top routed, with the four partitions" width="480">
+<img src="runs/028-top-route.png" alt="aff_top routed, with the four partitions" width="480">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -18,76 +18,88 @@ in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The design is **not signed off**. Both levels have been built from RTL to GDS
-and through the whole `signoff run`: the partition gives SIGNOFF OPEN with 26
-checks passed and clocks and electrical open (run 024), the top SIGNOFF OPEN
-with 29 passed and levels open (run 026). The RTL is frozen at commit d347680
-(specification, section RTL freeze). The figures below come from the runs
-named in the table. The whole sign-off runs were made on commit 0086be0,
-whose top ECO script lacked only the change of 3325c72 that the run already
-used; the flat timing figures come from the check of 54bdc50, and the
-hand-off from the Makefile of d360a89.
+Both levels give **SIGNOFF PASS** in the whole `signoff run`: the partition
+`aff_band` with 28 checks passed (run 027) and the top `aff_top` with 30
+passed, its `levels` check included (run 028). The RTL is frozen at commit
+d347680 (specification, section RTL freeze). The flow and constraints of both
+runs are those of commit a3a9d07; the figures below come from the runs named
+in the table, and the project's own checks were run on their results. The
+hand-off (`make handoff`, 53 files) was gathered from those runs with the
+Makefile of the commit that records them.
 
 Closed: specification, Murphi models, RTL, testbench, constraints of every
 mode, the flow of both levels to GDS with ECO stages and hand-off views, and
-every sign-off check of both levels but those below. Setup, hold, recovery and
-removal are met in func, bist and shift at the slow, typical and fast corners
-at both levels. DRC (main rules; at the partition, the extra rules too) and
-LVS pass at both levels, IR drop passes, coverage and mutants pass.
+every sign-off check of both levels. Setup, hold, recovery and removal are
+met in func, bist and shift at the slow, typical and fast corners at both
+levels; clock slew, port skew and port buffers are met at the partition
+(they were open in run 024). DRC (main rules; at the partition, the extra
+rules too) and LVS pass at both levels, IR drop passes, coverage and mutants
+pass. Of the project's own checks, four-state reset, scan shift (both
+levels), the floorplan, channel, TopMetal2 and trunk checks, and EM at the
+partition pass; EM at the top and flat timing fail (below).
 
-Open (each stands in `signoff/pending` with its figure):
+Open (each stands in `signoff/pending` with its figure; none is a row of the
+`signoff` command):
 
-* Partition clocks: one port register 0.61 ns from the registers' mean arrival
-  (limit 0.5 ns), and 63 clock pins with up to 379 ps of slew at the typical
-  corner (limit 150 ps), all on the bank write gates' branches.
-* Partition ports: 75 ports reach logic with no buffer; the partition flow has
-  no port-buffering step.
+* EM at the top: 1.36 of the bar on one Metal1 segment of the top strip, where
+  the sign-off solver's current runs from the VDD rail into a flop's supply
+  finger (run 028; 1.47 in run 026). The strip straps added in the channels
+  are fed only through the strip's Metal5 and rails; they need TopMetal2 links
+  to the north buses.
+* Flat timing (own check): -0.020 ns setup (TNS -0.077 ns) in func and bist
+  at slow on u_band1's s2_forward to forward_word, which the partition alone
+  meets by +0.205 ns, and -0.003 ns hold at fast from the top's
+  stat_clearing[2] register to a merge skid register, which the top alone
+  meets (run 028; -0.237 and -0.002 ns in run 026). The flat run reads the
+  partition's path 0.22 ns slower than the partition's own run; the cause is
+  not traced.
 * Partition utilization 49.2% against 56% within one point: the spine was
-  widened to 300 um so that detailed routing converges (runs 022 to 024).
-* Top: its `levels` check stays open while the partition's run is not PASS.
-* The hand-off SDC files source the `signoff` command's `sdc.tcl` for the port
-  budgets' reference to the mean clock arrival, so they need that file.
-* Project checks: EM at the top (1.47 of the bar on one Metal1 rail segment in
-  the top strip) and flat timing (-0.237 ns setup in a partition's forwarding
-  path, which the partition alone meets by 0.016 ns, and -0.002 ns hold on one
-  top path).
-* The top's ECO stage runs, but its database left 13 clock trunk nets open,
-  so the top is signed off on the routed database before the ECO, which meets
-  timing without it.
+  widened to 300 um so that detailed routing converges (runs 022 to 024, 027).
+* The top's ECO stage runs, but its database left 13 clock trunk nets open
+  (run 025), so the top is signed off on the routed database before the ECO,
+  which meets timing without it.
+* `make signoff` has not been run from a clean checkout in one go; runs 027
+  and 028 ran its stages by their make targets on the cached build, every
+  stage from global placement on (partition) and from the floorplan on (top)
+  rerun on new content.
 
 Known weaknesses: under long output stalls the partition's output FIFO holds
 at most seven events, one fewer than its eight entries (cause not traced); a
 few noise ON events with their own pixel history can unlock a locked region,
 as the estimator law allows; three partition mutants (a statistics pulse and
 the broadcast flag never reset, BIST read enable stuck at 1) cannot be caught
-from the ports under the specified reset lengths.
+from the ports under the specified reset lengths. The partition's own ECO
+extraction reads some bank pin slews well below sign-off's (0.38 against
+0.60 ns on one pin), so the ECO buffers bank pins from 0.35 ns on.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, four bands | at least 199.9 Mevents/s | 200.0 Mevents/s | 020, 026 |
-| Latency without contention | at most 10 cycles | 10 cycles | 026 |
-| Coverage | 90 % lines and branches | top 99.8 % / 99.4 %; partition 100 % / 99.3 % | 024, 026 |
-| Mutants | 85 % of 30, 70 % of 20 in control | top 27/30, 17/20; partition 28/30, 19/20 | 024, 026 |
-| Partition cells at synthesis | about 17,000, ceiling 34,000 | 17,534 (16,243 without buffers) | 024 |
-| Top's own cells at synthesis | about 12,500, ceiling 25,000 | 12,893 (11,764 without buffers) | 026 |
-| Partition setup / hold, 3 modes, 3 corners | slack at least 0 | worst +0.016 ns (func, slow) / +0.022 ns (fast), TNS 0 | 024 |
-| Top setup / hold, 3 modes, 3 corners | slack at least 0 | worst +0.081 ns (func, slow) / +0.024 ns (fast), TNS 0 | 026 |
-| Flat timing, both levels | slack at least 0 | setup -0.237 ns (func and bist, slow), hold -0.002 ns (fast) | 026 |
-| Partition utilization | 56 % within one point | 49.2 % | 024 |
-| Partition outline | about 950 x 1,900 um | 1,105.44 x 1,837.08 um | 023 |
-| Block outline | about 3.96 x 2.25 mm | 4,581.60 x 2,167.62 um | 025 |
-| Channels between partitions | at most 40 um | 39.84 um | 025 |
-| Clock trunks | double width and spacing | 31 trunk nets, check passes | 025 |
-| TopMetal2 spacing | 5 um beside wide lines over 50 um | no violation | 025 |
-| Static IR drop per level | at most 0.8 % at 1.0 times | partition 0.044 % VDD, 0.042 % VSS; top 0.278 % VDD, 0.263 % VSS | 024, 026 |
-| Supply EM, 1.25 times the currents | under 42 % of the LEF DC limit | partition 0.59 of that bar; top 1.47 (one Metal1 segment) | 024, 026 |
-| DRC and LVS | no marker | 0 and pass, both levels | 024, 026 |
-| Scan shift | every chain | 4 chains, 3,631 flops (partition); 20 chains, 16,917 flops (block) | 024, 026 |
-| Four-state after reset | no unknown control output | none, on RTL and final netlists | 026 |
-| Memory BIST on final netlists | all 18 SRAMs | pass and fault runs pass on both levels' final netlists | 024, 026 |
-| Power, workload | | partition 24.4 mW; block 111.7 mW | 024, 026 |
+| Throughput, four bands | at least 199.9 Mevents/s | 200.0 Mevents/s | 020, 028 |
+| Latency without contention | at most 10 cycles | 10 cycles | 028 |
+| Coverage | 90 % lines and branches | top 99.8 % / 99.4 %; partition 100 % / 99.3 % | 027, 028 |
+| Mutants | 85 % of 30, 70 % of 20 in control | top 27/30, 17/20; partition 28/30, 19/20 | 027, 028 |
+| Partition cells at synthesis | about 17,000, ceiling 34,000 | 17,534 (16,243 without buffers) | 027 |
+| Top's own cells at synthesis | about 12,500, ceiling 25,000 | 12,893 (11,764 without buffers) | 028 |
+| Partition setup / hold, 3 modes, 3 corners | slack at least 0 | worst +0.205 ns (func, slow) / +0.041 ns (shift, fast), TNS 0 | 027 |
+| Top setup / hold, 3 modes, 3 corners | slack at least 0 | worst +0.309 ns (func, slow) / +0.015 ns (fast), TNS 0 | 028 |
+| Clock-pin slew at typical | at most 150 ps | partition 67 ps; top 61 ps | 027, 028 |
+| Port registers' clock skew | at most 0.5 ns from the mean | partition 0.336 ns; top 0.486 ns | 027, 028 |
+| Flat timing, both levels | slack at least 0 | setup -0.020 ns (func and bist, slow), hold -0.003 ns (fast); shift setup met | 028 |
+| Partition utilization | 56 % within one point | 49.2 % | 027 |
+| Partition outline | about 950 x 1,900 um | 1,105.44 x 1,837.08 um | 023, 027 |
+| Block outline | about 3.96 x 2.25 mm | 4,581.60 x 2,167.62 um | 028 |
+| Channels between partitions | at most 40 um | 39.84 um | 028 |
+| Clock trunks | double width and spacing | trunk check passes (8,576 um) | 028 |
+| TopMetal2 spacing | 5 um beside wide lines over 50 um | no violation | 028 |
+| Static IR drop per level | at most 0.8 % at 1.0 times | partition 0.041 % VDD, 0.037 % VSS; top 0.275 % VDD, 0.265 % VSS | 027, 028 |
+| Supply EM, 1.25 times the currents | under 42 % of the LEF DC limit | partition 0.71 of that bar; top 1.36 (one Metal1 segment) | 027, 028 |
+| DRC and LVS | no marker | 0 and pass, both levels | 027, 028 |
+| Scan shift | every chain | 4 chains, 3,631 flops (partition); 20 chains, 16,917 flops (block) | 027, 028 |
+| Four-state after reset | no unknown control output | none, on RTL and final netlists | 028 |
+| Memory BIST on final netlists | all 18 SRAMs | pass and fault runs pass on both levels' final netlists | 027, 028 |
+| Power, workload | | partition 24.3 mW; block 111.4 mW | 027, 028 |
 
 ## Using the repository
 
@@ -101,7 +113,7 @@ also needs Debian's `rumur`, which it installs.
 | --- | --- |
 | `make ci` | The test command that CI runs: sign-off's lock, design, bench, mutants and coverage groups on the top, the partition flow to global placement with the floorplan check, and early sign-off of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, ECOs included, the whole `signoff run` of each, and the project's own checks; it takes several hours |
-| `make handoff` | The hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC, and the BIST runs on the final netlists |
+| `make handoff` | The hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC as written and as each sign-off timing session resolved it, and the BIST runs on the final netlists |
 | `make checks` | The project's own checks on the last sign-off run: four-state, scan shift, EM, flat timing |
 | `make bench` | The testbench on the RTL through sign-off |
 | `make model` | The two Murphi models (map pipeline, register bridge); `make model-selftest` runs their broken variants |
