@@ -102,7 +102,7 @@ results table.
        the top strip and the south margin.
      - top grid and IR drop in sign-off with the six taps; own TopMetal2
        spacing and EM checks
-     - closed: drop 0.275% VDD, 0.265% VSS with the six taps, TopMetal2 check passes (run 028); EM open on one Metal1 segment in the strip (row P-4)
+     - closed: drop 0.273% VDD, 0.261% VSS with the six taps, TopMetal2 check passes (run 029); EM open on one Metal1 segment in the strip (row P-4)
    * - DR-9
      - Merge hop rule broke the latency. One registered hop per partition
        width added a register for bands 0 and 3 (T7 to T8 up to 1.9 mm), so
@@ -234,9 +234,10 @@ results table.
        bar.
      - moderate
      - Strip straps of each rail fill every gap of over 80 um at a pitch of
-       50 um at most, cut back to the strip.
-     - EM check on the top's sign-off currents (run 028)
-     - open: 1.36 of the bar on one Metal1 segment (run 028); the added straps lack TopMetal2 links to the north buses
+       50 um at most, cut back to the strip and linked on TopMetal2 to the
+       north buses.
+     - EM check on the top's sign-off currents (runs 028 and 029)
+     - open: 1.34 of the bar on one Metal1 segment (run 029), almost unmoved by the straps; cause not found
 
 The runs ``+test=workload``, ``+test=regs``, ``+test=errors``,
 ``+test=mbist_pass`` and ``+test=mbist_fault`` cover no finding here. They

@@ -253,6 +253,15 @@ foreach strap $straps {
   draw [dict get $rails $rail] TopMetal2 $x1 $bottom $x2 $top
 }
 
+# Link each added strip strap to the north bus of its rail on TopMetal2.
+# Without the link the added straps fed the rails only through the strip's
+# one Metal5 stripe, and a strip rail between two of them still carried
+# 1.36 times the EM bar (run 028).
+foreach strap $strip_extra {
+  lassign $strap rail x1 x2
+  draw [dict get $rails $rail] TopMetal2 $x1 [um $strip_floor] $x2 [lindex [dict get $buses north,$rail] 1]
+}
+
 # Add the taps: the strap of each rail nearest 1/6, 1/2 and 5/6 of the width, carried to the edge.
 # A tap is 16 um wide. At 1.25 times the first power estimate one tap carries up to about 50 mA,
 # and TopMetal2 takes 6.7 mA/um within the EM limit (0.7 x 0.6 of the LEF's 16 mA/um).

@@ -16,3 +16,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct,notes
 026,2026-12-25,aff_top,signoff,0.081,0.000,0.024,0,0,313507,29.1,second whole run SIGNOFF OPEN with 29 passed and levels open (first run 27 passed; constrained and exceptions then fixed by the shift bounds); IR 0.278 %; flat timing -0.237 setup and -0.002 hold; EM 1.47 of bar on one Metal1 segment
 027,2026-12-25,aff_band,signoff,0.205,0.000,0.041,0,0,459147,49.2,rebuilt from global placement: every port buffered; gated branches rebuilt and balanced; crossings end on a local buffer; 0.3 ns setup margin; ECO buffers bank pins per net; SIGNOFF PASS with 28 passed; clock slew 67 ps; port skew 0.336 ns; IR 0.041 %; EM 0.71 of bar
 028,2026-12-25,aff_top,signoff,0.309,0.000,0.015,0,0,312344,29.0,on run 027 partition views; strip straps in the channels cut back to the strip; hold margin 0.1 ns at global route; SIGNOFF PASS with 30 passed and levels passed; IR 0.275 %; EM top 1.36 of bar (one Metal1 segment); flat timing -0.020 setup and -0.003 hold
+029,2026-12-25,aff_top,signoff,0.309,0.000,0.015,0,0,312344,29.0,strip straps linked on TopMetal2 to the north buses; same placement and routing as 028; SIGNOFF PASS with 30 passed; IR 0.273 %; EM top 1.34 of bar (unmoved); flat timing -0.020 setup and -0.003 hold

@@ -21,10 +21,11 @@ in [doc/interface.rst](doc/interface.rst), the integration notes in
 Both levels give **SIGNOFF PASS** in the whole `signoff run`: the partition
 `aff_band` with 28 checks passed (run 027) and the top `aff_top` with 30
 passed, its `levels` check included (run 028). The RTL is frozen at commit
-d347680 (specification, section RTL freeze). The flow and constraints of both
-runs are those of commit a3a9d07; the figures below come from the runs named
+d347680 (specification, section RTL freeze). The flow and constraints of runs 027
+and 028 are those of commit a3a9d07, and run 029 adds the top grid change of
+the commit that records it; the figures below come from the runs named
 in the table, and the project's own checks were run on their results. The
-hand-off (`make handoff`, 53 files) was gathered from those runs with the
+hand-off (`make handoff`, 53 files) was gathered from runs 027 and 028 with the
 Makefile of the commit that records them.
 
 Closed: specification, Murphi models, RTL, testbench, constraints of every
@@ -41,11 +42,15 @@ partition pass; EM at the top and flat timing fail (below).
 Open (each stands in `signoff/pending` with its figure; none is a row of the
 `signoff` command):
 
-* EM at the top: 1.36 of the bar on one Metal1 segment of the top strip, where
-  the sign-off solver's current runs from the VDD rail into a flop's supply
-  finger (run 028; 1.47 in run 026). The strip straps added in the channels
-  are fed only through the strip's Metal5 and rails; they need TopMetal2 links
-  to the north buses.
+* EM at the top: 1.34 of the bar on one Metal1 segment of the top strip
+  (run 029; 1.47 in run 026), where the sign-off solver's current runs from
+  the VDD rail at 2,289.6, 1,995.8 um into a flop's 0.26 um supply finger.
+  The current there, 0.147 mA at 1.25 times, stayed within 0.02 mA through
+  three grid changes (straps added in the channels, at a 50 um pitch, and
+  linked on TopMetal2 to the north buses), and Kirchhoff's sum at the
+  finger's node does not close over the segments that the solver lists; the
+  cause is not found. On the rail's own 0.44 um it would be 0.80 of the bar.
+  The check was not changed.
 * Flat timing (own check): -0.020 ns setup (TNS -0.077 ns) in func and bist
   at slow on u_band1's s2_forward to forward_word, which the partition alone
   meets by +0.205 ns, and -0.003 ns hold at fast from the top's
@@ -83,21 +88,21 @@ extraction reads some bank pin slews well below sign-off's (0.38 against
 | Partition cells at synthesis | about 17,000, ceiling 34,000 | 17,534 (16,243 without buffers) | 027 |
 | Top's own cells at synthesis | about 12,500, ceiling 25,000 | 12,893 (11,764 without buffers) | 028 |
 | Partition setup / hold, 3 modes, 3 corners | slack at least 0 | worst +0.205 ns (func, slow) / +0.041 ns (shift, fast), TNS 0 | 027 |
-| Top setup / hold, 3 modes, 3 corners | slack at least 0 | worst +0.309 ns (func, slow) / +0.015 ns (fast), TNS 0 | 028 |
+| Top setup / hold, 3 modes, 3 corners | slack at least 0 | worst +0.309 ns (func, slow) / +0.015 ns (fast), TNS 0 | 028, 029 |
 | Clock-pin slew at typical | at most 150 ps | partition 67 ps; top 61 ps | 027, 028 |
 | Port registers' clock skew | at most 0.5 ns from the mean | partition 0.336 ns; top 0.486 ns | 027, 028 |
-| Flat timing, both levels | slack at least 0 | setup -0.020 ns (func and bist, slow), hold -0.003 ns (fast); shift setup met | 028 |
+| Flat timing, both levels | slack at least 0 | setup -0.020 ns (func and bist, slow), hold -0.003 ns (fast); shift setup met | 029 |
 | Partition utilization | 56 % within one point | 49.2 % | 027 |
 | Partition outline | about 950 x 1,900 um | 1,105.44 x 1,837.08 um | 023, 027 |
 | Block outline | about 3.96 x 2.25 mm | 4,581.60 x 2,167.62 um | 028 |
 | Channels between partitions | at most 40 um | 39.84 um | 028 |
 | Clock trunks | double width and spacing | trunk check passes (8,576 um) | 028 |
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no violation | 028 |
-| Static IR drop per level | at most 0.8 % at 1.0 times | partition 0.041 % VDD, 0.037 % VSS; top 0.275 % VDD, 0.265 % VSS | 027, 028 |
-| Supply EM, 1.25 times the currents | under 42 % of the LEF DC limit | partition 0.71 of that bar; top 1.36 (one Metal1 segment) | 027, 028 |
-| DRC and LVS | no marker | 0 and pass, both levels | 027, 028 |
-| Scan shift | every chain | 4 chains, 3,631 flops (partition); 20 chains, 16,917 flops (block) | 027, 028 |
-| Four-state after reset | no unknown control output | none, on RTL and final netlists | 028 |
+| Static IR drop per level | at most 0.8 % at 1.0 times | partition 0.041 % VDD, 0.037 % VSS; top 0.273 % VDD, 0.261 % VSS | 027, 029 |
+| Supply EM, 1.25 times the currents | under 42 % of the LEF DC limit | partition 0.71 of that bar; top 1.34 (one Metal1 segment) | 027, 029 |
+| DRC and LVS | no marker | 0 and pass, both levels | 027, 028, 029 |
+| Scan shift | every chain | 4 chains, 3,631 flops (partition); 20 chains, 16,917 flops (block) | 027, 029 |
+| Four-state after reset | no unknown control output | none, on RTL and final netlists | 029 |
 | Memory BIST on final netlists | all 18 SRAMs | pass and fault runs pass on both levels' final netlists | 027, 028 |
 | Power, workload | | partition 24.3 mW; block 111.4 mW | 027, 028 |
 
