@@ -25,7 +25,7 @@ d347680 (specification, section RTL freeze). The flow and constraints of runs 02
 and 028 are those of commit a3a9d07, and run 029 adds the top grid change of
 the commit that records it; the figures below come from the runs named
 in the table, and the project's own checks were run on their results. The
-hand-off (`make handoff`, 53 files) was gathered from runs 027 and 028 with the
+hand-off (`make handoff`, 53 files) was gathered from runs 027 and 029 with the
 Makefile of the commit that records them.
 
 Closed: specification, Murphi models, RTL, testbench, constraints of every
