@@ -2,7 +2,6 @@
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set final [expr {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""}]
@@ -33,10 +32,20 @@ foreach file [list $::env(TOP_NETLIST) $::env(BAND_NETLIST)] {
   }
 }
 
-# Read the corner's Liberty of the kit cells and of the SRAMs that the netlists use
+# Read the corner's Liberty of the kit cells and of the SRAMs that the netlists use.
+# Take the cells from the flow's platform, which the flow and sign-off read. The
+# kit's libs.ref copy is a later revision whose tables and pin capacitances differ.
+if {![info exists ::env(FLOW_HOME)]} {
+  cannot_run "FLOW_HOME is not set"
+}
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_liberty $cells/sg13g2_stdcell_$cell_corner.lib
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
+if {![file readable $cell_lib]} {
+  cannot_run "$cell_lib is missing"
+}
+puts "flat_timing: cells from $cell_lib"
+read_liberty $cell_lib
 set macros {}
 foreach file [list $::env(TOP_NETLIST) $::env(BAND_NETLIST)] {
   set stream [open $file]
@@ -96,6 +105,10 @@ if {$mode eq "shift"} {
   }
 }
 
+# Time on-chip variation and inferred clock gates, as sign-off does at each level
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_gated_clk_checks_enabled 1
+
 # Check that every loaded net carries parasitics. A driver listed without any
 # passes only when its net has no load.
 proc has_load {name} {
@@ -105,7 +118,7 @@ proc has_load {name} {
   } else {
     set net [get_nets -quiet $name]
   }
-  if {$net eq ""} {
+  if {$net in {"" NULL}} {
     return 0
   }
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -149,8 +162,8 @@ if {$final} {
 }
 
 # Report the worst paths and the figures
-report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 3
-report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 3
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 4
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 4
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
 set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
 set hold_wns [expr {[sta::worst_slack_cmd min] * 1e9}]

@@ -1,10 +1,14 @@
 // Partition with a boundary path too long for one core cycle, for the flat timing check's self-test
 
-module aff_band (core_clk, data_in, data_out);
+module aff_band (core_clk, core_rst_n, data_in, data_out);
   input core_clk;
+  input core_rst_n;
   input data_in;
   output data_out;
   wire [20:0] delayed;
+  wire reset_state;
+
+  sg13g2_dfrbpq_1 \u_reset_sync.second_stage$_DFF_PN0_  (.Q(reset_state), .CLK(core_clk), .D(1'b1), .RESET_B(core_rst_n));
 
   assign delayed[0] = data_in;
   sg13g2_dlygate4sd3_1 u_delay0 (.X(delayed[1]), .A(delayed[0]));
