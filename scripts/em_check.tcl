@@ -121,10 +121,10 @@ proc index_net {net} {
 # Find the width of a segment's conductor across its run. That is the widest box
 # that holds both nodes, or else the narrower of the widest boxes that hold each
 # node, because a cell's supply pin joins its fingers to the rail in one polygon.
+# A box is as wide as its narrower side, so that a rail segment over a supply
+# finger is judged at the rail's width and not at the finger's length.
 proc segment_width {layer x0 y0 x1 y1} {
   global bin boxes
-  set dx [expr {abs($x1 - $x0)}]
-  set dy [expr {abs($y1 - $y0)}]
   set both 0
   set first 0
   set second 0
@@ -133,13 +133,7 @@ proc segment_width {layer x0 y0 x1 y1} {
     if {![info exists boxes($key)]} continue
     foreach entry $boxes($key) {
       lassign $entry left bottom right top
-      if {$dx > $dy} {
-        set across [expr {$top - $bottom}]
-      } elseif {$dy > $dx} {
-        set across [expr {$right - $left}]
-      } else {
-        set across [expr {min($right - $left, $top - $bottom)}]
-      }
+      set across [expr {min($right - $left, $top - $bottom)}]
       set holds0 [expr {$x0 >= $left && $x0 <= $right && $y0 >= $bottom && $y0 <= $top}]
       set holds1 [expr {$x1 >= $left && $x1 <= $right && $y1 >= $bottom && $y1 <= $top}]
       if {$holds0 && $holds1} {
