@@ -34,6 +34,11 @@ flat-timing:
 
 checks: four-state scan-shift em flat-timing
 
+# Write IR drop and supply EM of both levels at 1.25 times the workload
+REPORTS ?= build/reports
+power-reports:
+	scripts/power_reports.py $(SIGNOFF_OUT) $(REPORTS)
+
 # Run each check on a bad input, where it must fail on the fault put in
 SELFTEST := $(CHECKS_BUILD)/selftest
 CASES := tests/cases/checks
@@ -56,6 +61,7 @@ checks-selftest:
 	$(call expect_failure,scan_shift_band,SCAN_SHIFT_BUILD=$(SELFTEST)/scan_shift scripts/scan_shift.sh aff_band $(CASES)/scan_shift/band_broken.v,FAIL chain 1:|scan flops are on no chain)
 	$(call expect_failure,scan_shift_top,SCAN_SHIFT_BUILD=$(SELFTEST)/scan_shift scripts/scan_shift.sh aff_top $(CASES)/scan_shift/top_mixed.v,FAIL chain 19:)
 	$(call expect_failure,em_check,LAYOUT=$(CASES)/em_overload/layout.def CURRENTS=$(CASES)/em_overload/VDD.current.csv $(CHECKS_OPENROAD) scripts/em_check.tcl,em_check: FAIL (Metal5|TopVia1) )
+	$(call expect_failure,power_reports,scripts/power_reports.py $(CASES)/signoff_without_ir $(SELFTEST)/power_reports,FAIL cannot run.*aff_band/ir is missing)
 	$(call expect_failure,flat_timing,FLAT_TIMING_BUILD=$(SELFTEST)/flat_timing SDC_DIR=$(CASES)/flat_timing scripts/flat_timing.sh $(CASES)/flat_timing/top.v $(CASES)/flat_timing/band.v,has negative slack)
 
-.PHONY: four-state scan-shift em flat-timing checks checks-selftest
+.PHONY: four-state scan-shift em flat-timing checks power-reports checks-selftest
