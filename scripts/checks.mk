@@ -39,6 +39,10 @@ REPORTS ?= build/reports
 power-reports:
 	scripts/power_reports.py $(SIGNOFF_OUT) $(REPORTS)
 
+# Summarise the memory BIST runs on the final netlists and check the fault runs
+bist-summary:
+	scripts/bist_summary.py $(SIGNOFF_OUT) $(REPORTS)/bist_summary.txt
+
 # Run each check on a bad input, where it must fail on the fault put in
 SELFTEST := $(CHECKS_BUILD)/selftest
 CASES := tests/cases/checks
@@ -62,6 +66,7 @@ checks-selftest:
 	$(call expect_failure,scan_shift_top,SCAN_SHIFT_BUILD=$(SELFTEST)/scan_shift scripts/scan_shift.sh aff_top $(CASES)/scan_shift/top_mixed.v,FAIL chain 19:)
 	$(call expect_failure,em_check,LAYOUT=$(CASES)/em_overload/layout.def CURRENTS=$(CASES)/em_overload/VDD.current.csv $(CHECKS_OPENROAD) scripts/em_check.tcl,em_check: FAIL (Metal5|TopVia1) )
 	$(call expect_failure,power_reports,scripts/power_reports.py $(CASES)/signoff_without_ir $(SELFTEST)/power_reports,FAIL cannot run.*aff_band/ir is missing)
+	$(call expect_failure,bist_summary,scripts/bist_summary.py $(CASES)/bist_wrong_flag $(SELFTEST)/bist_summary.txt aff_top,register MBIST_FAIL \(014\) reads 00010040)
 	$(call expect_failure,flat_timing,FLAT_TIMING_BUILD=$(SELFTEST)/flat_timing SDC_DIR=$(CASES)/flat_timing scripts/flat_timing.sh $(CASES)/flat_timing/top.v $(CASES)/flat_timing/band.v,has negative slack)
 
-.PHONY: four-state scan-shift em flat-timing checks power-reports checks-selftest
+.PHONY: four-state scan-shift em flat-timing checks power-reports bist-summary checks-selftest

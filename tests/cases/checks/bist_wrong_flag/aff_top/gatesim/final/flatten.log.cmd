@@ -1,0 +1,1 @@
+cd tests/cases/checks/bist_wrong_flag/aff_top/gatesim/final && yosys -q -p 'read_verilog "tests/cases/checks/bist_wrong_flag/aff_top/layout/final.v"; hierarchy -top aff_top; proc; flatten -noscopeinfo; write_json flat.json'

@@ -1,0 +1,3 @@
+// Stand-in for a final netlist of the top
+module aff_top;
+endmodule
