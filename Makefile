@@ -14,7 +14,8 @@ help:
 	@echo "make bench      the testbench on the RTL through signoff"
 	@echo "make model      the Murphi models of the map pipeline and the register bridge"
 	@echo "make signoff    every level from a clean checkout to GDS, then signoff run and the project's own checks"
-	@echo "make handoff    the hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC"
+	@echo "make handoff    the hand-off of both levels from the last sign-off run: GDS, LEF, Liberty, netlist, SPEF,"
+	@echo "                SDC, BIST runs, IR and EM at 1.25 times and a manifest"
 
 # Sign-off groups that need only the sources
 bench:
@@ -31,42 +32,27 @@ signoff:
 	signoff run signoff/aff_top.toml --out build/signoff/aff_top
 	$(MAKE) checks
 
-# Hand-off views of both levels, with the memory BIST runs on the final netlists
-# from the last sign-off run of the top. The constraints come twice: as written,
-# where the port budgets call the signoff command's sdc.tcl for the registers'
-# mean clock arrival, and as the effective SDC that each sign-off timing session
-# wrote (one per mode and corner), with that reference resolved to a register
-# clock pin of the final netlist.
-HANDOFF := build/handoff
-handoff: band-gds band-views top-gds top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/aff_band $(HANDOFF)/aff_top $(HANDOFF)/mbist
-	cp build/aff_band/6_1_eco.gds $(HANDOFF)/aff_band/aff_band.gds
-	cp build/aff_band/views/aff_band.lef build/aff_band/views/aff_band.v build/aff_band/views/aff_band_*.lib \
-	  build/aff_band/views/aff_band_*.spef $(HANDOFF)/aff_band/
-	cp constraints/aff_band.*.sdc $(HANDOFF)/aff_band/
-	cp build/aff_top/6_final.gds $(HANDOFF)/aff_top/aff_top.gds
-	cp build/aff_top/views/aff_top.lef build/aff_top/views/aff_top.v build/aff_top/views/aff_top_*.lib \
-	  build/aff_top/views/aff_top_*.spef $(HANDOFF)/aff_top/
-	cp constraints/aff_top.*.sdc $(HANDOFF)/aff_top/
-	@for level in aff_band aff_top; do \
-	  mkdir -p $(HANDOFF)/$$level/effective; found=0; \
-	  for sdc in build/signoff/$$level/timing/*/*/effective.sdc; do \
-	    [ -f "$$sdc" ] || continue; corner=$$(basename $$(dirname $$sdc)); mode=$$(basename $$(dirname $$(dirname $$sdc))); \
-	    cp "$$sdc" $(HANDOFF)/$$level/effective/$$level.$$mode.$$corner.sdc; found=1; \
-	  done; \
-	  if [ $$found = 0 ]; then echo "handoff: no effective SDC of $$level under build/signoff/$$level/timing; run make signoff first"; exit 1; fi; \
-	done
-	@found=0; for log in $$(find build/signoff/aff_top/gatesim/final -name 'run.test=mbist*.log' 2>/dev/null); do \
-	  cp "$$log" $(HANDOFF)/mbist/; found=1; \
-	done; \
-	if [ $$found = 0 ]; then echo "handoff: no BIST runs on the final netlist under build/signoff/aff_top/gatesim/final; run make signoff first"; exit 1; fi
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
+# Hand-off of both levels from the sign-off run of each (SIGNOFF_OUT) alone. The
+# layouts, abstracts and Liberty views are taken only where their hashes tie them
+# to the databases that those runs judged; netlists, parasitics, effective
+# constraints and BIST runs come from the runs' own folders, and the reports
+# are written from the same runs.
+HANDOFF ?= build/handoff
+handoff:
+	scripts/handoff.py $(SIGNOFF_OUT) $(HANDOFF) gather
+	scripts/power_reports.py $(SIGNOFF_OUT) $(HANDOFF)/reports
+	scripts/bist_summary.py $(SIGNOFF_OUT) $(HANDOFF)/reports/bist_summary.txt
+	scripts/pin_report.py $(HANDOFF)/reports/pins.txt $(HANDOFF)/aff_top/aff_top.lef $(HANDOFF)/aff_band/aff_band.lef
+	scripts/handoff.py $(SIGNOFF_OUT) $(HANDOFF) manifest
+
+# Show that the gathering fails on a run that read another partition layout
+handoff-selftest:
+	@mkdir -p $(SELFTEST)
+	$(call expect_failure,handoff_gather,scripts/handoff.py $(CASES)/handoff_other_layout $(SELFTEST)/handoff gather,6_1_eco.gds is not the file that the sign-off run read)
 
 -include flow/flow.mk
 -include flow/top.mk
 -include model/model.mk
 -include scripts/checks.mk
 
-.PHONY: help bench ci signoff handoff
+.PHONY: help bench ci signoff handoff handoff-selftest
