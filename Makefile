@@ -15,7 +15,7 @@ help:
 	@echo "make model      the Murphi models of the map pipeline and the register bridge"
 	@echo "make signoff    every level from a clean checkout to GDS, then signoff run and the project's own checks"
 	@echo "make handoff    the hand-off of both levels from the last sign-off run: GDS, LEF, Liberty, netlist, SPEF,"
-	@echo "                SDC, BIST runs, IR and EM at 1.25 times and a manifest"
+	@echo "                SDC, BIST runs, IR and EM at 1.25 times, port timing and a manifest"
 
 # Sign-off groups that need only the sources
 bench:
@@ -35,24 +35,31 @@ signoff:
 # Hand-off of both levels from the sign-off run of each (SIGNOFF_OUT) alone. The
 # layouts, abstracts and Liberty views are taken only where their hashes tie them
 # to the databases that those runs judged; netlists, parasitics, effective
-# constraints and BIST runs come from the runs' own folders, and the reports
-# are written from the same runs.
+# constraints and BIST runs come from the runs' own folders. The reports are
+# written from the same runs, and the port timing from the gathered files.
 HANDOFF ?= build/handoff
 handoff:
 	scripts/handoff.py $(SIGNOFF_OUT) $(HANDOFF) gather
 	scripts/power_reports.py $(SIGNOFF_OUT) $(HANDOFF)/reports
 	scripts/bist_summary.py $(SIGNOFF_OUT) $(HANDOFF)/reports/bist_summary.txt
 	scripts/pin_report.py $(HANDOFF)/reports/pins.txt $(HANDOFF)/aff_top/aff_top.lef $(HANDOFF)/aff_band/aff_band.lef
+	scripts/port_timing.py $(HANDOFF) $(HANDOFF)/reports/port_timing.txt $(SIGNOFF_OUT)
 	scripts/handoff.py $(SIGNOFF_OUT) $(HANDOFF) manifest
 
-# Show that the gathering fails on a run that read another partition layout
+# Port timing of a gathered hand-off, with the sign-off run's slacks beside it
+port-timing:
+	scripts/port_timing.py $(HANDOFF) $(HANDOFF)/reports/port_timing.txt $(SIGNOFF_OUT)
+
+# Show that the gathering fails on a run that read another partition layout, and
+# the port timing on a run whose slacks differ from the hand-off's
 handoff-selftest:
 	@mkdir -p $(SELFTEST)
 	$(call expect_failure,handoff_gather,scripts/handoff.py $(CASES)/handoff_other_layout $(SELFTEST)/handoff gather,6_1_eco.gds is not the file that the sign-off run read)
+	$(call expect_failure,port_timing,PORT_TIMING_MODES=func PORT_TIMING_CORNERS=slow scripts/port_timing.py $(HANDOFF) $(SELFTEST)/port_timing.txt $(CASES)/port_timing_other_run,FAIL func slow max: 0.3085 ns here)
 
 -include flow/flow.mk
 -include flow/top.mk
 -include model/model.mk
 -include scripts/checks.mk
 
-.PHONY: help bench ci signoff handoff handoff-selftest
+.PHONY: help bench ci signoff handoff port-timing handoff-selftest
