@@ -55,7 +55,7 @@ port-timing:
 handoff-selftest:
 	@mkdir -p $(SELFTEST)
 	$(call expect_failure,handoff_gather,scripts/handoff.py $(CASES)/handoff_other_layout $(SELFTEST)/handoff gather,6_1_eco.gds is not the file that the sign-off run read)
-	$(call expect_failure,port_timing,PORT_TIMING_MODES=func PORT_TIMING_CORNERS=slow scripts/port_timing.py $(HANDOFF) $(SELFTEST)/port_timing.txt $(CASES)/port_timing_other_run,FAIL func slow max: 0.3085 ns here)
+	$(call expect_failure,port_timing,PORT_TIMING_MODES=func PORT_TIMING_CORNERS=slow scripts/port_timing.py $(HANDOFF) $(SELFTEST)/port_timing.txt $(CASES)/port_timing_other_run,FAIL func slow max: \S+ ns here. 0.4501 ns in sign-off)
 
 -include flow/flow.mk
 -include flow/top.mk
