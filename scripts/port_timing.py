@@ -62,7 +62,8 @@ for start in range(0, len(sessions), 2):
                 if line.startswith("port_timing: row ")]
         worst = {side: float(value) for side, value in
                  (line.split()[2:4] for line in text.splitlines() if line.startswith("port_timing: worst "))}
-        results[mode, corner] = (rows, worst)
+        references = [line.split()[2:6] for line in text.splitlines() if line.startswith("port_timing: reference ")]
+        results[mode, corner] = (rows, worst, references)
 
 # Compare the worst slacks with the sign-off run's own sessions
 differences = []
@@ -72,7 +73,7 @@ if signoff:
     if not path.exists():
         cannot_run(f"{path} is missing")
     items = {entry["name"]: entry["text"] for entry in json.loads(path.read_text())["checks"]["slack"]["items"]}
-    for (mode, corner), (rows, worst) in results.items():
+    for (mode, corner), (rows, worst, references) in results.items():
         name = CORNERS[corner]
         figures = {}
         for check in ("setup", "recovery", "hold", "removal", "output_setup", "output_hold"):
@@ -113,8 +114,11 @@ header = ["port", "dir", "clock", "max budget", "setup slack", "allowed max", "w
           "hold slack", "allowed min", "worst bit"]
 for corner in corners:
     for mode in modes:
-        rows, worst = results[mode, corner]
-        lines += [f"{mode} at {CORNERS[corner]} (ns)", "", table(header, rows), ""]
+        rows, worst, references = results[mode, corner]
+        lines += [f"{mode} at {CORNERS[corner]} (ns)", ""]
+        lines += [f"{clock} budgets count from {pin}, where the clock arrives {late} ns (late) and {early} ns (early) "
+                  f"after the edge at the {clock} port." for clock, pin, late, early in references]
+        lines += ["", table(header, rows), ""]
 if comparison:
     lines += ["Worst slacks against sign-off's sessions (ns)", "",
               table(["mode", "corner", "slack", "here", "sign-off", ""], comparison), ""]

@@ -61,6 +61,9 @@ foreach line [split [read $stream] "\n"] {
       $line -> direction value clock options port]} {
     continue
   }
+  if {[regexp {\-reference_pin \[get_pins \{(\S+)\}\]} $options -> pin]} {
+    set reference($clock) $pin
+  }
   foreach side {min max} {
     if {[string match "*-$side *" $options] || (![string match "*-min *" $options] && ![string match "*-max *" $options])} {
       lappend budget($port,$side) [list $clock [format %.3f $value]]
@@ -121,6 +124,13 @@ foreach bus [lsort -dictionary [dict keys $directions]] {
     }
   }
   puts "port_timing: row [join $fields \t]"
+}
+
+# Print where each clock's budgets count from, and when the clock gets there
+foreach clock [lsort [array names reference]] {
+  set pin [get_pins $reference($clock)]
+  puts [format "port_timing: reference %s %s %.3f %.3f" $clock $reference($clock) \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 
 # Print the session's worst slacks, which sign-off's own session must match
