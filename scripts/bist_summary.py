@@ -125,12 +125,12 @@ for level in levels:
             detail = f"{name}: word {word} bit {bit} stuck at {value}"
             if detail not in details:
                 details.append(detail)
-        injected_mask = sum(1 << number for number, text_ in injected)
+        injected_mask = sum(1 << number for number, name in injected)
         if injected_mask != mask:
             problems.append(f"stuck cells put in at flags {injected_mask:05x}, but the bench expects {mask:05x}")
         if test == "mbist_fault":
-            banks = [number for number, text_ in injected if number < 16]
-            estimators = [number for number, text_ in injected if number >= 16]
+            banks = [number for number, name in injected if number < 16]
+            estimators = [number for number, name in injected if number >= 16]
             if len(banks) != 1 or len(estimators) != 1:
                 problems.append(f"{len(banks)} map banks and {len(estimators)} estimator SRAMs are faulty, "
                                 "not one of each")
@@ -139,7 +139,7 @@ for level in levels:
 
         verdict = "pass" if not problems else "FAIL"
         rows.append([level, simulated, other, delays, test, start, str(srams),
-                     ", ".join(text_ for number, text_ in injected) or "none",
+                     ", ".join(name for number, name in injected) or "none",
                      done.group(1), done.group(2), f"{mask:05x}", verdict])
         if problems:
             faults.append((level, log.name, problems))

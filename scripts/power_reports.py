@@ -9,13 +9,13 @@ import subprocess
 import sys
 from pathlib import Path
 
-em_runs = {}
 SCALE = 1.25
 LEVELS = ("aff_band", "aff_top")
 RAILS = ("VDD", "VSS")
 SUM_LIMIT_PCT = 2.0
 STACK = ("Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2")
+em_runs = {}
 
 
 def say(text):
