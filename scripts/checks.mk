@@ -65,6 +65,7 @@ checks-selftest:
 	$(call expect_failure,scan_shift_band,SCAN_SHIFT_BUILD=$(SELFTEST)/scan_shift scripts/scan_shift.sh aff_band $(CASES)/scan_shift/band_broken.v,FAIL chain 1:|scan flops are on no chain)
 	$(call expect_failure,scan_shift_top,SCAN_SHIFT_BUILD=$(SELFTEST)/scan_shift scripts/scan_shift.sh aff_top $(CASES)/scan_shift/top_mixed.v,FAIL chain 19:)
 	$(call expect_failure,em_check,LAYOUT=$(CASES)/em_overload/layout.def CURRENTS=$(CASES)/em_overload/VDD.current.csv $(CHECKS_OPENROAD) scripts/em_check.tcl,em_check: FAIL (Metal5|TopVia1) )
+	$(call expect_failure,em_check_rail,LAYOUT=$(CASES)/em_rail_finger/layout.def CURRENTS=$(CASES)/em_rail_finger/VDD.current.csv $(CHECKS_OPENROAD) scripts/em_check.tcl,em_check: FAIL Metal1 )
 	$(call expect_failure,power_reports,scripts/power_reports.py $(CASES)/signoff_without_ir $(SELFTEST)/power_reports,FAIL cannot run.*aff_band/ir is missing)
 	$(call expect_failure,bist_summary,scripts/bist_summary.py $(CASES)/bist_wrong_flag $(SELFTEST)/bist_summary.txt aff_top,register MBIST_FAIL \(014\) reads 00010040)
 	$(call expect_failure,flat_timing,FLAT_TIMING_BUILD=$(SELFTEST)/flat_timing SDC_DIR=$(CASES)/flat_timing scripts/flat_timing.sh $(CASES)/flat_timing/top.v $(CASES)/flat_timing/band.v,has negative slack)
