@@ -54,7 +54,7 @@ top-place: $(TOP_BUILD)/4_place.odb
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-groute: $(TOP_BUILD)/5_1_groute.odb
 top-route: $(TOP_BUILD)/6_final.odb
-top-gds: $(TOP_BUILD)/6_final.gds
+top-gds: $(TOP_BUILD)/6_1_eco.gds
 top-eco: $(TOP_BUILD)/6_1_eco.odb
 top-views: $(TOP_BUILD)/views/aff_top.lef
 
@@ -116,25 +116,23 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
 	$(call top_checks,check_trunk check_tm2_spacing)
 	@cat $(TOP_BUILD)/reports/route_summary.txt
 
-# Stream the routed top with the kit's cells, the SRAMs and the partitions' own layout.
-# The top is signed off on the routed database: the ECO's database left 13 clock trunk
-# nets open at a pin with Metal2 to Metal4 below minimum area, which the routed one has not.
+# Stream the repaired top with the kit's cells, the SRAMs and the partitions' own layout
 TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(TOP_MACROS),$(TOP_SRAM_VIEWS)/lef/$(macro).lef) $(abspath $(BAND_LEF))
 TOP_GDS = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(TOP_SRAM_VIEWS)/gds/$(macro).gds)
 
-$(TOP_BUILD)/6_final.gds.hash: $(TOP_BUILD)/6_final.odb FORCE
+$(TOP_BUILD)/6_1_eco.gds.hash: $(TOP_BUILD)/6_1_eco.odb FORCE
 	@test -s $(BAND_GDS) || { echo "=== top gds: no partition layout at $(BAND_GDS); give BAND_GDS=FILE"; exit 1; }
-	$(call top_hash,flow/top_gds.py $(TOP_BUILD)/6_final.def $(BAND_GDS))
+	$(call top_hash,flow/top_gds.py $(TOP_BUILD)/6_1_eco.def $(BAND_GDS))
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.gds.hash
-	$(call top_run,6_final_gds,klayout -zz -r flow/top_gds.py -rd def=$(TOP_BUILD)/6_final.def \
+$(TOP_BUILD)/6_1_eco.gds: $(TOP_BUILD)/6_1_eco.gds.hash
+	$(call top_run,6_1_eco_gds,klayout -zz -r flow/top_gds.py -rd def=$(TOP_BUILD)/6_1_eco.def \
 	  -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS)" -rd band_gds=$(BAND_GDS) \
 	  -rd tech=$(TOP_PLATFORM)/sg13g2.lyt -rd layer_map=$(TOP_PLATFORM)/sg13g2.map \
 	  -rd top=aff_top -rd band=aff_band -rd out=$@)
-	@grep "^top_gds" $(TOP_BUILD)/logs/6_final_gds.log
+	@grep "^top_gds" $(TOP_BUILD)/logs/6_1_eco_gds.log
 
 # Write the top's timing view of each corner in a session of its own, with its abstract
 # and netlist, for the block's integration. The slow session comes last, since it writes

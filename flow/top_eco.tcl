@@ -46,7 +46,9 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $edits eq ""} {
   close $report
   if {$round == 1} {
     write_db $build/6_1_eco.odb
-    file copy -force $build/6_final.spef $build/6_1_eco.spef
+    foreach suffix {def v spef} {
+      file copy -force $build/6_final.$suffix $build/6_1_eco.$suffix
+    }
   }
   puts "ECO round $round: nothing to fix"
   exit
@@ -71,10 +73,7 @@ proc snapshot {} {
 }
 lassign [snapshot] cells_before nets_before
 
-# Keep the clock trunks as routed. Their nets carry the double-width rule, and
-# once an earlier ECO had rerouted some, sign-off found 13 of them open at a
-# partition's clock pin or a trunk buffer, with Metal2 to Metal4 below their
-# minimum area, where the routed database before the ECO had none.
+# Keep the repairs off the clock trunks: no buffer on their nets, no change to their buffers
 set trunk_nets {}
 set trunk_cells {}
 foreach net [$block getNets] {
@@ -88,7 +87,7 @@ foreach net [$block getNets] {
 }
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 set_dont_touch [get_cells [dict keys $trunk_cells]]
-puts "ECO: [llength $trunk_nets] trunk nets and [dict size $trunk_cells] trunk cells kept as routed"
+puts "ECO: [llength $trunk_nets] trunk nets and [dict size $trunk_cells] trunk cells kept out of the repairs"
 
 # Make the edits with the router tracking them
 remove_fillers
@@ -128,7 +127,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 
-# Take the wires off every net whose pins changed or whose cells moved, and route again
+# Take the wires off every net whose pins changed or whose cells moved, and off every
+# trunk net, and route them again. The router reworks parts of a routed trunk that it
+# passes anyway, and drops other pieces of its wide wires when it writes the net back:
+# 8 to 13 trunk nets were left open with only the changed nets taken off.
 lassign [snapshot] cells_after nets_after
 set moved {}
 dict for {name state} $cells_after {
@@ -140,7 +142,8 @@ set touched 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} continue
-  set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  set redo [expr {[$net getNonDefaultRule] ne "NULL" || ![dict exists $nets_before $name]
+    || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
   if {!$redo} {
     foreach iterm [$net getITerms] {
       if {[[$iterm getInst] getName] in $moved} {
@@ -149,12 +152,12 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$redo && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+  if {$redo && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr touched
   }
 }
-puts "ECO: [llength $changed] cells added or resized, [llength $moved] moved, $touched nets to route again"
+puts "ECO: [llength $changed] cells added or resized, [llength $moved] moved, $touched nets to route again with [llength $trunk_nets] trunks"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt \
   -droute_end_iter 64 -verbose 1

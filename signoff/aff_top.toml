@@ -6,8 +6,8 @@ patience = 6
 
 [files]
 synth = "build/aff_top/1_synth.v"
-odb = "build/aff_top/6_final.odb"
-gds = "build/aff_top/6_final.gds"
+odb = "build/aff_top/6_1_eco.odb"
+gds = "build/aff_top/6_1_eco.gds"
 
 [[mode]]
 name = "func"
