@@ -137,9 +137,9 @@ $(TOP_BUILD)/6_1_eco.gds: $(TOP_BUILD)/6_1_eco.gds.hash
 # Write the top's timing view of each corner in a session of its own, with its abstract
 # and netlist, for the block's integration. The slow session comes last, since it writes
 # the abstract that names the target.
-$(TOP_BUILD)/views/aff_top.hash: $(TOP_BUILD)/6_final.odb FORCE
+$(TOP_BUILD)/views/aff_top.hash: $(TOP_BUILD)/6_1_eco.odb FORCE
 	@mkdir -p $(TOP_BUILD)/views
-	$(call top_hash,flow/top_views.tcl flow/extract.tcl flow/top_load.tcl flow/load.tcl $(TOP_BUILD)/6_final.odb $(TOP_SDC))
+	$(call top_hash,flow/top_views.tcl flow/extract.tcl flow/top_load.tcl flow/load.tcl $(TOP_BUILD)/6_1_eco.odb $(TOP_SDC))
 
 $(TOP_BUILD)/views/aff_top.lef: $(TOP_BUILD)/views/aff_top.hash
 	$(call top_run,7_views_typ,TIMING_CORNERS=typ $(TOP_OPENROAD) flow/top_views.tcl)

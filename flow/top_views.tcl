@@ -6,7 +6,7 @@ set corner $::env(TIMING_CORNERS)
 set views $build/views
 file mkdir $views
 read_liberty -corner $corner [file join [file dirname $::env(BAND_LIB_SLOW)] aff_band_$corner.lib]
-read_db $build/6_final.odb
+read_db $build/6_1_eco.odb
 
 # Extract this corner alone
 write_corner_parasitics $corner $views/aff_top
