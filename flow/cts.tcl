@@ -208,9 +208,10 @@ dict for {bank pins} $banks {
   }
 
   # Climb from the leaf towards the root until the bank is early enough. The
-  # buffer stands in the spine at the height of the bank's pins, so that the
-  # wire along the channel loads the buffer and not the tree.
-  $buffer setLocation [expr {[[$bank_inst getBBox] xMax] + [ord::microns_to_dbu 9.0]}] [ord::microns_to_dbu $y]
+  # buffer stands in the column beside the bank's clock pin.
+  set bank_box [$bank_inst getBBox]
+  set beside [expr {[um [$bank_box xMax]] < $x + 1.0 ? [um [$bank_box xMax]] + 9.0 : [um [$bank_box xMin]] - 12.0}]
+  $buffer setLocation [ord::microns_to_dbu $beside] [ord::microns_to_dbu $y]
   set node [[$leaf findITerm A] getNet]
   while {1} {
     set driver [$node getFirstOutput]
@@ -232,7 +233,7 @@ dict for {bank pins} $banks {
 }
 close $report
 
-# Lead the tree's nets between bands west of the spine through the spine
+# Lead the tree's nets between bands through the column
 buffer_bank_crossings clock_crossing
 global_connect
 
@@ -309,7 +310,7 @@ repair_design
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 
-# Lead the repair's new nets between bands through the spine, and repair
+# Lead the repair's new nets between bands through the column, and repair
 # again around those buffers
 if {[buffer_bank_crossings repair_crossing]} {
   global_connect

@@ -29,7 +29,7 @@ global_route -start_incremental
 
 # Buffer the bank input pins of a net, in each bank, when one of them lies
 # over 100 um from the net's driver or shows over 0.35 ns of slew on this
-# stage's extracted wires. The read addresses run from the spine's S0
+# stage's extracted wires. The read addresses run from the S0
 # register straight to the pins, and 14 of them reached 0.77 ns at sign-off's
 # slow corner against the pins' 0.595 ns (run 024). Four BIST data pins of
 # bank 3, nearer to their driver (a sg13g2_buf_1 with nine loads), reached
@@ -42,7 +42,7 @@ set bank_buffers 0
 set bank_pins 0
 foreach bank [$block getInsts] {
   if {![[$bank getMaster] isBlock]} continue
-  set centre_y [expr {([[$bank getBBox] yMin] + [[$bank getBBox] yMax]) / 2}]
+  set centre_x [expr {([[$bank getBBox] xMin] + [[$bank getBBox] xMax]) / 2}]
   set groups {}
   foreach iterm [$bank getITerms] {
     set net [$iterm getNet]
@@ -61,10 +61,10 @@ foreach bank [$block getInsts] {
     set pins [lmap member $members {lindex $member 0}]
     set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-    set offset [expr {$y > $centre_y ? 3.0 : -3.0}]
+    set offset [expr {$x > $centre_x ? 3.0 : -3.0}]
     insert_buffer -buffer_cell [expr {[llength $pins] == 1 ? "sg13g2_buf_4" : "sg13g2_buf_8"}] \
       -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + $offset}]] \
+      -location [list [expr {[ord::dbu_to_microns $x] + $offset}] [ord::dbu_to_microns $y]] \
       -buffer_name bank_pin_buffer_$bank_buffers -net_name bank_pin_net_$bank_buffers
     incr bank_buffers
     incr bank_pins [llength $pins]

@@ -1,6 +1,7 @@
 # Band partition floorplan
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] pin_registers.tcl]
 load_views
 read_verilog $build/1_synth.v
 link_design $design
@@ -10,15 +11,24 @@ read_constraints func
 # from the cells' positions.
 remove_buffers
 
-# Outline, on the site grid. The north-south nets all pass the spine, since the
-# banks block Metal2 to Metal4: on the 203 um spine of the previous outline,
-# 1,034 nets crossed one line at three-fifths height against 846 vertical tracks,
-# and detailed routing did not converge. The spine is now 300 um wide, and the
-# north band is cut to the table's rows and ten more.
-set die_width 1105.44
-set die_height 1837.08
+# Outline, on the site grid. The four banks turn (R90 family) in a 2 x 2 around a
+# centre column, every pin edge facing it. The column is 313.96 um wide, so
+# that a VDD strap of the TopMetal1 grid crosses the 38.8 um strip of each
+# bank's periphery supply (VDD!) along its pin edge. The core is 497 rows tall,
+# which puts the partition's 446,000 um2 of cells at global route at 56% of
+# the core less the banks. The south pair stands on the core's south edge,
+# the centre band between the pairs keeps seven rows, and the north band the
+# rest: 68 rows, the table's 52 and 16 for the logic around it, which filled
+# 54 rows to 84% and overflowed at global route.
 set core_margin 6.72
 set core_bottom 7.56
+set row_height 3.78
+set bank_width 336.46
+set bank_length 784.48
+set column 313.96
+set core_rows 497
+set die_width [expr {2 * $core_margin + 2 * $bank_width + $column}]
+set die_height [expr {2 * $core_bottom + $core_rows * $row_height}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_bottom [expr {$die_width - $core_margin}] [expr {$die_height - $core_bottom}]]
@@ -43,30 +53,52 @@ if {[llength $banks] != 4} {
   error "expected 4 map banks, found [llength $banks]"
 }
 
-# Stack the banks against the west edge as two facing pairs.
-# Bank 0 (MX) and bank 1 (R0) face channel A, bank 2 (MX) and bank 3 (R0) face
-# channel B, and banks 1 and 2 stand back to back.
-set bank_height [ord::dbu_to_microns [[[$block findInst [lindex $banks 0]] getMaster] getHeight]]
-set south_band 30.24
-set channel 98.28
-set back_gap 7.56
-set x $core_margin
-set y [expr {$core_bottom + $south_band}]
-set rows [list \
-  [list MX $y] \
-  [list R0 [expr {$y + $bank_height + $channel}]] \
-  [list MX [expr {$y + 2 * $bank_height + $channel + $back_gap}]] \
-  [list R0 [expr {$y + 3 * $bank_height + 2 * $channel + $back_gap}]]]
-foreach name $banks row $rows {
-  lassign $row orientation y
+# Place banks 0 and 2 against the west edge with their pins east, and banks 1
+# and 3 against the east edge with their pins west, banks 0 and 1 in the south
+# pair. The east banks take the orientation whose read data bit 0 lies at the
+# same height as in the west banks, so that the two sides mirror.
+set halo 7.56
+set north_band [expr {68 * $row_height}]
+set core_top [expr {$die_height - $core_bottom}]
+set south_y $core_bottom
+set north_y [expr {$core_top - $north_band - $halo - $bank_length}]
+set east_x [expr {$die_width - $core_margin - $bank_width}]
+proc place_bank {name x y orientation} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+proc bit_offset {inst} {
+  set pin [[$inst findITerm {A_DOUT[0]}] getBBox]
+  return [expr {([$pin yMin] + [$pin yMax]) / 2 - [[$inst getBBox] yMin]}]
+}
+set reference [place_bank [lindex $banks 0] $core_margin $south_y R90]
+set east_orientation ""
+foreach orientation {R270 MXR90 MYR90} {
+  set inst [place_bank [lindex $banks 1] $east_x $south_y $orientation]
+  if {[pin_side $inst] eq "west" && [bit_offset $inst] == [bit_offset $reference]} {
+    set east_orientation $orientation
+    break
+  }
+}
+if {$east_orientation eq ""} {
+  error "no orientation turns bank 1's pins west in the west banks' order"
+}
+set places [list \
+  [list $core_margin $south_y R90] [list $east_x $south_y $east_orientation] \
+  [list $core_margin $north_y R90] [list $east_x $north_y $east_orientation]]
+foreach name $banks place $places {
+  lassign $place x y orientation
+  set x [expr {round($x / 0.005) * 0.005}]
   set y [expr {round($y / 0.005) * 0.005}]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-  [$block findInst $name] setPlacementStatus FIRM
-  puts [format "Bank %s at (%.3f, %.3f) %s" $name $x $y $orientation]
+  set inst [place_bank $name $x $y $orientation]
+  puts [format "Bank %s at (%.3f, %.3f) %s, pins %s" $name $x $y $orientation [pin_side $inst]]
 }
 
 # Cut the rows under the banks and their halos
-set halo 7.56
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Place a group of pins along the north or south edge, alternating Metal2 and
@@ -98,19 +130,18 @@ proc port_names {patterns} {
   return $names
 }
 
-# Place the event pins on the south edge at the centre of the spine
+# Place the event pins on the south edge at the centre of the column
 set pin_pitch 1.92
-set bank_east [ord::dbu_to_microns [[[$block findInst [lindex $banks 0]] getBBox] xMax]]
-set spine_centre [expr {($die_width + $bank_east + $halo) / 2}]
-set spine_centre [expr {round($spine_centre / 0.48) * 0.48}]
+set column_west [expr {$core_margin + $bank_width}]
+set column_centre [expr {round(($column_west + $east_x) / 2 / 0.48) * 0.48}]
 set south_pins [port_names {ev_valid ev_data[*] ev_ready}]
-place_edge_pins $south_pins south [expr {$spine_centre - [llength $south_pins] / 2 * $pin_pitch}] $pin_pitch
+place_edge_pins $south_pins south [expr {$column_centre - [llength $south_pins] / 2 * $pin_pitch}] $pin_pitch
 
-# Place the clock at the spine on the north edge. The output FIFO's pins lie east
-# of it and the other north pins west of it, grouped by interface.
+# Place the clock at the column on the north edge. The output FIFO's pins lie
+# east of it and the other north pins west of it, grouped by interface.
 set east_pins [port_names {band_index[*] fe_ready fe_valid fe_data[*]}]
 set west_pins [port_names {scan_in[*] scan_out[*] scan_en scan_mode mbist_* cfg_* stat_* pred_valid pred_data[*] obs_valid obs_data[*] core_rst_n}]
-set clock_x $spine_centre
+set clock_x $column_centre
 place_edge_pins core_clk north $clock_x $pin_pitch
 set east_end [place_edge_pins $east_pins north [expr {$clock_x + $pin_pitch}] $pin_pitch]
 set west_start [expr {$clock_x - [llength $west_pins] * $pin_pitch}]

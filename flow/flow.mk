@@ -56,7 +56,7 @@ $(BAND_BUILD)/1_synth.v: $(BAND_BUILD)/1_synth.hash
 	@cat $(BAND_BUILD)/reports/synth_count.txt
 
 $(BAND_BUILD)/2_floorplan.hash: $(BAND_BUILD)/1_synth.v FORCE
-	$(call band_hash,flow/floorplan.tcl flow/load.tcl $(BAND_BUILD)/1_synth.v $(BAND_SDC))
+	$(call band_hash,flow/floorplan.tcl flow/pin_registers.tcl flow/load.tcl $(BAND_BUILD)/1_synth.v $(BAND_SDC))
 
 $(BAND_BUILD)/2_floorplan.odb: $(BAND_BUILD)/2_floorplan.hash
 	$(call band_run,2_floorplan,$(BAND_OPENROAD) flow/floorplan.tcl)

@@ -10,56 +10,54 @@ read_flow_constraints
 set_wire_estimates
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Register read data, write data and BIST commands in the six rows in front of
-# each bank's pins, on its side of the channel
-set pinned [place_pin_registers RM_IHPSG13_1P_1024x64_c2_bm_bist 7.56 6]
-puts "Pin registers: $pinned fixed in front of the banks"
+# Register read data, write data and BIST commands beside each bank's pins,
+# within 30 um of its halo
+set pinned [place_pin_registers RM_IHPSG13_1P_1024x64_c2_bm_bist 7.56 30.0]
+puts "Pin registers: $pinned fixed beside the banks"
 
-# Find the bank column and the spine east of it
+# Find the centre column between the west and east banks, and the pairs
 set block [ord::get_db_block]
-set bank_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend bank_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-  }
-}
-set bank_boxes [lsort -real -index 1 $bank_boxes]
 set core [$block getCoreArea]
-set spine_west [expr {[lindex $bank_boxes 0 2] + 7.56}]
-set spine_east [ord::dbu_to_microns [$core xMax]]
+set core_centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set column_west [ord::dbu_to_microns [$core xMin]]
+set column_east [ord::dbu_to_microns [$core xMax]]
+set tops {}
+set bottoms {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $core_centre} {
+    set column_west [expr {max($column_west, [ord::dbu_to_microns [$box xMax]] + 7.56)}]
+  } else {
+    set column_east [expr {min($column_east, [ord::dbu_to_microns [$box xMin]] - 7.56)}]
+  }
+  lappend tops [ord::dbu_to_microns [$box yMax]]
+  lappend bottoms [ord::dbu_to_microns [$box yMin]]
+}
+set tops [lsort -real -unique $tops]
+set bottoms [lsort -real -unique $bottoms]
+if {[llength $tops] != 2 || [llength $bottoms] != 2} {
+  error "expected a south and a north pair of banks, found tops at $tops"
+}
+set south_top [lindex $tops 0]
+set north_bottom [lindex $bottoms 1]
+set north_top [lindex $tops 1]
+puts [format "Column from x = %.2f to %.2f, centre band from y = %.2f to %.2f" \
+  $column_west $column_east $south_top $north_bottom]
 
-# Place the table as an array above the north bank
-place_table_registers [expr {[lindex $bank_boxes end 3] + 7.56}] 18.24
+# Place the table as an array above the north pair
+place_table_registers [expr {$north_top + 7.56}] 18.24
 
 # Anchor the pipeline to the plan: the input register at the south edge under
-# the event pins, and the write in flight at mid-height between the channels,
-# where the four banks' forwarding meets. Left to the placer, both spread over
-# the spine's whole height, and their nets took more vertical tracks than the
-# spine holds.
-place_register_block {s0_event*} [expr {$spine_west + 40}] [expr {$spine_east - 20}] [ord::dbu_to_microns [$core yMin]]
-place_register_block {forward_word*} $spine_west $spine_east [expr {[lindex $bank_boxes 1 3] - 12}]
-
-# Keep the channels for the pin registers while the placer runs. Gates placed
-# there took the channels' horizontal tracks, which the banks' own read and
-# write data already fill.
-set channels {}
-foreach lower [lrange $bank_boxes 0 end-1] upper [lrange $bank_boxes 1 end] {
-  set bottom [expr {[lindex $lower 3] + 7.56}]
-  set top [expr {[lindex $upper 1] - 7.56}]
-  if {$top - $bottom > 10} {
-    lappend channels [odb::dbBlockage_create $block [$core xMin] [ord::microns_to_dbu $bottom] \
-      [ord::microns_to_dbu $spine_west] [ord::microns_to_dbu $top]]
-  }
-}
+# the event pins, and the write in flight in the centre band, where the four
+# banks' read data meet. Left to the placer, both spread over the column's
+# height, and their nets took more vertical tracks than a column holds.
+place_register_block {s0_event*} [expr {$column_west + 40}] [expr {$column_east - 40}] [ord::dbu_to_microns [$core yMin]]
+place_register_block {forward_word*} $column_west $column_east [expr {$south_top + 7.56}]
 
 # Place the cells, timing-driven: it gained 0.8 ns of slack over the plain
 # placer here, with the chains stitched only afterwards
 global_placement -timing_driven -density 0.56 -pad_left 1 -pad_right 1
-
-foreach channel $channels {
-  odb::dbBlockage_destroy $channel
-}
 
 # Stitch four chains on core_clk between scan_in[3:0] and scan_out[3:0]
 set stitched [stitch_scan_chains {core_clk {0 1 2 3}} 20.0 $build/reports/scan_chains.txt]

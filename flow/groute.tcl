@@ -9,14 +9,14 @@ set_wire_estimates
 set block [ord::get_db_block]
 set reports $build/reports
 
-# Check that no net runs between bands west of the spine
+# Lead the nets between bands through the column
 if {[buffer_bank_crossings route_crossing]} {
   global_connect
-  detailed_placement
+  detailed_placement -max_displacement {1000 250}
 }
 
 # Route signals and clocks on Metal2 to Metal5. Every north-south net must pass
-# the spine on Metal2 or Metal4, since the banks block both. With Metal2 left
+# the centre column on Metal2 or Metal4, since the banks block both. With Metal2 left
 # whole, the router put two vertical routes on Metal2 for each one on Metal4 and
 # left the cells' pin access too few tracks: detailed routing then had 49,085
 # markers after its first pass and 2,748 after 3.5 hours. A fifth of Metal2 and
@@ -36,6 +36,54 @@ set messages [utl::teeStringEnd]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
   error "no final congestion table in the router's output"
 }
+
+# Count the nets that cross the column at each bank's mid-height against the
+# column's vertical tracks on Metal2 and Metal4, less the adjustments
+set core [$block getCoreArea]
+set core_centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set column_west [$core xMin]
+set column_east [$core xMax]
+set heights {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $core_centre} {
+    set column_west [expr {max($column_west, [$box xMax])}]
+  } else {
+    set column_east [expr {min($column_east, [$box xMin])}]
+  }
+  lappend heights [expr {([$box yMin] + [$box yMax]) / 2}] [expr {[$box yMin] + [$box getDY] / 4}] \
+    [expr {[$box yMax] - [$box getDY] / 4}]
+}
+set width [ord::dbu_to_microns [expr {$column_east - $column_west}]]
+set tracks [expr {int($width / 0.48 * (1.0 - [lindex $adjustments 0])) + int($width / 0.48 * (1.0 - [lindex $adjustments 2]))}]
+set crossings [open $reports/groute_crossings.txt w]
+foreach y [lsort -integer -unique $heights] {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set low ""
+    set high ""
+    foreach iterm [$net getITerms] {
+      set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+      set low [expr {$low eq "" ? $pin_y : min($low, $pin_y)}]
+      set high [expr {$high eq "" ? $pin_y : max($high, $pin_y)}]
+    }
+    foreach bterm [$net getBTerms] {
+      set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+      set low [expr {$low eq "" ? $pin_y : min($low, $pin_y)}]
+      set high [expr {$high eq "" ? $pin_y : max($high, $pin_y)}]
+    }
+    if {$low ne "" && $low < $y && $high > $y} {
+      incr count
+    }
+  }
+  set line [format "y %.2f um: %d nets cross, %d vertical tracks in the %.2f um column" \
+    [ord::dbu_to_microns $y] $count $tracks $width]
+  puts $crossings $line
+  puts "Crossings: $line"
+}
+close $crossings
 
 # Repair antenna violations with diodes on the global routes. These routes show
 # few of them: at a margin of 20% and of 40% alike, 63 nets broke the rule on

@@ -25,15 +25,13 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Cross each bank's Metal4 supply pins with Metal5 stripes and join them to the
-# TopMetal1 straps. Each rail's stripes lie 20 um apart, so that at least one VDD
-# stripe crosses the periphery's VDD! pins, which reach only 38.8 um in from the
-# pin edge.
+# Join each bank's Metal4 supply pins, which run east-west in the turned banks,
+# to the TopMetal1 straps that cross them, by via stacks. The periphery's VDD!
+# pins reach only 38.8 um in from the pin edge, and the floorplan's column
+# width puts a VDD strap over that strip in every bank.
 define_pdn_grid -name banks -macro -cells RM_IHPSG13_1P_1024x64_c2_bm_bist \
   -grid_over_boundary -voltage_domains CORE -halo 2.0
-add_pdn_stripe -grid banks -layer Metal5 -width 2.0 -pitch 20.0 -offset 6.0
-add_pdn_connect -grid banks -layers {Metal4 Metal5}
-add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
+add_pdn_connect -grid banks -layers {Metal4 TopMetal1}
 
 pdngen -failed_via_report $build/reports/pdn_failed_vias.rpt
 
@@ -51,6 +49,27 @@ if {[llength $open]} {
 }
 foreach net {VDD VSS} {
   check_power_grid -net $net
+}
+
+# Stop on a bank whose periphery supply has no via stack on its strip
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin_box [[$inst findITerm VDD!] getBBox]
+  set stacks 0
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      if {$x >= [$pin_box xMin] && $x <= [$pin_box xMax] && $y >= [$pin_box yMin] && $y <= [$pin_box yMax]} {
+        incr stacks
+      }
+    }
+  }
+  if {$stacks == 0} {
+    error "no via reaches the VDD! pins of [$inst getName]"
+  }
+  puts "Power grid: [$inst getName] has $stacks VDD vias over its periphery supply"
 }
 puts "Power grid: every supply pin is connected, VDD and VSS pass check_power_grid"
 

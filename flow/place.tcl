@@ -18,7 +18,7 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 repair_design
 
-# Lead the nets between bands west of the spine through the spine
+# Lead the nets between bands through the column
 buffer_bank_crossings place_crossing
 global_connect
 

@@ -74,11 +74,13 @@ set utilisation [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 result utilisation [expr {abs($utilisation - $target) <= 1.0}] \
   [format "%.1f%% at %s, target %.1f%% within one point (final %.0f%%)" $utilisation $stage $target $final_target]
 
-# Macros: four banks inside the die, on the grid, apart, against the west edge
+# Macros: four banks inside the die, on the grid, apart, two against the west
+# edge and two against the east edge
 set die [$block getDieArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set ok [expr {[llength $macros] == 4}]
 set detail "[llength $macros] banks"
+set sides {}
 foreach inst $macros {
   set box [$inst getBBox]
   lassign [$inst getLocation] x y
@@ -90,9 +92,13 @@ foreach inst $macros {
     set ok 0
     append detail ", [$inst getName] off the manufacturing grid"
   }
-  if {[um [expr {[$box xMin] - [$core xMin]}]] > 1.0} {
+  if {[um [expr {[$box xMin] - [$core xMin]}]] <= 1.0} {
+    dict set sides [$inst getName] west
+  } elseif {[um [expr {[$core xMax] - [$box xMax]}]] <= 1.0} {
+    dict set sides [$inst getName] east
+  } else {
     set ok 0
-    append detail ", [$inst getName] not against the west edge"
+    append detail ", [$inst getName] against neither the west nor the east edge"
   }
   foreach other $macros {
     set obox [$other getBBox]
@@ -105,13 +111,35 @@ foreach inst $macros {
 }
 result macros $ok $detail
 
-# Orientation: banks 0 to 3 from south to north as MX, R0, MX, R0, so that banks
-# 0 and 1 face channel A and banks 2 and 3 face channel B
+# Orientation: banks 0 and 1 are the south pair, 2 and 3 the north pair, the
+# even banks west and the odd banks east, and every bank's signal pins face
+# the centre column
+source [file join [file dirname [info script]] .. flow pin_registers.tcl]
 set by_name [lmap item [lsort -dictionary -index 0 [lmap inst $macros {list [$inst getName] $inst}]] {lindex $item 1}]
-set by_height [lmap item [lsort -integer -index 0 [lmap inst $macros {list [[$inst getBBox] yMin] $inst}]] {lindex $item 1}]
-set orientations [lmap inst $by_height {$inst getOrient}]
-set ok [expr {$by_name eq $by_height && $orientations eq {MX R0 MX R0}}]
-result orientation $ok "south to north: [lmap inst $by_height {list [$inst getName] [$inst getOrient]}]"
+set ok [expr {[llength $by_name] == 4}]
+set detail {}
+foreach inst $by_name index {0 1 2 3} {
+  if {$inst eq ""} break
+  set wanted_side [expr {$index % 2 ? "east" : "west"}]
+  set facing [expr {$index % 2 ? "west" : "east"}]
+  set pins [pin_side $inst]
+  set side [expr {[dict exists $sides [$inst getName]] ? [dict get $sides [$inst getName]] : "none"}]
+  lappend detail "[$inst getName] [$inst getOrient] $side, pins $pins"
+  if {$side ne $wanted_side || $pins ne $facing} {
+    set ok 0
+  }
+}
+set south [lrange $by_name 0 1]
+set north [lrange $by_name 2 3]
+foreach lower $south {
+  foreach upper $north {
+    if {[[$lower getBBox] yMax] >= [[$upper getBBox] yMin]} {
+      set ok 0
+      lappend detail "[$lower getName] not south of [$upper getName]"
+    }
+  }
+}
+result orientation $ok [join $detail "; "]
 
 # Halos: no row within 7 um of a bank, nor any cell once the cells are legalised
 set halo [ord::microns_to_dbu 7.0]
@@ -139,10 +167,16 @@ foreach inst $macros {
 result halos [expr {[llength $intruders] == 0}] \
   "[llength $intruders] rows or cells within 7 um of a bank [lrange $intruders 0 4]"
 
-# Pin sides: ev_* on the south edge east of the banks, every other signal pin on the north edge
-set spine_west 0
+# Pin sides: ev_* on the south edge within the column, every other signal pin
+# on the north edge
+set column_west [$core xMin]
+set column_east [$core xMax]
 foreach inst $macros {
-  set spine_west [expr {max($spine_west, [[$inst getBBox] xMax])}]
+  if {[dict exists $sides [$inst getName]] && [dict get $sides [$inst getName]] eq "west"} {
+    set column_west [expr {max($column_west, [[$inst getBBox] xMax])}]
+  } else {
+    set column_east [expr {min($column_east, [[$inst getBBox] xMin])}]
+  }
 }
 set misplaced {}
 set counted 0
@@ -152,7 +186,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   incr counted
   if {[string match ev_* $name]} {
-    set ok [expr {[$box yMin] == [$die yMin] && [$box xMin] > $spine_west}]
+    set ok [expr {[$box yMin] == [$die yMin] && [$box xMin] > $column_west && [$box xMax] < $column_east}]
   } else {
     set ok [expr {[$box yMax] == [$die yMax]}]
   }
