@@ -65,7 +65,8 @@
       "+test=mbist_pass",
       "+test=mbist_fault +mbist_fault=10020",
       "+test=errors",
-      "+test=table"
+      "+test=table",
+      "+test=stall"
     ]
   },
   "spec": "doc/spec.rst",
