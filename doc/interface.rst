@@ -65,8 +65,9 @@ withdraw an event that has not been taken. ``ev_ready`` is low:
 * during the memory BIST and the clear sweep after it;
 * for one slot when the scrubber takes it (at most one slot in 2300 at the
   reset divider);
-* while the band's output FIFO cannot take every event already in the band's
-  pipeline, which is how ``out_ready`` back-pressure reaches the input.
+* while eight events of the band are in its pipeline and output FIFO
+  together, which is how ``out_ready`` back-pressure reaches the input (the
+  specification's section Output FIFO).
 
 ======  ==========  ==============================================
 Bits    Field       Notes

@@ -203,6 +203,28 @@ four banks, one word per bank per cycle, with ``ev_ready`` low. The top's
 estimator clears its 192 regions in the same way. ``stat_clearing`` is high
 from reset, and through BIST, until the sweep ends.
 
+Output FIFO
+~~~~~~~~~~~
+
+Each partition's filtered events leave through an output FIFO of eight
+entries (``BAND_FIFO_DEPTH``), whose head is the ``fe_valid`` and ``fe_data``
+register at the north edge. An accepted event holds one of the eight places
+from its acceptance until it leaves on ``fe_ready`` or is dropped in S5 as
+suppressed or invalid. ``ev_ready`` for a slot is formed in the cycle ahead
+from the number of places held, and it is high only while fewer than eight
+are held. An event in S0 to S5 therefore always finds an entry, and no stage
+stalls.
+
+While ``out_ready`` is held low, a band takes an event in every slot in which
+it is offered one (a slot that the scrubber takes aside) until its output FIFO
+holds eight events, and ``ev_ready`` then stays low until an event leaves. By
+then the band's skid buffer at the top holds two events, and the merge's beat,
+spare and output registers hold up to three more, at most one a beat. A band
+whose events all arrive during the stall therefore takes 10 to 13 of them, and
+one that starts later than the others can have none in the merge. When
+``out_ready`` rises, those three beats leave first, and each band's events
+follow in acceptance order.
+
 Measurement and suppression
 ---------------------------
 
@@ -547,7 +569,10 @@ Every layout, sign-off run and hand-off view in this repository is built from
 it. A later change to ``rtl/`` needs a reason from a sign-off report, a row of
 the review table or a failing test, and is made as an ECO.
 
-One weakness is known at the freeze: under long output stalls the
-partition's output FIFO holds at most seven events, one fewer than its eight
-entries. The cause in the credit logic has not been traced. It stands in the
-README's open items until such an ECO.
+At the freeze every partition holds eight events in its output FIFO under
+a long output stall, as section Output FIFO gives. The stall run of the
+testbench (``+test=stall``, commit ffe6515) shows it for every band, from idle
+and from full traffic, and closes row R-1 of the review table. It does not
+reproduce the limit of seven that an earlier run record reported, so the RTL
+was not changed. The same run fails on copies of the RTL that hold seven
+events, which ``tests/cases/bench`` keeps as patches.
