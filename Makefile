@@ -24,13 +24,20 @@ bench:
 ci:
 	bash scripts/ci.sh
 
-# Every level from the RTL to GDS, then the whole sign-off run of each and the project's own checks
+# Every level from the RTL to GDS, then the whole sign-off run of each and the
+# project's own checks. The partition's sign-off runs beside the top's layout,
+# and the top's after it, since its levels check reads the partition's report.
 signoff:
 	$(MAKE) band-gds band-views
-	signoff run signoff/aff_band.toml --out build/signoff/aff_band
+	$(MAKE) -j2 signoff-band top-layout
+	signoff run signoff/aff_top.toml --record --out build/signoff/aff_top
+	$(MAKE) -k checks power-reports bist-summary
+
+signoff-band:
+	signoff run signoff/aff_band.toml --record --out build/signoff/aff_band
+
+top-layout:
 	$(MAKE) top-eco top-gds top-views
-	signoff run signoff/aff_top.toml --out build/signoff/aff_top
-	$(MAKE) checks
 
 # Hand-off of both levels from the sign-off run of each (SIGNOFF_OUT) alone. The
 # layouts, abstracts and Liberty views are taken only where their hashes tie them
@@ -62,4 +69,4 @@ handoff-selftest:
 -include model/model.mk
 -include scripts/checks.mk
 
-.PHONY: help bench ci signoff handoff port-timing handoff-selftest
+.PHONY: help bench ci signoff signoff-band top-layout handoff port-timing handoff-selftest

@@ -363,26 +363,68 @@ adds are removed, with 2,393 flip-flops, against the planned 12,500.
 Floorplan
 ---------
 
-A partition is 1,105.44 um wide and 1,837.08 um tall (run 023). Its
-four banks (784.48 x 336.46 um each) stack in one column against the west
-edge as two facing pairs: bank 0 (MX) and bank 1 (R0) face channel A, bank 2
-(MX) and bank 3 (R0) face channel B. Each channel is 98.28 um high and holds
-only its two banks' read-data, write and BIST registers, in front of the pins.
-The spine on the east, 300 um wide, carries the pipeline from the event pins
-on the south edge to the output pins on the north edge, with the write in
-flight at mid-height between the channels. The prediction table sits as an
-array of 52 rows above the north bank. Metal5 is horizontal and the banks
-block Metal1 to Metal4, so every north-south net uses Metal2 or Metal4 in the
-spine. About 1,080 nets cross the spine between the write in flight and
-channel B, so the spine needs its 1,250 vertical tracks: at 203 um (846
-tracks) detailed routing did not converge (runs 022 and 023).
+The partition's four banks (784.48 x 336.46 um each) are turned in a 2 x 2
+around a centre column, so that every pin edge faces it: banks 0 and 2 stand
+against the west edge in R90 with their pins east, banks 1 and 3 against the
+east edge in MXR90 with their pins west, in the same bit order. Banks 0 and 1
+are the south pair, on the core's south edge; banks 2 and 3 the north pair.
+The column between them is 313.96 um wide (298.84 um of rows inside the
+halos). A centre band of seven rows between the pairs holds the write in
+flight (``forward_word``) with the forwarding select, and the north band above
+the north pair holds the prediction table as an array of 52 rows, with 16 more
+rows for the logic around it. The read-data, write and BIST registers of each
+bank are placed beside its pins, in the row nearest each pin and at most
+30 um from the halo. The input register sits at the column's south end
+under the event pins, the output FIFO and the other interfaces at its north
+end under the north pins.
+
+The outline follows from the utilization target and the column:
+
+==============================  ===========================================
+Item                            Value
+==============================  ===========================================
+column width                    313.96 um, so that a VDD strap of the
+                                TopMetal1 grid (50.4 um per rail) crosses
+                                each bank's 38.8 um periphery supply strip
+core                            986.88 x 1,878.66 um (2,056 sites, 497 rows)
+core less the banks             798,436 um2
+cells at 56%                    447,000 um2 (446,096 um2 at global route,
+                                run 032)
+die                             1,000.32 x 1,893.78 um, 1,894,376 um2,
+                                aspect 1.89 (goal: at most 1,935,000 um2)
+north band                      68 rows (the table's 52 and 16); 54 rows
+                                filled to 84% and overflowed (run 030)
+==============================  ===========================================
+
+Every net between the north and the south of the partition passes the
+column on Metal2 or Metal4, since the banks block Metal1 to Metal4. The global
+route stage counts the nets whose pins lie on both sides of a line across the
+column at each bank's quarter, middle and three-quarter heights, against the
+column's vertical tracks less the router's reserves (20% of Metal2, 5% of
+Metal4): at most 590 nets cross against 1,144 tracks (run 031), where the
+column floorplan had 1,034 against 846 and did not route.
+
+The S3 forwarding loop runs from a bank's read register to the select and
+the write register in the centre band. The farthest read register (a north
+bank's last bit) lies about 790 um above the centre band and up to 150 um
+from the column's centre, so the loop is one leg of at most about 0.94 mm,
+against 1.12 mm in the column floorplan's run 023. The write data then leave
+the centre band for the banks in S4, which has a whole cycle. The read path
+from each bank is 7.35 ns of clock-to-output into a register beside its pin.
+
+The partition's grid is TopMetal1 straps 4 um wide, 50.4 um apart per rail,
+which are its supply pins. The turned banks' Metal4 supply pins run east-west
+at a 5.62 um pitch, and each TopMetal1 strap that crosses a bank joins every
+pin of its rail under it by a via stack (Via4, Metal5, TopVia1). The
+periphery's ``VDD!`` pins reach only 38.8 um in from the pin edge, and the
+column width places a VDD strap across that strip in each bank (688 to 816
+stack vias on it per bank, run 032). The power grid stage stops if a bank's
+``VDD!`` pins have none.
 
 The utilization target is 56% of the final partition: standard cells over
-the core less the banks. The spine's width leaves the partition at 48.5%
-after global routing (run 023), a miss that stands in the pending list.
-Global placement leaves about 81% of the final figure and detailed placement
-about 89%, so the floorplan check holds the earlier stages to 56% divided by
-1.23 and by 1.12.
+the core less the banks. Global placement leaves about 81% of the final
+figure and detailed placement about 89%, so the floorplan check holds the
+earlier stages to 56% divided by 1.23 and by 1.12.
 
 The top places the four partitions side by side along the south, at most
 40 um apart, above a 30.24 um south margin for the event nets and the south supply
@@ -391,9 +433,7 @@ SRAMs (pins facing south, a gap between them for the output bus). The
 partition grew from the planned 950 um to 1,105.44 um, so the block is about
 4.6 mm wide; the top's run records give its current outline.
 
-The partition's grid is TopMetal1 straps 4 um wide, 50.4 um apart per rail,
-which are its supply pins, and Metal5 stripes across each bank's Metal4
-supply pins. Over the partitions the top has TopMetal2 straps directly above
+Over the partitions the top has TopMetal2 straps directly above
 the partition's straps of the same rail, joined along their length. The
 static drop limit of 2% per rail at 1.25 times the peak workload's power is
 shared by the two levels, so each is held to 0.8% at the workload's power

@@ -51,6 +51,12 @@ set channel [expr {$band_pitch - $band_width}]
 set side_margin [snap_up 20.0 $track_x]
 set south_margin [snap_up 30.0 $track_y]
 set band_top [expr {$south_margin + $band_height}]
+# The strip holds the estimator SRAMs (136.97 um tall, a 10 um halo on each
+# side) against its north edge, under the north supply buses, and the rows
+# below them for the estimator, the merge and the partitions' observation
+# FIFOs, which the partitions' north pin nets and the clock trunks cross. Cut
+# to 260 um (26 rows below the SRAMs), global routing had not converged after
+# 345 congestion iterations.
 set strip_height 300.0
 set die_width [expr {2 * $side_margin + 3 * $band_pitch + $band_width}]
 set die_height [snap_up [expr {$band_top + $strip_height}] $track_y]

@@ -16,23 +16,40 @@ scan-shift:
 	scripts/scan_shift.sh aff_band $(BAND_FINAL)
 	scripts/scan_shift.sh aff_top $(TOP_FINAL) $(BAND_FINAL)
 
-# Judge supply EM of each level at 1.25 times signoff's currents
+# Judge supply EM of each level at 1.25 times signoff's currents. A level whose
+# miss stands in signoff/pending (em_LEVEL) is reported open, and a listed
+# level that passes fails, so that its row is removed.
 em:
 	@mkdir -p $(CHECKS_BUILD)/em
 	@failed=0; \
 	for level in aff_band aff_top; do \
 	  echo "=== em $$level"; \
+	  status=0; \
 	  LAYOUT=$(SIGNOFF_OUT)/$$level/layout/final.odb CURRENTS="$$(ls $(SIGNOFF_OUT)/$$level/ir/*.current.csv 2>/dev/null)" \
-	    $(CHECKS_OPENROAD) scripts/em_check.tcl > $(CHECKS_BUILD)/em/$$level.log 2>&1 || failed=1; \
+	    $(CHECKS_OPENROAD) scripts/em_check.tcl > $(CHECKS_BUILD)/em/$$level.log 2>&1 || status=1; \
 	  grep -E "^(em_check|FIGURE)" $(CHECKS_BUILD)/em/$$level.log || tail -n 5 $(CHECKS_BUILD)/em/$$level.log; \
+	  listed=$$(grep -c "^em_$$level " signoff/pending || true); \
+	  if [ $$status = 1 ] && ! grep -q "em_check: FAIL" $(CHECKS_BUILD)/em/$$level.log; then \
+	    echo "=== em $$level could not run"; failed=1; \
+	  elif [ $$status = 1 ] && [ $$listed = 1 ]; then \
+	    echo "=== em $$level OPEN: listed in signoff/pending"; \
+	  elif [ $$status = 1 ]; then \
+	    failed=1; \
+	  elif [ $$listed = 1 ]; then \
+	    echo "=== em $$level passes, but signoff/pending still lists em_$$level"; failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
+
+# Hold the signed-off partition to the floorplan targets, utilization among them
+floorplan:
+	$(MAKE) --no-print-directory band-check BAND_CHECKED=$(SIGNOFF_OUT)/aff_band/layout/final.odb
 
 # Time setup and hold across the hierarchy in every mode, slow and fast
 flat-timing:
 	scripts/flat_timing.sh $(TOP_FINAL) $(BAND_FINAL) $(SIGNOFF_OUT)/aff_top/parasitics $(SIGNOFF_OUT)/aff_band/parasitics
 
-checks: four-state scan-shift em flat-timing
+checks: four-state scan-shift em flat-timing floorplan
 
 # Write IR drop and supply EM of both levels at 1.25 times the workload
 REPORTS ?= build/reports
@@ -70,4 +87,4 @@ checks-selftest:
 	$(call expect_failure,bist_summary,scripts/bist_summary.py $(CASES)/bist_wrong_flag $(SELFTEST)/bist_summary.txt aff_top,register MBIST_FAIL \(014\) reads 00010040)
 	$(call expect_failure,flat_timing,FLAT_TIMING_BUILD=$(SELFTEST)/flat_timing SDC_DIR=$(CASES)/flat_timing scripts/flat_timing.sh $(CASES)/flat_timing/top.v $(CASES)/flat_timing/band.v,has negative slack)
 
-.PHONY: four-state scan-shift em flat-timing checks power-reports bist-summary checks-selftest
+.PHONY: four-state scan-shift em flat-timing floorplan checks power-reports bist-summary checks-selftest
