@@ -60,6 +60,12 @@ power-reports:
 bist-summary:
 	scripts/bist_summary.py $(SIGNOFF_OUT) $(REPORTS)/bist_summary.txt
 
+# Run the memory BIST on both final netlists together
+bist-final:
+	BIST_FINAL_BUILD=$(CHECKS_BUILD)/bist_final scripts/bist_final.sh $(TOP_FINAL) $(BAND_FINAL)
+
+checks: bist-final
+
 # Run each check on a bad input, where it must fail on the fault put in
 SELFTEST := $(CHECKS_BUILD)/selftest
 CASES := tests/cases/checks
@@ -86,5 +92,9 @@ checks-selftest:
 	$(call expect_failure,power_reports,scripts/power_reports.py $(CASES)/signoff_without_ir $(SELFTEST)/power_reports,FAIL cannot run.*aff_band/ir is missing)
 	$(call expect_failure,bist_summary,scripts/bist_summary.py $(CASES)/bist_wrong_flag $(SELFTEST)/bist_summary.txt aff_top,register MBIST_FAIL \(014\) reads 00010040)
 	$(call expect_failure,flat_timing,FLAT_TIMING_BUILD=$(SELFTEST)/flat_timing SDC_DIR=$(CASES)/flat_timing scripts/flat_timing.sh $(CASES)/flat_timing/top.v $(CASES)/flat_timing/band.v,has negative slack)
+	@mkdir -p $(SELFTEST)/bist_final
+	sed -f tests/cases/bist_final/band_fail_flag_open.sed $(BAND_FINAL) > $(SELFTEST)/bist_final/band.v
+	$(call expect_failure,bist_final,BIST_FINAL_BUILD=$(SELFTEST)/bist_final/run scripts/bist_final.sh $(TOP_FINAL) $(SELFTEST)/bist_final/band.v,register MBIST_FAIL \(014\) reads 00010000)
 
 .PHONY: four-state scan-shift em flat-timing floorplan checks power-reports bist-summary checks-selftest
+.PHONY: bist-final
