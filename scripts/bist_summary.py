@@ -2,6 +2,7 @@
 # Memory BIST runs on the final netlists
 
 import hashlib
+import os
 import re
 import sys
 from pathlib import Path
@@ -35,6 +36,60 @@ def fail_bit(path):
     if estimator:
         return 16 + "ab".index(estimator.group(1)), f"estimator SRAM {estimator.group(1).upper()}"
     return None, path
+
+
+# Judge one run from its log
+def judge(log, test):
+    text = log.read_text()
+    command_file = Path(str(log) + ".cmd")
+    command = command_file.read_text() if command_file.exists() else ""
+    seeds = re.findall(r"\+verilator\+seed\+(\d+)", command)
+    reset = re.search(r"\+verilator\+rand\+reset\+(\d)", command)
+    start = {"0": "zeros", "1": "ones", "2": f"random, seed {seeds[-1] if seeds else '?'}"}.get(
+        reset.group(1) if reset else "", "unknown")
+    problems = []
+
+    # Read the march, its end and the bench's verdict
+    march = re.search(r"mbist: march on all (\d+) SRAMs, stuck-at cells in ([0-9a-fA-F]+)", text)
+    done = re.search(r"mbist: done (\d+) cycles after the core reset was released, mbist_fail (\S+)", text)
+    ending = re.search(r"^\[.*\] (\d+) errors, (\d+) cycles$", text, re.MULTILINE)
+    if not march or not done or not ending:
+        problems.append("the log lacks the march, its end or the bench's count of errors")
+        return [start, "?", "?", "?", "?", "?"], problems
+    srams = int(march.group(1))
+    mask = int(march.group(2), 16)
+    if srams != SRAM_COUNT:
+        problems.append(f"the march covers {srams} SRAMs, not {SRAM_COUNT}")
+    errors = re.findall(r"^ERROR .*$", text, re.MULTILINE)
+    problems += errors
+    if int(ending.group(1)) != 0 or "BENCH PASS" not in text:
+        problems.append(f"the bench counts {ending.group(1)} errors and does not pass")
+
+    # Match the stuck cells put in against the flags that the bench expects
+    injected = []
+    for path, word, bit, value in re.findall(r"^SRAM fault: (\S+), word (\d+) bit (\d+) stuck at (\d)", text,
+                                             re.MULTILINE):
+        number, name = fail_bit(path)
+        if number is None:
+            problems.append(f"a stuck cell in {path}, which is no known SRAM")
+            continue
+        injected.append((number, name))
+        detail = f"{name}: word {word} bit {bit} stuck at {value}"
+        if detail not in details:
+            details.append(detail)
+    injected_mask = sum(1 << number for number, name in injected)
+    if injected_mask != mask:
+        problems.append(f"stuck cells put in at flags {injected_mask:05x}, but the bench expects {mask:05x}")
+    if test == "mbist_fault":
+        banks = [number for number, name in injected if number < 16]
+        estimators = [number for number, name in injected if number >= 16]
+        if len(banks) != 1 or len(estimators) != 1:
+            problems.append(f"{len(banks)} map banks and {len(estimators)} estimator SRAMs are faulty, "
+                            "not one of each")
+    if done.group(2) != ("1" if mask else "0"):
+        problems.append(f"mbist_fail is {done.group(2)} with stuck cells at {mask:05x}")
+    return [start, str(srams), ", ".join(name for number, name in injected) or "none", done.group(1), done.group(2),
+            f"{mask:05x}"], problems
 
 
 if len(sys.argv) < 3:
@@ -80,73 +135,71 @@ for level in levels:
                  + ("with SDF" if delays == "yes" else "zero delay, no SDF"))
 
     for log in logs:
-        text = log.read_text()
-        command_file = Path(str(log) + ".cmd")
-        command = command_file.read_text() if command_file.exists() else ""
-        seeds = re.findall(r"\+verilator\+seed\+(\d+)", command)
-        reset = re.search(r"\+verilator\+rand\+reset\+(\d)", command)
-        start = {"0": "zeros", "1": "ones", "2": f"random, seed {seeds[-1] if seeds else '?'}"}.get(
-            reset.group(1) if reset else "", "unknown")
         test = re.search(r"run\.test=(mbist_\w+)", log.name).group(1)
-        problems = []
-
-        # Read the march, its end and the bench's verdict
-        march = re.search(r"mbist: march on all (\d+) SRAMs, stuck-at cells in ([0-9a-fA-F]+)", text)
-        done = re.search(r"mbist: done (\d+) cycles after the core reset was released, mbist_fail (\S+)", text)
-        ending = re.search(r"^\[.*\] (\d+) errors, (\d+) cycles$", text, re.MULTILINE)
-        if not march or not done or not ending:
-            problems.append("the log lacks the march, its end or the bench's count of errors")
-            rows.append([level, simulated, other, delays, test, start, "?", "?", "?", "?", "?", "FAIL"])
-            faults.append((level, log.name, problems))
-            continue
-        srams = int(march.group(1))
-        mask = int(march.group(2), 16)
-        if srams != SRAM_COUNT:
-            problems.append(f"the march covers {srams} SRAMs, not {SRAM_COUNT}")
+        row, problems = judge(log, test)
+        text = log.read_text()
         if "SIGNOFF netlist" not in text:
             problems.append("the run does not say that it simulated a netlist")
         places = re.findall(r"^SIGNOFF place aff_tb\.(\S+)\.signoff_place$", text, re.MULTILINE)
         if places and places != placed.setdefault(level, places):
             problems.append(f"the netlist stands at {', '.join(places)}, unlike the level's other runs")
-        errors = re.findall(r"^ERROR .*$", text, re.MULTILINE)
-        problems += errors
-        if int(ending.group(1)) != 0 or "BENCH PASS" not in text:
-            problems.append(f"the bench counts {ending.group(1)} errors and does not pass")
-
-        # Match the stuck cells put in against the flags that the bench expects
-        injected = []
-        for path, word, bit, value in re.findall(r"^SRAM fault: (\S+), word (\d+) bit (\d+) stuck at (\d)", text,
-                                                 re.MULTILINE):
-            number, name = fail_bit(path)
-            if number is None:
-                problems.append(f"a stuck cell in {path}, which is no known SRAM")
-                continue
-            injected.append((number, name))
-            detail = f"{name}: word {word} bit {bit} stuck at {value}"
-            if detail not in details:
-                details.append(detail)
-        injected_mask = sum(1 << number for number, name in injected)
-        if injected_mask != mask:
-            problems.append(f"stuck cells put in at flags {injected_mask:05x}, but the bench expects {mask:05x}")
-        if test == "mbist_fault":
-            banks = [number for number, name in injected if number < 16]
-            estimators = [number for number, name in injected if number >= 16]
-            if len(banks) != 1 or len(estimators) != 1:
-                problems.append(f"{len(banks)} map banks and {len(estimators)} estimator SRAMs are faulty, "
-                                "not one of each")
-        if done.group(2) != ("1" if mask else "0"):
-            problems.append(f"mbist_fail is {done.group(2)} with stuck cells at {mask:05x}")
-
-        verdict = "pass" if not problems else "FAIL"
-        rows.append([level, simulated, other, delays, test, start, str(srams),
-                     ", ".join(name for number, name in injected) or "none",
-                     done.group(1), done.group(2), f"{mask:05x}", verdict])
+        rows.append([level, simulated, other, delays, test] + row + ["pass" if not problems else "FAIL"])
         if problems:
             faults.append((level, log.name, problems))
+
+# Add the run of both final netlists together (scripts/bist_final.sh), when
+# both levels are summarised and that run exists
+combined = Path(os.environ.get("BIST_FINAL_BUILD", "build/checks/bist_final"))
+combined_note = None
+if sorted(levels) == sorted(LEVELS):
+    record_file = combined / "record.txt"
+    if not record_file.exists():
+        combined_note = f"both: no run of both final netlists together in {combined}"
+    else:
+        say(f"reading {combined}")
+        record = record_file.read_text()
+        problems = []
+        simulated = []
+        sources = []
+        for module in ("aff_top", "aff_band"):
+            found = re.search(rf"^netlist {module} (\S+) sha256 ([0-9a-f]{{64}})$", record, re.MULTILINE)
+            if not found:
+                problems.append(f"{record_file} names no {module} netlist with its sha256")
+                continue
+            signed_off = signoff_out / module / "layout/final.v"
+            digest = hashlib.sha256(signed_off.read_bytes()).hexdigest() if signed_off.exists() else "missing"
+            if found.group(2) != digest:
+                problems.append(f"the run simulated {found.group(1)} (sha256 {found.group(2)[:16]}), not the "
+                                f"netlist of the sign-off run {signed_off} (sha256 {digest[:16]})")
+            simulated.append(f"{module} {Path(found.group(1)).name} {found.group(2)[:8]}")
+            sources.append(f"{found.group(1)} (sha256 {found.group(2)[:16]})")
+        srams = re.search(r"^srams (\d+)$", record, re.MULTILINE)
+        if not srams or int(srams.group(1)) != SRAM_COUNT:
+            problems.append(f"the netlists hold {srams.group(1) if srams else 'no counted'} SRAMs, not {SRAM_COUNT}")
+        verdict = re.findall(r"^BIST_FINAL .*$", record, re.MULTILINE)
+        if verdict != ["BIST_FINAL PASS"]:
+            problems.append(f"scripts/bist_final.sh ended with {' '.join(verdict) or 'no verdict'}")
+        if problems:
+            faults.append(("both", record_file.name, problems))
+        combined_note = (f"both: {' with '.join(sources)} in each of its partitions, simulated together in Verilator with "
+                         f"cell models from the kit's Liberty, zero delay, no SDF; logs in {combined}")
+        for test in ("mbist_pass", "mbist_fault"):
+            log = combined / f"{test}.log"
+            if not log.exists():
+                log_problems = [f"{log} is missing"]
+                row = ["?"] * 6
+            else:
+                row, log_problems = judge(log, test)
+            rows.append(["both", " + ".join(simulated), "none", "none", test] + row
+                        + ["pass" if not log_problems and not problems else "FAIL"])
+            if log_problems:
+                faults.append(("both", log.name, log_problems))
 
 lines = ["Memory BIST on the final netlists", ""]
 for note, level in zip(notes, levels):
     lines.append(note + (f"; the netlist stands at {', '.join(placed[level])}" if level in placed else ""))
+if combined_note:
+    lines.append(combined_note)
 lines.append("")
 lines.append(table(["level", "netlist", "other level", "SDF", "test", "start state", "SRAMs", "stuck cells",
                     "cycles to done", "mbist_fail",
@@ -165,4 +218,5 @@ print("\n".join(lines))
 if faults:
     say(f"FAIL {len(faults)} BIST runs failed; summary in {out_file}")
     sys.exit(1)
-say(f"PASS {len(rows)} BIST runs on the final netlists of {', '.join(levels)}; summary in {out_file}")
+say(f"PASS {len(rows)} BIST runs on the final netlists of {', '.join(levels)}"
+    + (" and of both together" if any(row[0] == "both" for row in rows) else "") + f"; summary in {out_file}")
