@@ -3,6 +3,7 @@
 
 import hashlib
 import json
+import os
 import re
 import shutil
 import subprocess
@@ -153,6 +154,26 @@ for level in LEVELS:
 partition_gds = run_input("aff_band", r"build/aff_band/[^/]+\.gds")
 if reports["aff_top"]["inputs"].get(partition_gds[0]) != partition_gds[1]:
     fail(f"the top's sign-off run read another {partition_gds[0]} than the partition's")
+
+# Take the BIST runs of both final netlists together, where that run exists. It
+# must have passed on exactly the netlists handed off.
+combined = Path(os.environ.get("BIST_FINAL_BUILD", "build/checks/bist_final"))
+record_file = combined / "record.txt"
+if not record_file.exists():
+    say(f"no BIST run of both final netlists together in {combined}; the hand-off holds each level's runs alone")
+else:
+    record = record_file.read_text()
+    verdict = re.findall(r"^BIST_FINAL .*$", record, re.MULTILINE)
+    if verdict != ["BIST_FINAL PASS"]:
+        fail(f"the BIST run of both final netlists in {combined} ended with {' '.join(verdict) or 'no verdict'}")
+    for level in LEVELS:
+        netlist = signoff_out / level / "layout/final.v"
+        found = re.search(rf"^netlist {level} (\S+) sha256 ([0-9a-f]{{64}})$", record, re.MULTILINE)
+        if not found or found.group(2) != sha256(netlist):
+            fail(f"the BIST run in {combined} did not simulate {netlist}, the {level} netlist handed off")
+    for name in ("record.txt", "mbist_pass.log", "mbist_pass.log.cmd", "mbist_fault.log", "mbist_fault.log.cmd"):
+        take(combined / name, f"mbist/both_final/{name}")
+    say(f"BIST runs of both final netlists together from {combined}")
 
 # Copy everything into a fresh folder
 if handoff.exists():
