@@ -80,6 +80,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.hash
 	$(call top_run,3_pdn,$(TOP_OPENROAD) flow/top_pdn.tcl)
 	$(call top_checks,check_channels check_tm2_spacing)
 	@cat $(TOP_BUILD)/reports/pdn.txt
+	@python3 scripts/check_sources.py $(TOP_BUILD)/power_sources.toml signoff/aff_top.toml
 
 $(TOP_BUILD)/4_1_gplace.hash: $(TOP_BUILD)/3_pdn.odb FORCE
 	$(call top_hash,flow/top_global_place.tcl flow/scan_chains.tcl flow/load.tcl $(TOP_BUILD)/3_pdn.odb $(TOP_SDC) $(wildcard $(BAND_LIB_SLOW) $(BAND_LIB_FAST)))

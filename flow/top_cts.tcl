@@ -407,9 +407,12 @@ read_flow_constraints
 estimate_parasitics -placement
 timing_summary $reports/cts_before_repair.txt
 
-# Repair slew and capacitance, then setup, then hold with a margin at both corners
+# Repair slew and capacitance, then setup, then hold with a margin at both corners.
+# Sign-off read the register file's access-to-counter paths 0.58 ns slower than the
+# flow's own extraction did (-0.418 against +0.161 ns, run 033), so setup is repaired
+# with a margin of 0.6 ns here, at global route and in the ECO.
 repair_design -max_wire_length 800
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0.6 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 optimize_mirroring

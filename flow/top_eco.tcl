@@ -100,7 +100,7 @@ if {$edits ne ""} {
   source $edits
 }
 repair_design -max_wire_length 800
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0.6 -repair_tns 100
 
 # Repair hold with a wider margin than before routing. The repairs are timed on estimates
 # for the nets that they change, and a margin of 0.05 ns left the SRAM inputs 0.11 ns

@@ -61,7 +61,7 @@ estimate_parasitics -global_routing
 timing_summary $reports/groute_before_repair.txt
 global_route -start_incremental
 repair_design -max_wire_length 800
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0.6 -repair_tns 100
 # A hold margin of 0.1 ns: at 0.05 one scan hop between top registers
 # (u_mbist to pred_data) missed hold at the fast corner by 1.2 ps after
 # detailed routing (run 028's trial)

@@ -99,18 +99,19 @@ output_ns = [0.0, 4.0]
 
 # The six supply taps per rail on TopMetal2, three on each of the north and
 # south edges, where the top's power grid stage places them on the partition's
-# 1105.44 x 1837.08 um outline (its power_sources.toml)
+# 1000.32 x 1893.78 um outline (its power_sources.toml, which the stage holds
+# equal to this list)
 [power]
 mode = "func"
 sources.VDD = [
-  ["TopMetal2", 770.280, 0.500], ["TopMetal2", 770.280, 2167.120],
-  ["TopMetal2", 2355.240, 0.500], ["TopMetal2", 2355.240, 2167.120],
-  ["TopMetal2", 3802.920, 0.500], ["TopMetal2", 3802.920, 2167.120],
+  ["TopMetal2", 669.480, 0.500], ["TopMetal2", 669.480, 2223.820],
+  ["TopMetal2", 2145.000, 0.500], ["TopMetal2", 2145.000, 2223.820],
+  ["TopMetal2", 3487.560, 0.500], ["TopMetal2", 3487.560, 2223.820],
 ]
 sources.VSS = [
-  ["TopMetal2", 745.080, 0.500], ["TopMetal2", 745.080, 2167.120],
-  ["TopMetal2", 2330.040, 0.500], ["TopMetal2", 2330.040, 2167.120],
-  ["TopMetal2", 3828.120, 0.500], ["TopMetal2", 3828.120, 2167.120],
+  ["TopMetal2", 694.680, 0.500], ["TopMetal2", 694.680, 2223.820],
+  ["TopMetal2", 2119.800, 0.500], ["TopMetal2", 2119.800, 2223.820],
+  ["TopMetal2", 3462.360, 0.500], ["TopMetal2", 3462.360, 2223.820],
 ]
 
 # The kit's main DRC rules, as at a release of a block over 10,000 cells; the
