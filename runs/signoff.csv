@@ -3,33 +3,33 @@ aff_band,bench_latency_cycles,10
 aff_band,bench_mevents_per_s,200
 aff_band,bench_window_end_ns,232005
 aff_band,bench_window_start_ns,132005
-aff_band,cell_area_um2,459147
-aff_band,core_area_um2,1.98958e+06
-aff_band,die_area_um2,2.03078e+06
+aff_band,cell_area_um2,443969
+aff_band,core_area_um2,1.85401e+06
+aff_band,die_area_um2,1.89439e+06
 aff_band,excepted_endpoints,14
 aff_band,exceptions,6
-aff_band,hold_slack_ns,0.040535
+aff_band,hold_slack_ns,0.013051
 aff_band,max_delays_ns,5
 aff_band,period_ns,10
-aff_band,power_mw,24.3006
-aff_band,setup_slack_ns,0.204676
+aff_band,power_mw,21.5221
+aff_band,setup_slack_ns,0.288471
 aff_band,synth_cells,17534
 aff_band,timed_endpoints,28701
-aff_band,wire_length_um,2.32308e+06
+aff_band,wire_length_um,1.9273e+06
 aff_top,bench_latency_cycles,10
 aff_top,bench_mevents_per_s,200
 aff_top,bench_window_end_ns,232005
 aff_top,bench_window_start_ns,132005
-aff_top,cell_area_um2,312344
-aff_top,core_area_um2,9.57865e+06
-aff_top,die_area_um2,9.93117e+06
+aff_top,cell_area_um2,318286
+aff_top,core_area_um2,8.92541e+06
+aff_top,die_area_um2,9.25566e+06
 aff_top,excepted_endpoints,7834
 aff_top,exceptions,13
-aff_top,hold_slack_ns,0.01517
+aff_top,hold_slack_ns,0.110968
 aff_top,max_delays_ns,40
 aff_top,period_ns,10
-aff_top,power_mw,111.385
-aff_top,setup_slack_ns,0.308511
+aff_top,power_mw,100.501
+aff_top,setup_slack_ns,0.424798
 aff_top,synth_cells,11764
 aff_top,timed_endpoints,21463
-aff_top,wire_length_um,1.53046e+06
+aff_top,wire_length_um,1.52547e+06
