@@ -7,7 +7,8 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Every finding below was shown with a failing case and
 fixed in the plan, and the specification carries the fix. A second review of
 the fixed plan added Cases 1 to 3, and the models and the flow added the rows
-M-1, M-2 and P-1 to P-4.
+M-1, M-2 and P-1 to P-4. The review of the revised partition floorplan
+added FR-1 to FR-3, and a review of the first full pass R-1 to R-7.
 
 Each row names the bench run (by its plusargs), the model or the flow run
 that covers it. A row stays open until that run exists and passes. The status
@@ -237,7 +238,119 @@ results table.
        50 um at most, cut back to the strip and linked on TopMetal2 to the
        north buses.
      - EM check on the top's sign-off currents (runs 028 and 029)
-     - open: 1.34 of the bar on one Metal1 segment (run 029), almost unmoved by the straps; cause not found
+     - closed: 0.967 of the bar on the new layout (run 034); 1.34 in run 029, from the IR solver's lumping (row R-4)
+   * - FR-1
+     - Found by reading the revised partition floorplan. With a central
+       select and the write register at a far bank's pins, a bit at the far
+       end of a far bank runs about 1.45 mm to the select and back, 2.9 mm in
+       S3, against 1.12 mm in run 023, whose forwarding path was already the
+       worst.
+     - serious
+     - The forwarding select and the write register sit together in the
+       centre band, so S3 is one leg of at most about 0.94 mm; the write
+       reaches the banks in S4. Forwarding per bank stays the fallback.
+     - global-route and sign-off timing of the turned partition at slow,
+       forwarding paths listed (runs 031, 032, 033)
+     - closed: ``forward_word`` is the worst endpoint at global route
+       (+0.24 ns, run 031); sign-off's worst setup path, from
+       ``s2_forward`` to a bank's write register, meets by +0.288 ns
+       (run 034)
+   * - FR-2
+     - Found by reading the revised partition floorplan. A reordered column
+       at 56% leaves 166 um of band for the pipeline once the table and the
+       pin strips are in, so about 6,500 cells go back into a 200 um spine
+       with 833 vertical tracks, fewer than the 846 that did not converge.
+     - serious
+     - The reordered column is set aside; the banks are turned in a 2 x 2
+       around a centre column, every pin edge facing it.
+     - crossing counts at each bank's height against the column's tracks,
+       at global route (runs 031, 032)
+     - closed: at most 595 crossings against 1,144 tracks, overflow 0
+       (run 032)
+   * - FR-3
+     - Found by reading the revised partition floorplan. An outline of
+       1,000 x 1,920 um leaves 864,216 um2 beside the banks, so the cells
+       fill 53.1%, not 56%.
+     - moderate
+     - The outline is derived from the core that 56% needs: 497 rows of
+       986.88 um, die 1,000.32 x 1,893.78 um.
+     - utilization of the final partition (floorplan check) and the
+       die-area goal of sign-off (run 034)
+     - closed: see R-2
+   * - R-1
+     - Noted after the first full pass: the partition's output FIFO was
+       said to hold seven events under long stalls, one fewer than its
+       eight entries.
+     - moderate
+     - None needed in the RTL: the credit counts an accepted event from
+       acceptance until it leaves, and ``ev_ready`` is formed from that
+       count a cycle ahead, so eight are held. The specification (section
+       Output FIFO) now states what a band holds under a stall, 10 to 13
+       events counted at the ports, which is where seven was misread.
+     - ``+test=stall`` (five stall rounds, eight events per band counted
+       at the ports and their order); it fails on three broken RTL copies
+       (credit at seven, head counted twice, seven-entry FIFO)
+     - closed
+   * - R-2
+     - The column floorplan routed only at 49.2% utilization and
+       2,030,782 um2 of die, against 56% within one point and at most
+       1,935,000 um2.
+     - serious
+     - The turned 2 x 2 floorplan (rows FR-1 to FR-3). Its first try
+       overflowed in a north band of 54 rows (run 030); 68 rows route.
+     - floorplan check and sign-off of the partition (run 034)
+     - closed: 55.6%, 1,894,386 um2, SIGNOFF PASS (run 034)
+   * - R-3
+     - The top had to follow the new partition: channels, the six taps per
+       rail, trunks and the die-area goal of 9,480,000 um2.
+     - moderate
+     - The top's floorplan and grid are derived from the partition's
+       abstract; channels of 39.84 um, taps at the straps nearest 1/6, 1/2
+       and 5/6 of the width. The strip stays 300 um, since at 260 um global
+       routing did not converge.
+     - channel, trunk and TopMetal2 checks of the top flow; top sign-off
+       (run 034)
+     - closed: 39.84 um channels, 9,255,662 um2, SIGNOFF PASS (run 034)
+   * - R-4
+     - The top's worst EM segment carried 0.119 mA at 1.0 times into a node
+       inside a flop's supply finger, far more than the flop draws.
+     - moderate
+     - The IR solver joins every supply pin rectangle of a cell to one node
+       by edges that its per-segment current file leaves out; rail current
+       crosses a cell in those edges and re-enters at a finger. The EM
+       check also judged a rail segment over a finger at the finger's
+       length, which is fixed (box judged by its narrower side).
+     - EM check on sign-off's currents; its self-test ``em_rail_finger``
+     - closed: on the new layout the top's worst is 0.967 of the bar, a
+       Metal1 finger segment of the same kind (run 034); the solver's
+       lumping stays a known weakness
+   * - R-5
+     - Flat timing read -0.020 ns setup on a partition path that the
+       partition alone met by +0.205 ns, and -0.003 ns hold at fast.
+     - moderate
+     - The flat check read the kit's later Liberty revision in place of the
+       platform's, which the flow and sign-off read; every stage was 1 to
+       6% slower. Fixed in the check.
+     - flat timing check (runs 027 and 029 data, then run 034)
+     - closed: setup +0.315 ns, hold +0.018 ns (run 034)
+   * - R-6
+     - The top's ECO database left 13 clock trunk nets open, so the top was
+       signed off before its ECO.
+     - moderate
+     - The router dropped pieces of the trunks' routed wide-rule wires; the
+       ECO now takes every trunk's wire off with the changed nets and routes
+       the trunks afresh under their rule. The GDS, views and sign-off take
+       the ECO database.
+     - top sign-off of the ECO database (run 034)
+     - closed: SIGNOFF PASS, setup +0.425 ns, hold +0.111 ns (run 034)
+   * - R-7
+     - ``make signoff`` had never run from a clean checkout in one go.
+     - moderate
+     - Run once on a clean checkout, both levels from the RTL to GDS with
+       their ECOs, the whole sign-off run of each with ``--record``, and
+       every own check.
+     - runs 033 (stopped at the top's sign-off) and 034
+     - closed: both levels SIGNOFF PASS (run 034)
 
 The runs ``+test=workload``, ``+test=regs``, ``+test=errors``,
 ``+test=mbist_pass`` and ``+test=mbist_fault`` cover no finding here. They

@@ -426,12 +426,15 @@ the core less the banks. Global placement leaves about 81% of the final
 figure and detailed placement about 89%, so the floorplan check holds the
 earlier stages to 56% divided by 1.23 and by 1.12.
 
-The top places the four partitions side by side along the south, at most
-40 um apart, above a 30.24 um south margin for the event nets and the south supply
+The top places the four partitions side by side along the south, 39.84 um
+apart, above a 30.24 um south margin for the event nets and the south supply
 buses, with a 300 um strip to the north for the top's own logic and its two
-SRAMs (pins facing south, a gap between them for the output bus). The
-partition grew from the planned 950 um to 1,105.44 um, so the block is about
-4.6 mm wide; the top's run records give its current outline.
+SRAMs (pins facing south, a gap between them for the output bus). The block
+is 4,161.12 x 2,224.32 um (9,255,662 um2, against a goal of at most
+9,480,000 um2). The strip's height is set by the estimator SRAMs (136.97 um
+and their halos) under the north supply buses and by the routing below
+them, where the partitions' north pin nets and the clock trunks meet the
+top's logic: cut to 260 um, the top's global routing did not converge.
 
 Over the partitions the top has TopMetal2 straps directly above
 the partition's straps of the same rail, joined along their length. The

@@ -95,3 +95,8 @@ is not split per bank.
 
 Not run here: sign-off of runs 031 and 032 (run 033 signs off the partition
 from a clean checkout).
+
+.. image:: 032-band-route.png
+
+Run 032 after detailed routing: the banks' supply via stacks show on the
+TopMetal1 straps, the table fills the north band, the pipeline the column.

@@ -17,3 +17,9 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct,notes
 027,2026-12-25,aff_band,signoff,0.205,0.000,0.041,0,0,459147,49.2,rebuilt from global placement: every port buffered; gated branches rebuilt and balanced; crossings end on a local buffer; 0.3 ns setup margin; ECO buffers bank pins per net; SIGNOFF PASS with 28 passed; clock slew 67 ps; port skew 0.336 ns; IR 0.041 %; EM 0.71 of bar
 028,2026-12-25,aff_top,signoff,0.309,0.000,0.015,0,0,312344,29.0,on run 027 partition views; strip straps in the channels cut back to the strip; hold margin 0.1 ns at global route; SIGNOFF PASS with 30 passed and levels passed; IR 0.275 %; EM top 1.36 of bar (one Metal1 segment); flat timing -0.020 setup and -0.003 hold
 029,2026-12-25,aff_top,signoff,0.309,0.000,0.015,0,0,312344,29.0,strip straps linked on TopMetal2 to the north buses; same placement and routing as 028; SIGNOFF PASS with 30 passed; IR 0.273 %; EM top 1.34 of bar (unmoved); flat timing -0.020 setup and -0.003 hold
+030,2026-12-25,aff_band,groute,,,,15079,,441672,53.8,2 x 2 turned floorplan on 503 rows with a 54-row north band; the north band filled to 84% overflowed horizontally and the router took table nets over the north-west bank
+031,2026-12-25,aff_band,route,0.761,0.000,0.045,0,0,446449,54.4,2 x 2 on 503 rows; south pair on the core edge; centre band 7 rows; north band 74 rows; at most 590 column crossings against 1144 tracks; 0 router markers; ECO and views clean (54.6% after ECO)
+032,2026-12-25,aff_band,groute,0.516,0.000,,0,,439019,55.0,2 x 2 on 497 rows with a 68-row north band; at most 595 column crossings against 1144 tracks; routed to 0 markers and 55.6% after the ECO; a sign-off run of this layout passed every check but the goals and record rows that the clean run updates
+033,2026-12-25,aff_top,signoff,-0.418,,0.117,0,0,318041,,clean make signoff of commit 605faa5; partition identical to run 032 and SIGNOFF PASS with 28 passed; top SIGNOFF FAIL on ir (taps of the old outline) and slack (register bridge to register file counters; flow read +0.161 ns)
+034,2026-12-26,aff_band,signoff,0.288,0.000,0.013,0,0,443969,55.6,clean make signoff of commit 2ecf69d; 2 x 2 floorplan; SIGNOFF PASS with 28 passed; die 1894386 um2; IR 0.042 %; EM 0.415 of bar; power 21.5 mW
+034,2026-12-26,aff_top,signoff,0.425,0.000,0.111,0,0,318286,32.2,clean make signoff of commit 2ecf69d; 0.6 ns setup margin in the top's repairs; taps of the new outline; signed off on the ECO database; SIGNOFF PASS with 29 passed; die 9255662 um2; IR 0.250 %; EM 0.967 of bar; flat timing +0.315 / +0.018 ns; power 100.5 mW
