@@ -9,38 +9,40 @@ port and the memory BIST lies north of them. The ports, registers and
 outcomes are in the interface description. This note gives what you need to
 place, supply, clock, reset, time and test the block in the chip.
 
-Every figure below names the run that made it: run 027 for the partition and
-run 029 for the top. The partition's outline is about to change with a new
-floorplan, which moves the block's outline, its pins and its supply figures.
-``make handoff`` writes them again from the release run, in the hand-off's
-``reports/`` folder (``pins.txt``, ``port_timing.txt``, ``ir_em.txt`` and
-``bist_summary.txt``), and those reports take precedence over the figures here.
+Every figure below comes from run 034, the clean ``make signoff`` of both
+levels at commit 2ecf69d, and from the hand-off that ``make handoff`` gathered
+from it. Each hand-off writes these figures again in its ``reports/`` folder
+(``pins.txt``, ``port_timing.txt``, ``ir_em.txt`` and ``bist_summary.txt``),
+and those reports take precedence over the figures here.
 
 Outline and pins
 ----------------
 
-The block is 4,581.60 um wide and 2,167.62 um tall (run 029). Each partition is
-1,105.44 um wide and 1,837.08 um tall (run 027), and the channels between
-partitions are 39.84 um wide. The block's signals use layers up to TopMetal1,
+The block is 4,161.12 um wide and 2,224.32 um tall (run 034). Each partition is
+1,000.32 um wide and 1,893.78 um tall, with its four map SRAMs turned in a
+2 x 2 around a centre column. The partitions are placed 1,040.16 um apart, so
+the channels between them are 39.84 um wide, and the top strip above them is
+300.30 um tall (run 034). The block's signals use layers up to TopMetal1,
 and TopMetal2 carries the supply alone. All pins are on Metal2 to Metal4 at
-the block's edge. Positions are the pin centres, in um from the block's
-lower left corner (run 029).
+the block's edge, 136 on the south edge, 70 on the north and 133 on the west.
+Positions are the pin centres, in um from the block's lower left corner
+(run 034).
 
 =====  ===========================================  =======================
 Edge   Pins                                         Position
 =====  ===========================================  =======================
-south  ``ev_valid[0]``, ``ev_data[31:0]``,            x 939.84 to 1,003.20
+south  ``ev_valid[0]``, ``ev_data[31:0]``,            x 487.68 to 551.04
        ``ev_ready[0]``
-south  band 1 (``ev_data[63:32]``)                  x 2,085.12 to 2,148.48
-south  band 2 (``ev_data[95:64]``)                  x 3,230.40 to 3,293.76
-south  band 3 (``ev_data[127:96]``)                 x 4,375.68 to 4,439.04
-north  ``core_clk``                                 x 2,261.76
-north  ``out_data``, ``out_keep``, ``out_valid``,     x 2,262.72 to 2,319.36
+south  band 1 (``ev_data[63:32]``)                  x 1,527.84 to 1,591.20
+south  band 2 (``ev_data[95:64]``)                  x 2,568.00 to 2,631.36
+south  band 3 (``ev_data[127:96]``)                 x 3,608.16 to 3,671.52
+north  ``core_clk``                                 x 2,051.52
+north  ``out_data``, ``out_keep``, ``out_valid``,     x 2,052.48 to 2,109.12
        ``out_ready``
-north  ``core_rst_n``                               x 2,320.32
-west   ``hclk``, ``hresetn``, the AHB-Lite           y 1,871.52 to 1,976.52
+north  ``core_rst_n``                               x 2,110.08
+west   ``hclk``, ``hresetn``, the AHB-Lite           y 1,928.64 to 2,033.64
        signals, ``mbist_*``, ``scan_*``
-west   ``scan_in[19:16]``, ``htrans[0]``,            y 2,160.48 to 2,165.52
+west   ``scan_in[19:16]``, ``htrans[0]``,            y 2,217.60 to 2,222.64
        ``haddr[1:0]``
 east   none
 =====  ===========================================  =======================
@@ -55,21 +57,22 @@ Supply
 ------
 
 The supply enters at six taps per rail, all on TopMetal2 and 16 um wide,
-three on the north edge and three on the south edge (run 029). You must
+three on the north edge and three on the south edge (run 034). You must
 connect every tap, because the IR drop figures below assume all six as ideal
 sources.
 
 ====  ==========================================  ================================
 Rail  Tap x (um)                                  Pin depth from the edge (um)
 ====  ==========================================  ================================
-VDD   762.28, 2,347.24, 3,794.92 (left edges)     44.04 north, 28.24 south
-VSS   737.08, 2,322.04, 3,820.12 (left edges)     21.70 north, 12.41 south
+VDD   661.48, 2,137.00, 3,479.56 (left edges)     44.04 north, 28.24 south
+VSS   686.68, 2,111.80, 3,454.36 (left edges)     21.70 north, 12.41 south
 ====  ==========================================  ================================
 
-Inside the block, TopMetal2 straps run north to south above each partition's
-TopMetal1 straps of the same rail (4 um wide, 50.4 um apart per rail) and
-TopMetal1 buses join them to the taps along the top strip and the 30 um south
-margin. Keep chip-level TopMetal2 out of the block's outline.
+Inside the block, 156 TopMetal2 straps run north to south above the
+partitions' TopMetal1 straps of the same rail (4 um wide, 50.4 um apart per
+rail), and TopMetal1 buses join them to the taps along the top strip and the
+30.24 um south margin (run 034). Keep chip-level TopMetal2 out of the block's
+outline.
 
 Clocks
 ------
@@ -86,9 +89,10 @@ and every crossing inside the block goes through its own synchronizers, so no
 timing relation between them is needed. The block contains its own clock
 trees. The port budgets below count from the clock at a register clock pin
 inside the block (the registers' mean arrival), not from the clock port. At
-the slow corner ``core_clk`` arrives there 3.996 ns after the port edge
-(3.615 ns early), at the fast corner 1.723 ns (1.559 ns early). ``hclk``
-arrives 0.459 ns after its port edge at slow and 0.192 ns at fast (run 029).
+the slow corner ``core_clk`` arrives there 3.285 ns after the port edge
+(2.972 ns early), at the fast corner 1.422 ns (1.287 ns early). ``hclk``
+arrives 0.458 ns after its port edge at slow (0.414 ns early) and 0.194 ns at
+fast (0.175 ns early), as ``reports/port_timing.txt`` gives for run 034.
 Your clock tree must deliver the readout's and the formatter's clocks with
 the same insertion delay, or you must shift the budgets by the difference.
 
@@ -126,38 +130,45 @@ scan shift     shift     ``scan_mode`` = 1, ``scan_en`` and ``mbist_en`` free
 Tie ``scan_mode`` and ``scan_en`` low in the application. The 20 scan chains
 are ``scan_in[4b+3:4b]`` for band b, ``scan_in[18:16]`` for the top on
 ``core_clk`` and ``scan_in[19]`` for the top on ``hclk``, with the outputs
-numbered alike. They hold 16,917 flops (run 029).
+numbered alike. They hold 16,917 flops (run 034).
 
 Port budgets
 ------------
 
 The table gives each interface's budget and the worst slack of its bits in
-the functional mode, from the hand-off read into OpenSTA as you would read it
-(``reports/port_timing.txt``, run 029). Setup is worst at the slow corner and
-hold at the fast corner. The BIST mode gives the same figures. In scan shift
-every port has 10 ns at 40 ns and at least 5.78 ns of setup slack.
+the functional mode at the slow and the fast corner, from the hand-off read
+into OpenSTA as you would read it (``reports/port_timing.txt``, run 034).
+Setup is worst at the slow corner and hold at the fast corner. The BIST mode
+gives the same figures.
 
-=================================  ========  ==========  =============  ===========
-Ports                              Clock     Budget      Setup slack    Hold slack
-=================================  ========  ==========  =============  ===========
-``ev_valid``, ``ev_data`` in       core_clk  4.0 ns      2.102 ns       0.217 ns
-``ev_ready`` out                   core_clk  4.0 ns      4.709 ns       0.147 ns
-``out_valid``, ``out_data``,       core_clk  5.0 ns      3.211 ns       0.132 ns
+==============================  ==============  ======  ===========  ===========  ==========  ==========
+Ports                           Clock           Budget  Setup, slow  Setup, fast  Hold, slow  Hold, fast
+==============================  ==============  ======  ===========  ===========  ==========  ==========
+``ev_valid``, ``ev_data`` in    core_clk        4.0 ns  2.747 ns     4.537 ns     0.423 ns    0.222 ns
+``ev_ready`` out                core_clk        4.0 ns  4.553 ns     5.272 ns     0.731 ns    0.236 ns
+``out_valid``, ``out_data``,    core_clk        5.0 ns  2.824 ns     4.033 ns     0.762 ns    0.220 ns
 ``out_keep`` out
-``out_ready`` in                   core_clk  5.0 ns      1.851 ns       0.562 ns
-AHB-Lite inputs, ``hresetn``       hclk      9.0 ns      8.633 ns       0.226 ns
-AHB-Lite outputs                   hclk      9.0 ns      9.526 ns       0.156 ns
-``mbist_done``, ``mbist_fail``     core_clk  5.0 ns      3.562 ns       0.257 ns
-``scan_in``, ``scan_out``          core_clk  4.0 ns      1.630 ns       0.165 ns
-=================================  ========  ==========  =============  ===========
+``out_ready`` in                core_clk        5.0 ns  2.268 ns     3.780 ns     1.062 ns    0.429 ns
+AHB-Lite inputs, ``hresetn``    hclk            9.0 ns  8.533 ns     9.694 ns     0.502 ns    0.220 ns
+AHB-Lite outputs                hclk            9.0 ns  9.427 ns     10.046 ns    0.469 ns    0.166 ns
+``mbist_done``, ``mbist_fail``  core_clk        5.0 ns  3.712 ns     4.356 ns     0.730 ns    0.222 ns
+``scan_in``, ``scan_out``       core_clk, hclk  4.0 ns  2.624 ns     4.356 ns     0.434 ns    0.157 ns
+==============================  ==============  ======  ===========  ===========  ==========  ==========
+
+The scan ports' setup figures are those of the ``core_clk`` chains, and their
+hold figures those of the ``hclk`` chain (bit 19). In scan shift every port
+has 10 ns at 40 ns. The least setup slack there is that of ``scan_en``, which
+is timed against both clocks: 6.633 ns at slow and 15.039 ns at fast. The
+least hold slack in scan shift is 0.323 ns at slow and 0.120 ns at fast
+(run 034).
 
 An input budget is the latest arrival after the reference clock edge, and an
 output budget is the delay that the chip may spend from the port to its
 capturing register. The smallest input delay is 0.1 ns and the smallest output
 delay 0 ns. A positive slack is what the block leaves you on top of the
-budget: for example ``ev_data`` may arrive up to 7.999 ns after the edge at
-the slow corner. Every worst slack in the report matches the sign-off run's
-own sessions.
+budget: for example ``ev_data`` may arrive up to 7.832 ns after the edge at
+the slow corner, and ``ev_valid`` up to 6.747 ns. Every worst slack in the
+report matches the sign-off run's own sessions.
 
 Memory BIST
 -----------
@@ -173,18 +184,24 @@ After the march the block clears its memories and runs as in the functional
 mode, so a chip can test the memories at power-up and go on without another
 reset. No event is taken during the march.
 
-The BIST was simulated on each level's final netlist (``bist_summary.txt``,
-runs 027 and 029). Every run below passed from four start states (all ones
-and three random seeds), with zero delay and no SDF.
+The BIST was simulated on each level's final netlist with the other level as
+RTL, and on both final netlists together (``bist_summary.txt``, run 034).
+Every run had zero delay and no SDF. The level runs use functional cell
+models and start from four states (all ones and three random seeds). The run
+of both final netlists together uses Verilator with cell models from the
+kit's Liberty and starts from one random state (seed 1). Every run below
+passed.
 
-================================  =================  ==========  =========  ==========
-Netlist                           Other level        Test        Cycles     MBIST_FAIL
-================================  =================  ==========  =========  ==========
-``aff_band``, all four copies     top as RTL         pass        10,273     0x00000
-``aff_band``, all four copies     top as RTL         fault       10,273     0x10020
-``aff_top``                       partitions as RTL  pass        10,273     0x00000
-``aff_top``                       partitions as RTL  fault       10,273     0x10020
-================================  =================  ==========  =========  ==========
+=============================  =================  ==================  =====  ======  ==========
+Netlist                        Other level        Start states        Test   Cycles  MBIST_FAIL
+=============================  =================  ==================  =====  ======  ==========
+``aff_band``, all four copies  top as RTL         ones, seeds 1 to 3  pass   10,273  0x00000
+``aff_band``, all four copies  top as RTL         ones, seeds 1 to 3  fault  10,273  0x10020
+``aff_top``                    partitions as RTL  ones, seeds 1 to 3  pass   10,273  0x00000
+``aff_top``                    partitions as RTL  ones, seeds 1 to 3  fault  10,273  0x10020
+``aff_top`` and ``aff_band``   none               seed 1              pass   10,273  0x00000
+``aff_top`` and ``aff_band``   none               seed 1              fault  10,273  0x10020
+=============================  =================  ==================  =====  ======  ==========
 
 The fault runs put one stuck cell in bank 1 of band 1 (word 975, bit 35) and
 one in estimator SRAM A (word 200, bit 16). The bench reads ``MBIST_FAIL``
@@ -204,36 +221,37 @@ states. Software should set ``WINDOW`` and ``TICK`` before traffic starts.
 Power, IR drop and EM
 ---------------------
 
-At the typical corner, the block takes 111.4 mW with the four-band workload
-(run 029): 24.3 mW in each partition (run 027, of which 7.2 mW in its four
-map SRAMs), 0.6 mW in the estimator SRAMs and 13.6 mW in the top's own cells.
-That is 93 mA per rail at 1.2 V, and 116 mA at 1.25 times. The activity comes
+At the typical corner, the block takes 100.50 mW with the four-band workload
+(run 034): 21.52 mW in each partition (of which 7.20 mW in its four map
+SRAMs), 0.56 mW in the estimator SRAMs and 13.85 mW in the top's own cells.
+That is 84 mA per rail at 1.2 V, and 105 mA at 1.25 times. The activity comes
 from the workload test of the top's bench (seed 1) on each level's final
-netlist, with every pin annotated. The bench measures 200.0 Mevents/s in its window from
-132.0 to 232.0 us, but the power is the mean over the whole 236.6 us run,
-which averages 187.1 Mevents/s. Glitch power is left out.
+netlist, with every pin annotated. The bench measures 200.0 Mevents/s in its
+window from 132.0 to 232.0 us, but the power is the mean over the whole
+236.6 us run, which averages 187.1 Mevents/s. Glitch power is left out.
 
 Sign-off solves the static drop of each rail once, at that power. The drop at
 1.25 times is that solution times 1.25, because the grid is a linear
 resistive network fed by fixed cell currents. The specification allows 2% per
 rail for both levels together, so the sum below adds each level's worst drop
-wherever it lies (``ir_em.txt``, runs 027 and 029).
+wherever it lies (``ir_em.txt``, run 034).
 
 ====  ===========================  ===========================  ============
 Rail  Partition at 1.25 times      Top at 1.25 times            Sum
 ====  ===========================  ===========================  ============
-VDD   0.558 mV, 0.047%             4.096 mV, 0.341%             0.388%
-VSS   0.621 mV, 0.052%             3.916 mV, 0.326%             0.378%
+VDD   0.631 mV, 0.0526%            3.751 mV, 0.3126%            0.3652%
+VSS   0.444 mV, 0.0370%            3.483 mV, 0.2902%            0.3272%
 ====  ===========================  ===========================  ============
 
 Supply EM is judged on sign-off's per-segment currents at 1.25 times against
-0.7 x 0.6 = 42% of each layer's DC current limit in the technology LEF. The
-partition's worst segment is 0.707 of that bar (Metal1, a cell's supply
-finger), and none is over it. At the top one Metal1 segment of 218,301 is
-over it, at 1.342 of the bar (VDD, 0.147 mA in a 0.26 um supply finger at
-2,289.6, 1,995.8 um, in the top strip). Every other layer of the top is at
-most 0.382 of the bar (Metal5). ``ir_em.txt`` lists the worst segment of every
-metal and via layer of both levels.
+0.7 x 0.6 = 42% of each layer's DC current limit in the technology LEF. No
+segment of either level is over that bar (run 034). The partition's worst
+segment is 0.415 of it (Metal1, VDD, a cell's supply finger), of 283,915
+wires and vias judged. The top's worst is 0.967 of it (Metal1, VDD,
+0.1056 mA in a 0.26 um supply finger at x 2,055.0 um, y 2,056.3 to
+2,057.0 um, in the top strip), of 335,118 judged. Every other layer of the
+top is at most 0.336 of the bar (Metal5). ``ir_em.txt`` lists the worst
+segment of every metal and via layer of both levels.
 
 Hand-off contents
 -----------------
@@ -241,7 +259,8 @@ Hand-off contents
 ``make handoff`` gathers the hand-off in ``build/handoff`` from the last
 sign-off run of each level. It takes each layout, abstract and Liberty view
 only when its hash ties it to the database that the sign-off run judged, and
-it fails otherwise.
+the run of both final netlists together only when its record reads PASS and
+names the ``final.v`` files handed off. It fails otherwise.
 
 ==========================================  ============================================================
 File                                        Content
@@ -255,10 +274,22 @@ File                                        Content
 ``LEVEL/LEVEL_CORNER.spef``                 parasitics at each corner, as sign-off timed them
 ``LEVEL/LEVEL.MODE.sdc``, ``.common.sdc``   constraints of func, bist and shift as written
 ``LEVEL/effective/LEVEL.MODE.CORNER.sdc``   the constraints as each sign-off timing session resolved them
-``mbist/LEVEL/``                            the BIST runs on the final netlists
-``reports/``                                IR and EM at 1.25 times, BIST summary, pins, port timing
+``mbist/LEVEL/``                            the BIST runs on each level's final netlist
+``mbist/both_final/``                       the BIST run of both final netlists together, its record
+                                            and the logs of its pass and fault tests
+``reports/``                                IR and EM at 1.25 times with each level's EM log, BIST
+                                            summary, pins, port timing with the log of each session
 ``MANIFEST``, ``SHA256SUMS``                every file with its size, source and SHA-256
 ==========================================  ============================================================
+
+The hand-off of run 034 holds 77 files besides ``MANIFEST`` and
+``SHA256SUMS``. Its ``MANIFEST`` names both sign-off runs as PASS with the
+hash of each judged database, and the checkout it was gathered in (f099d91,
+which after 2ecf69d changed only the run table and the pending list). The
+SHA-256 of its ``SHA256SUMS`` is
+6688416f41de86666c1ec2527f8e1d5716731cd205427ac8dbf3b4f7055d1a44. Check that
+hash before you read any of its files, and run ``sha256sum -c SHA256SUMS`` in
+the hand-off's folder to check each file.
 
 The constraints as written take the port budgets from the registers' mean
 clock arrival through the sign-off tool's ``sdc.tcl``, which you will not
@@ -271,37 +302,33 @@ one extraction, with capacitance scaled by 1.12 at slow and 0.88 at fast.
 Known weaknesses
 ----------------
 
-* Under long output stalls the partition's output FIFO holds at most seven
-  events, one fewer than its eight entries, so ``ev_ready`` drops one event
-  early. The cause is not traced.
 * A few noise ON events with their own pixel history can unlock a locked
   region, as the estimator's law allows.
+* Three mutants of the partition cannot be caught from the ports under the
+  specified reset lengths: the statistics pulse (``stat_accepted``) and the
+  broadcast flag are never reset, and the BIST read enable is stuck at 1.
+  Sign-off counts 28 of 30 mutants caught and 19 of 20 control mutants
+  (run 034).
 * The partition's power is that of band 0 in the workload, and the top counts
   every partition with it.
-* The power, and so IR drop and EM, is the workload's mean over its run, which
-  is 6% below the peak event rate. The drop sum is a bound: it adds the two
-  levels' worst drops, which lie at different places. Package and bump
-  resistance is not included.
+* The power, and so IR drop and EM, is the workload's mean over its whole
+  run (187.1 Mevents/s), which is 6% below the peak event rate. The drop sum
+  is a bound: it adds the two levels' worst drops, which lie at different
+  places. Package and bump resistance is not included.
 * In the partition's own IR solution its TopMetal1 pins are the ideal
   sources, so its TopMetal1 carries almost no current there. The top's
   solution carries each partition's current on those straps.
-* The BIST simulations take one level as its final netlist and the other as
-  RTL, with zero delay. No run has both levels' final netlists together, and
-  only one fault pattern (stuck-at cells in two SRAMs) is simulated.
+* The IR solver lumps each cell's supply pins onto one node, so single
+  segments of the Metal1 supply fingers read high in the EM check. The top's
+  worst segment (0.967 of the bar in run 034) is such a finger.
+* The effective constraints give loads in fF without a units line, as
+  section Hand-off contents describes.
+* The BIST simulations run with zero delay. The run of both final netlists
+  together starts from one state, and only one fault pattern (stuck-at cells
+  in two SRAMs) is simulated.
 
 Open items
 ----------
 
-* Supply EM at the top: one Metal1 segment at 1.342 of the bar (run 029). The
-  solver's currents at that node do not sum to zero, and the cause is not
-  found. On the rail's 0.44 um width the same current would be 0.80 of the
-  bar.
-* The partition's utilization is 49.2% against 56% (run 027), and the
-  partition and block outlines exceed their area goals. The new floorplan
-  addresses both and changes the figures in this note.
-* The release run, ``make signoff`` from a clean checkout on the new layout
-  followed by ``make handoff``, has not been made. The figures here come from
-  runs 027 and 029 and the hand-off gathered from them.
-* The requirement asks for BIST results on the final netlists, and every SRAM
-  is tested through its own level's final netlist. A simulation with both
-  levels' final netlists together is not run.
+No item is open. The sign-off's pending list is empty, and both levels gave
+SIGNOFF PASS in run 034.
