@@ -23,3 +23,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct,notes
 033,2026-12-25,aff_top,signoff,-0.418,,0.117,0,0,318041,,clean make signoff of commit 605faa5; partition identical to run 032 and SIGNOFF PASS with 28 passed; top SIGNOFF FAIL on ir (taps of the old outline) and slack (register bridge to register file counters; flow read +0.161 ns)
 034,2026-12-26,aff_band,signoff,0.288,0.000,0.013,0,0,443969,55.6,clean make signoff of commit 2ecf69d; 2 x 2 floorplan; SIGNOFF PASS with 28 passed; die 1894386 um2; IR 0.042 %; EM 0.415 of bar; power 21.5 mW
 034,2026-12-26,aff_top,signoff,0.425,0.000,0.111,0,0,318286,32.2,clean make signoff of commit 2ecf69d; 0.6 ns setup margin in the top's repairs; taps of the new outline; signed off on the ECO database; SIGNOFF PASS with 29 passed; die 9255662 um2; IR 0.250 %; EM 0.967 of bar; flat timing +0.315 / +0.018 ns; power 100.5 mW
+035,2026-12-26,aff_top,release,0.425,0.000,0.111,0,0,318286,,signoff run --release on run 034's build: aff_band SIGNOFF PASS with 29 passed; aff_top SIGNOFF PASS with 30 passed; hand-off 77 files, SHA256SUMS 6688416f

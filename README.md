@@ -56,6 +56,24 @@ buffers bank pins from 0.35 ns on. The top's flow reads its register file's
 paths about 0.6 ns faster than sign-off, so its repairs keep a 0.6 ns setup
 margin.
 
+## Release 1.0
+
+Release 1.0 is the layout built by run 034, `make signoff` on a clean
+checkout of commit 2ecf69d. On the same build, with the pending list empty
+(commit f099d91, which changes only the pending list and the recorded
+figures), `signoff run --release` gave **SIGNOFF PASS** at both levels:
+`aff_band` with 29 checks passed and `aff_top` with 30, the record check
+included (lock not applicable in that checkout, which has no lock beside it;
+`signoff lock` passes in this repository). The hand-off, gathered by
+`make handoff` from run 034, holds 77 files; the SHA-256 of its `SHA256SUMS` is
+`6688416f41de86666c1ec2527f8e1d5716731cd205427ac8dbf3b4f7055d1a44`
+(runs/035-release.rst). Signed off: timing in every mode and corner, DRC,
+LVS, IR drop and the release bars of both levels. The project's own checks
+(EM, flat timing, scan shift, four-state reset, floorplan, BIST of both
+final netlists) passed in run 034. The release does not cover the kit's
+extra DRC rules at the top, which sign-off leaves out of a release over
+10,000 cells, nor the strict antenna deck.
+
 ## Targets and results
 
 | Target | Specification | Measured (run 034) |
