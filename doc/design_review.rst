@@ -206,7 +206,7 @@ results table.
        the table, so the partition is 1,105.44 x 1,837.08 um. Utilization
        falls to 48.5% against 56%, which stands in the pending list.
      - runs 022 and 023 (detailed routing to no marker)
-     - closed; utilization open
+     - closed; the utilization miss closed by the turned floorplan (row R-2)
    * - P-2
      - Found by the partition's sign-off. The tree builder spread each bank
        write gate's leaves over up to 1,148 um of channel and spine: 63
