@@ -62,8 +62,10 @@ puts "Clock: $moved gates at the centres of their registers"
 # sinks at most, the kit's fanout limit, within 60 um. Buffers every 200 um
 # along the branches gave a third fewer tree cells than every 100 um. The tree
 # takes no wide-spacing rule: with it, global routing spent its iterations
-# taking the rule off one congested clock net after another.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# taking the rule off one congested clock net after another. The roots and the
+# latency-balancing buffers are sg13g2_buf_8: as sg13g2_buf_16 they were 512
+# cells and a fifth of the partition's power, for 0.2 ns less latency.
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 200 -repair_clock_nets \
   -apply_ndr none

@@ -74,7 +74,7 @@ $(BAND_BUILD)/4_1_gplace.odb: $(BAND_BUILD)/4_1_gplace.hash
 	$(call band_run,4_1_gplace,$(BAND_OPENROAD) flow/global_place.tcl)
 
 $(BAND_BUILD)/4_place.hash: $(BAND_BUILD)/4_1_gplace.odb FORCE
-	$(call band_hash,flow/place.tcl flow/port_buffers.tcl flow/bank_crossings.tcl flow/image.py flow/load.tcl $(BAND_BUILD)/4_1_gplace.odb $(BAND_SDC))
+	$(call band_hash,flow/place.tcl flow/tie_cells.tcl flow/port_buffers.tcl flow/bank_crossings.tcl flow/image.py flow/load.tcl $(BAND_BUILD)/4_1_gplace.odb $(BAND_SDC))
 
 $(BAND_BUILD)/4_place.odb: $(BAND_BUILD)/4_place.hash
 	$(call band_run,4_place,$(BAND_OPENROAD) flow/place.tcl)

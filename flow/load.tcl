@@ -56,6 +56,11 @@ proc read_flow_constraints {} {
   # Repair to a slew well inside the kit's default limit of 2.5 ns, at which a
   # weak gate on a long wire costs over 2 ns
   set_max_transition 0.75 [current_design]
+
+  # Keep sg13g2_buf_1 out of repair. Fan-out repair strung it in chains, each
+  # buffer driving seven or eight loads and the next, and such chains made up
+  # a third of the worst paths' delay.
+  set_dont_use [get_lib_cells sg13g2_buf_1]
 }
 
 # Stop on an unconstrained endpoint, an input without a delay or an unclocked register
@@ -74,6 +79,34 @@ proc check_constraints {} {
 proc set_wire_estimates {} {
   global platform
   source $platform/setRC.tcl
+  restore_cut_resistance
+}
+
+# Give each cut layer the tech LEF's resistance again. The platform's setRC.tcl
+# writes 2 ohm a cut into the database, a tenth of the LEF's value, and the
+# routed database carried that into extraction, where sign-off takes the LEF's.
+proc restore_cut_resistance {} {
+  global platform
+  set file [open $platform/lef/sg13g2_tech.lef]
+  set layer ""
+  set cut 0
+  set restored 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^LAYER\s+(\S+)} $line - layer]} {
+      set cut 0
+    } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line - ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      incr restored
+    } elseif {[regexp {^END\s+} $line]} {
+      set cut 0
+    }
+  }
+  close $file
+  if {$restored != 7} {
+    error "found the resistance of $restored cut layers in the tech LEF, expected 7"
+  }
 }
 
 # Placed cell area, fill aside, over the core less the macros, in percent

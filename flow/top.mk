@@ -89,7 +89,7 @@ $(TOP_BUILD)/4_1_gplace.odb: $(TOP_BUILD)/4_1_gplace.hash
 	$(call top_run,4_1_gplace,$(TOP_OPENROAD) flow/top_global_place.tcl)
 
 $(TOP_BUILD)/4_place.hash: $(TOP_BUILD)/4_1_gplace.odb FORCE
-	$(call top_hash,flow/top_place.tcl flow/image.py flow/load.tcl $(TOP_BUILD)/4_1_gplace.odb $(TOP_SDC) $(wildcard $(BAND_LIB_SLOW) $(BAND_LIB_FAST)))
+	$(call top_hash,flow/top_place.tcl flow/tie_cells.tcl flow/image.py flow/load.tcl $(TOP_BUILD)/4_1_gplace.odb $(TOP_SDC) $(wildcard $(BAND_LIB_SLOW) $(BAND_LIB_FAST)))
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.hash
 	$(call top_run,4_place,$(TOP_OPENROAD) flow/top_place.tcl)
@@ -110,7 +110,7 @@ $(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/5_1_groute.hash
 	@cat $(TOP_BUILD)/reports/groute_summary.txt
 
 $(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_1_groute.odb FORCE
-	$(call top_hash,flow/top_route.tcl flow/top_load.tcl flow/load.tcl flow/top_image.py scripts/check_trunk.tcl scripts/check_tm2_spacing.tcl $(TOP_BUILD)/5_1_groute.odb $(TOP_SDC) $(BAND_LIB_SLOW) $(BAND_LIB_FAST))
+	$(call top_hash,flow/top_route.tcl flow/extract.tcl flow/top_load.tcl flow/load.tcl flow/top_image.py scripts/check_trunk.tcl scripts/check_tm2_spacing.tcl $(TOP_BUILD)/5_1_groute.odb $(TOP_SDC) $(BAND_LIB_SLOW) $(BAND_LIB_FAST))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
 	$(call top_run,6_final,$(TOP_OPENROAD) flow/top_route.tcl)
@@ -154,7 +154,7 @@ $(TOP_BUILD)/views/aff_top.lef: $(TOP_BUILD)/views/aff_top.hash
 TOP_ECO_EDITS ?=
 TOP_ECO_ROUNDS ?= 1
 $(TOP_BUILD)/6_1_eco.hash: $(TOP_BUILD)/6_final.odb FORCE
-	$(call top_hash,flow/top_eco.tcl flow/top_load.tcl flow/load.tcl scripts/check_trunk.tcl scripts/check_tm2_spacing.tcl \
+	$(call top_hash,flow/top_eco.tcl flow/extract.tcl flow/top_load.tcl flow/load.tcl scripts/check_trunk.tcl scripts/check_tm2_spacing.tcl \
 	  $(TOP_BUILD)/6_final.odb $(TOP_SDC) $(TOP_ECO_EDITS),$(TOP_ECO_ROUNDS))
 
 $(TOP_BUILD)/6_1_eco.odb: $(TOP_BUILD)/6_1_eco.hash

@@ -221,13 +221,15 @@ dict for {name net} $region_nets {
 }
 
 # Build a tree below each region's buffer, below each clock gate, and for hclk. Fanout
-# is held to 8, the kit's limit, and the trees' long nets are repaired.
+# is held to 8, the kit's limit, and the trees' long nets are repaired. With
+# sg13g2_buf_16 in the list the builder took it for about 670 of the trees' cells,
+# half the top's own power, where sg13g2_buf_8 meets the slew limit.
 set tree_nets [lmap net [dict values $region_nets] {$net getName}]
 foreach gate [instances_of sg13g2_slgcp_*] {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
 

@@ -1,6 +1,7 @@
 # Top-level ECO on the routed database
 
 source [file join [file dirname [info script]] top_load.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 # Start from the routed database, or from the previous round's result
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
@@ -22,8 +23,8 @@ if {$round == 1 && $spef_dir ne "" && [file exists $spef_dir/slow.spef] && [file
   read_spef -corner fast $spef_dir/fast.spef
   puts "ECO: parasitics from $spef_dir"
 } else {
-  read_spef -corner slow $build/$start.spef
-  read_spef -corner fast $build/$start.spef
+  read_spef -corner slow $build/${start}_slow.spef
+  read_spef -corner fast $build/${start}_fast.spef
   puts "ECO: parasitics from the extraction written with $start.odb"
 }
 
@@ -191,10 +192,9 @@ write_def $build/6_1_eco.def
 write_verilog $build/6_1_eco.v
 
 # Report the result
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_1_eco.spef
-read_spef -corner slow $build/6_1_eco.spef
-read_spef -corner fast $build/6_1_eco.spef
+write_corner_parasitics {slow fast} $build/6_1_eco
+read_spef -corner slow $build/6_1_eco_slow.spef
+read_spef -corner fast $build/6_1_eco_fast.spef
 set markers 0
 if {[file exists $reports/eco_drc.rpt]} {
   set file [open $reports/eco_drc.rpt]

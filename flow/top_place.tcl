@@ -1,6 +1,7 @@
 # Top-level electrical repair and detailed placement
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] tie_cells.tcl]
 read_db $build/4_1_gplace.odb
 
 # Time the partitions by their Liberty views where they exist
@@ -45,9 +46,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "Ports: $index inputs that feed partitions alone buffered at their pins"
 
-# Give each tied input a tie cell of its own beside it
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+# Share tie cells among the tied inputs near them
+share_tie_cells sg13g2_tielo L_LO 8 30.0
+share_tie_cells sg13g2_tiehi L_HI 8 30.0
 
 # Buffer the estimator SRAMs' pins. Each read data pin drives a buffer beside it, because
 # the read registers sit up to 1 mm away and repair_design, which judges a net by its

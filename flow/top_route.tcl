@@ -1,6 +1,7 @@
 # Top-level detailed routing, fill and final database
 
 source [file join [file dirname [info script]] top_load.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 read_db $build/5_1_groute.odb
 read_band_views
 set ::clock_tree_built 1
@@ -66,10 +67,9 @@ set length [lindex [regexp -all -inline {Total wire length = (\d+) um} $router_l
 set vias [lindex [regexp -all -inline {Total number of vias = (\d+)} $router_log] end]
 
 # Time the routed top on extracted parasitics, which the timer sees only once read back
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+write_corner_parasitics {slow fast} $build/6_final
+read_spef -corner slow $build/6_final_slow.spef
+read_spef -corner fast $build/6_final_fast.spef
 report_checks -corner slow -path_delay max -group_path_count 5 -format end > $reports/route_endpoints.txt
 report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/route_paths.txt
 report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 > $reports/route_hold.txt
