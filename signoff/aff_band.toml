@@ -94,3 +94,15 @@ optional = true
 name = ["scan_out*"]
 modes = ["func", "bist"]
 output_ns = [0.0, 6.0]
+
+# Release 1.1 targets beside the specification's: a smaller outline at the
+# same 56% utilization, within one point
+[[goal]]
+figure = "die_area_um2"
+max = 1850000
+
+[[goal]]
+figure = "cells_over_free_core_pct"
+value = "100.0 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
+min = 55.0
+max = 57.0

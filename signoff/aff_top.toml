@@ -118,3 +118,13 @@ sources.VSS = [
 # extra rules on the whole 10 mm2 die take over an hour
 [decks]
 extra_rules = false
+
+# Release 1.1 targets beside the specification's: block area and the power
+# of the workload
+[[goal]]
+figure = "die_area_um2"
+max = 8900000
+
+[[goal]]
+figure = "power_mw"
+max = 95.0
