@@ -283,7 +283,7 @@ def main():
             f"comparing the {len(endpoints)} worst")
 
         # Time both sides, each in a session of its own
-        threads = max(1, int(os.environ.get("THREADS", "4")) // 2)
+        threads = max(1, int(os.environ.get("THREADS") or 4) // 2)
         common = {"ENDPOINTS": str(work / "endpoints.txt")}
         flow = {**common, **files, "CONSTRAINTS": options.constraints}
         signoff = {**common, "LIBERTY": " ".join(libraries), "ODB": layout, "SPEF": parasitics,
