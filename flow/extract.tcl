@@ -5,7 +5,6 @@
 # the kit's other rule sets on the capacitance (1.12 and 0.88), as sign-off does.
 proc write_corner_parasitics {corners prefix} {
   global platform
-  restore_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $prefix.nominal.spef

@@ -56,10 +56,12 @@ proc read_flow_constraints {} {
   # Repair to a slew well inside the kit's default limit of 2.5 ns, at which a
   # weak gate on a long wire costs over 2 ns
   set_max_transition 0.75 [current_design]
+}
 
-  # Keep sg13g2_buf_1 out of repair. Fan-out repair strung it in chains, each
-  # buffer driving seven or eight loads and the next, and such chains made up
-  # a third of the worst paths' delay.
+# Keep sg13g2_buf_1 out of repair. Fan-out repair strung it in chains, each
+# buffer driving seven or eight loads and the next, and such chains made up a
+# third of the worst paths' delay.
+proc keep_buf_1_out_of_repair {} {
   set_dont_use [get_lib_cells sg13g2_buf_1]
 }
 
@@ -82,9 +84,9 @@ proc set_wire_estimates {} {
   restore_cut_resistance
 }
 
-# Give each cut layer the tech LEF's resistance again. The platform's setRC.tcl
-# writes 2 ohm a cut into the database, a tenth of the LEF's value, and the
-# routed database carried that into extraction, where sign-off takes the LEF's.
+# Give each cut layer the tech LEF's resistance again for the estimates. The
+# platform's setRC.tcl writes 2 ohm a cut into the database, a tenth of the
+# LEF's value. Extraction takes the via definitions' own values either way.
 proc restore_cut_resistance {} {
   global platform
   set file [open $platform/lef/sg13g2_tech.lef]

@@ -15,7 +15,9 @@ set block [ord::get_db_block]
 share_tie_cells sg13g2_tielo L_LO 8 30.0
 share_tie_cells sg13g2_tiehi L_HI 8 30.0
 
-# Repair slew, capacitance, fanout and long wires
+# Repair slew, capacitance, fanout and long wires. Later stages may use
+# sg13g2_buf_1 again: kept out of them too, it added 10,000 um2.
+keep_buf_1_out_of_repair
 estimate_parasitics -placement
 repair_design
 

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] top_load.tcl]
 read_db $build/4_place.odb
 read_band_views
 read_flow_constraints
+keep_buf_1_out_of_repair
 set_wire_estimates
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set block [ord::get_db_block]
@@ -409,12 +410,9 @@ read_flow_constraints
 estimate_parasitics -placement
 timing_summary $reports/cts_before_repair.txt
 
-# Repair slew and capacitance, then setup, then hold with a margin at both corners.
-# Sign-off read the register file's access-to-counter paths 0.58 ns slower than the
-# flow's own extraction did (-0.418 against +0.161 ns, run 033), so setup is repaired
-# with a margin of 0.6 ns here, at global route and in the ECO.
+# Repair slew and capacitance, then setup, then hold with a margin at both corners
 repair_design -max_wire_length 800
-repair_timing -setup -setup_margin 0.6 -repair_tns 100
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 optimize_mirroring

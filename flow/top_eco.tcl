@@ -10,6 +10,7 @@ read_db $build/$start.odb
 read_band_views
 set ::clock_tree_built 1
 read_flow_constraints
+keep_buf_1_out_of_repair
 set_wire_estimates
 set block [ord::get_db_block]
 set reports $build/reports
@@ -101,7 +102,11 @@ if {$edits ne ""} {
   source $edits
 }
 repair_design -max_wire_length 800
-repair_timing -setup -setup_margin 0.6 -repair_tns 100
+
+# Repair setup with 50 ps kept for this ECO's own rerouting. The flow's timing of
+# the routed top equals sign-off's within 1 ps once each corner's parasitics are
+# scaled, so no margin stands for extraction.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
 # Repair hold with a wider margin than before routing. The repairs are timed on estimates
 # for the nets that they change, and a margin of 0.05 ns left the SRAM inputs 0.11 ns

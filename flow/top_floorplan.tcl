@@ -54,10 +54,11 @@ set band_top [expr {$south_margin + $band_height}]
 # The strip holds the estimator SRAMs (136.97 um tall, a 10 um halo on each
 # side) against its north edge, under the north supply buses, and the rows
 # below them for the estimator, the merge and the partitions' observation
-# FIFOs, which the partitions' north pin nets and the clock trunks cross. Cut
-# to 260 um (26 rows below the SRAMs), global routing had not converged after
-# 345 congestion iterations.
-set strip_height 300.0
+# FIFOs, which the partitions' north pin nets and the clock trunks cross. At
+# 260 um global routing did not converge, its overflow packed under the east end
+# of the second SRAM. At 280 um, with shared tie cells and no sg13g2_buf_16 in
+# the trees, it routed without overflow, and the block stays under 8,900,000 um2.
+set strip_height 280.0
 set die_width [expr {2 * $side_margin + 3 * $band_pitch + $band_width}]
 set die_height [snap_up [expr {$band_top + $strip_height}] $track_y]
 

@@ -5,6 +5,7 @@ read_db $build/5_cts.odb
 read_band_views
 set ::clock_tree_built 1
 read_flow_constraints
+keep_buf_1_out_of_repair
 set_wire_estimates
 set block [ord::get_db_block]
 set reports $build/reports
@@ -61,7 +62,7 @@ estimate_parasitics -global_routing
 timing_summary $reports/groute_before_repair.txt
 global_route -start_incremental
 repair_design -max_wire_length 800
-repair_timing -setup -setup_margin 0.6 -repair_tns 100
+repair_timing -setup -repair_tns 100
 # A hold margin of 0.1 ns: at 0.05 one scan hop between top registers
 # (u_mbist to pred_data) missed hold at the fast corner by 1.2 ps after
 # detailed routing (run 028's trial)

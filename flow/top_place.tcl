@@ -14,6 +14,7 @@ foreach corner {slow fast} {
   }
 }
 read_flow_constraints
+keep_buf_1_out_of_repair
 set_wire_estimates
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set block [ord::get_db_block]
