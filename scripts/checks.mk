@@ -49,12 +49,29 @@ floorplan:
 flat-timing:
 	scripts/flat_timing.sh $(TOP_FINAL) $(BAND_FINAL) $(SIGNOFF_OUT)/aff_top/parasitics $(SIGNOFF_OUT)/aff_band/parasitics
 
-checks: four-state scan-shift em flat-timing floorplan
+# Hold the flow's timing of each routed level to sign-off's: within 50 ps on
+# sign-off's 100 worst setup endpoints at slow, bank pin slews within 10%
+correlation:
+	@mkdir -p $(CHECKS_BUILD)/correlation
+	$(BAND_ENV) scripts/correlation.py --odb $(BAND_BUILD)/6_1_eco.odb \
+	  --spef-slow $(BAND_BUILD)/views/aff_band_slow.spef --spef-fast $(BAND_BUILD)/views/aff_band_fast.spef \
+	  --signoff $(SIGNOFF_OUT)/aff_band --bank-slews \
+	  --work $(CHECKS_BUILD)/correlation/aff_band --report $(CHECKS_BUILD)/correlation/aff_band.txt
+	$(TOP_ENV) scripts/correlation.py --odb $(TOP_BUILD)/6_1_eco.odb \
+	  --spef-slow $(TOP_BUILD)/6_1_eco_slow.spef --spef-fast $(TOP_BUILD)/6_1_eco_fast.spef \
+	  --band-lib-slow $(BAND_LIB_SLOW) --band-lib-fast $(BAND_LIB_FAST) --signoff $(SIGNOFF_OUT)/aff_top \
+	  --work $(CHECKS_BUILD)/correlation/aff_top --report $(CHECKS_BUILD)/correlation/aff_top.txt
+
+checks: four-state scan-shift em flat-timing floorplan correlation
 
 # Write IR drop and supply EM of both levels at 1.25 times the workload
 REPORTS ?= build/reports
 power-reports:
 	scripts/power_reports.py $(SIGNOFF_OUT) $(REPORTS)
+	scripts/power_groups.py $(SIGNOFF_OUT)/aff_band --out $(REPORTS)/aff_band_power_groups.rst
+	scripts/power_groups.py $(SIGNOFF_OUT)/aff_band --cells --out $(REPORTS)/aff_band_cells.rst
+	scripts/power_groups.py $(SIGNOFF_OUT)/aff_top --out $(REPORTS)/aff_top_power_groups.rst
+	scripts/power_groups.py $(SIGNOFF_OUT)/aff_top --cells --out $(REPORTS)/aff_top_cells.rst
 
 # Summarise the memory BIST runs on the final netlists and check the fault runs
 bist-summary:
@@ -92,9 +109,12 @@ checks-selftest:
 	$(call expect_failure,power_reports,scripts/power_reports.py $(CASES)/signoff_without_ir $(SELFTEST)/power_reports,FAIL cannot run.*aff_band/ir is missing)
 	$(call expect_failure,bist_summary,scripts/bist_summary.py $(CASES)/bist_wrong_flag $(SELFTEST)/bist_summary.txt aff_top,register MBIST_FAIL \(014\) reads 00010040)
 	$(call expect_failure,flat_timing,FLAT_TIMING_BUILD=$(SELFTEST)/flat_timing SDC_DIR=$(CASES)/flat_timing scripts/flat_timing.sh $(CASES)/flat_timing/top.v $(CASES)/flat_timing/band.v,has negative slack)
+	$(call expect_failure,correlation,$(BAND_ENV) scripts/correlation.py --odb $(BAND_BUILD)/6_1_eco.odb \
+	  --spef-slow $(BAND_BUILD)/views/aff_band_slow.spef --signoff $(CASES)/correlation_cut_short/aff_band \
+	  --work $(SELFTEST)/correlation --report $(SELFTEST)/correlation.txt,sta.tsv: the last record is not 'end')
 	@mkdir -p $(SELFTEST)/bist_final
 	sed -f tests/cases/bist_final/band_fail_flag_open.sed $(BAND_FINAL) > $(SELFTEST)/bist_final/band.v
 	$(call expect_failure,bist_final,BIST_FINAL_BUILD=$(SELFTEST)/bist_final/run scripts/bist_final.sh $(TOP_FINAL) $(SELFTEST)/bist_final/band.v,register MBIST_FAIL \(014\) reads 00010000)
 
-.PHONY: four-state scan-shift em flat-timing floorplan checks power-reports bist-summary checks-selftest
+.PHONY: four-state scan-shift em flat-timing floorplan correlation checks power-reports bist-summary checks-selftest
 .PHONY: bist-final
