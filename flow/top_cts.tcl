@@ -265,12 +265,34 @@ while {$split} {
 }
 set_propagated_clock [all_clocks]
 
-# Delay the trunks that arrive early at their partitions, up to the latest one
+# Size down the buffers of each trunk that arrives early at its partition, while
+# it stays no later than the latest trunk. The nearer partitions' trunks have
+# shorter stages, and with weaker buffers they need no delay cells.
 set latest [tcl::mathfunc::max {*}[band_latencies slow]]
 foreach iterm $band_pins {
   set band [[$iterm getInst] getName]
+  set buffers {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    lappend buffers [$block findInst ${band}_clock_buffer_$stage]
+  }
+  foreach master {sg13g2_buf_8 sg13g2_buf_4} {
+    foreach buffer [lreverse $buffers] {
+      set previous [$buffer getMaster]
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      if {[pin_latency $iterm slow] > $latest} {
+        $buffer swapMaster $previous
+      }
+    }
+  }
+  puts [format "Trunks: %s on %s, %.3f ns at slow, latest %.3f" $band \
+    [join [lmap buffer $buffers {[$buffer getMaster] getName}] " "] [pin_latency $iterm slow] $latest]
+}
+
+# Delay the trunks that still arrive early, up to the latest one
+foreach iterm $band_pins {
+  set band [[$iterm getInst] getName]
   lappend trunk_nets {*}[insert_delays ${band}_clock $root_net [dict get $trunk_heads $band] $port_x $root_y \
-    {sg13g2_buf_16} [list apply {{iterm latest} {expr {$latest - [pin_latency $iterm slow]}}} $iterm $latest]]
+    {sg13g2_buf_8 sg13g2_buf_4} [list apply {{iterm latest} {expr {$latest - [pin_latency $iterm slow]}}} $iterm $latest]]
 }
 
 # Collect the register clock pins below a net, through buffers and clock gates
