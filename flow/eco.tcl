@@ -3,17 +3,20 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] port_buffers.tcl]
 read_db $build/6_final.odb
-set ::clock_tree_built 1
-read_flow_constraints
 set_wire_estimates
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set reports $build/reports
 
-# Time on the routed partition's extracted parasitics
+# Time on the routed partition's extracted parasitics. They are read ahead of
+# the constraints, whose port budgets count from the register clocked at the
+# registers' mean arrival: chosen on estimates, that register sat 0.2 ns
+# early, and 53 input paths left the ECO 0.21 ns short of hold at slow.
 foreach corner $timing_corners {
   read_spef -corner $corner $build/eco/6_final_$corner.spef
 }
+set ::clock_tree_built 1
+read_flow_constraints
 write_timing_summary $reports/eco_before.txt
 
 # Note every cell's master and place, so that the nets of new, resized and

@@ -8,9 +8,6 @@ set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set start [expr {$round == 1 ? "6_final" : "6_1_eco"}]
 read_db $build/$start.odb
 read_band_views
-set ::clock_tree_built 1
-read_flow_constraints
-keep_buf_1_out_of_repair
 set_wire_estimates
 set block [ord::get_db_block]
 set reports $build/reports
@@ -28,6 +25,12 @@ if {$round == 1 && $spef_dir ne "" && [file exists $spef_dir/slow.spef] && [file
   read_spef -corner fast $build/${start}_fast.spef
   puts "ECO: parasitics from the extraction written with $start.odb"
 }
+
+# Read the constraints on those parasitics, since the port budgets count from
+# the register clocked at the registers' mean arrival
+set ::clock_tree_built 1
+read_flow_constraints
+keep_buf_1_out_of_repair
 
 # Find what there is to fix: setup, hold, slew, capacitance and fanout, and listed edits
 proc count_electrical {} {
