@@ -38,8 +38,9 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# Shortest input delay: the top's 0.1 ns, none in shift
-set input_min [dict get {func 0.1 bist 0.1 shift 0.0} $sdc_mode]
+# Shortest input delay: the top's 0.1 ns, none in shift. The flow's repairs read func
+# with shift's zero, so that one hold repair covers every mode.
+set input_min [expr {[info exists ::flow_repair] ? 0.0 : [dict get {func 0.1 bist 0.1 shift 0.0} $sdc_mode]}]
 
 # Events in and ready out, south edge
 # The top's own budget (4.0 ns, 10 ns in shift) plus 0.2 ns of wire from the top's south pins

@@ -58,8 +58,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival hclk]
 
-# Shortest input delay: 0.1 ns, none in shift
-set input_min [dict get {func 0.1 bist 0.1 shift 0.0} $sdc_mode]
+# Shortest input delay: 0.1 ns, none in shift. The flow's repairs read func
+# with shift's zero, so that one hold repair covers every mode.
+set input_min [expr {[info exists ::flow_repair] ? 0.0 : [dict get {func 0.1 bist 0.1 shift 0.0} $sdc_mode]}]
 
 # Events in and ready out, south edge: the readout is adjacent
 set event_budget [dict get {func 4.0 bist 4.0 shift 10.0} $sdc_mode]

@@ -49,6 +49,7 @@ proc read_constraints {mode} {
 # its net and the shift paths get hold repair. Sign-off holds it by case analysis
 # here and times its setup in shift, at 40 ns.
 proc read_flow_constraints {} {
+  set ::flow_repair 1
   read_constraints func
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]

@@ -47,12 +47,12 @@ proc result {name ok detail} {
 }
 
 # Utilisation: 56% within one point in the final partition. Earlier stages are
-# held to that target less the growth still to come: tie cells after global
-# placement, then the clock tree, timing and hold repair after detailed
-# placement. Runs 021 and 022 measured 45.9% after global placement, 50.3%
-# after detailed placement and 56.7% after the tree and repair, so 23% and 12%.
+# held to that target less the growth still to come: shared tie cells and
+# repair after global placement, then the clock tree, timing and hold repair
+# after detailed placement. Run 036 measured 50.2% after global placement,
+# 52.1% after detailed placement and 56.5% after the ECO, so 13% and 8%.
 set stage [file rootname [file tail $::env(ODB)]]
-set growth [dict create 4_1_gplace 1.23 4_place 1.12]
+set growth [dict create 4_1_gplace 1.13 4_place 1.08]
 set final_target 56.0
 set target [expr {[dict exists $growth $stage] ? $final_target / [dict get $growth $stage] : $final_target}]
 set cell_area 0.0
