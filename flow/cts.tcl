@@ -62,13 +62,25 @@ puts "Clock: $moved gates at the centres of their registers"
 # sinks at most, the kit's fanout limit, within 60 um. Buffers every 200 um
 # along the branches gave a third fewer tree cells than every 100 um. The tree
 # takes no wide-spacing rule: with it, global routing spent its iterations
-# taking the rule off one congested clock net after another. The roots and the
-# latency-balancing buffers are sg13g2_buf_8: as sg13g2_buf_16 they were 512
-# cells and a fifth of the partition's power, for 0.2 ns less latency.
+# taking the rule off one congested clock net after another. The roots are
+# sg13g2_buf_8: as sg13g2_buf_16 they were 512 cells and a fifth of the
+# partition's power, for 0.2 ns less latency. The tree builder balances no
+# latency here: it put up to eight buffers in series ahead of the registers to
+# wait for the gated branches, which are balanced below from the tree instead.
 clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 200 -repair_clock_nets \
-  -apply_ndr none
+  -apply_ndr none -no_insertion_delay
+
+# Move the root buffer to the clock pin, so that it drives the long wire to
+# the core rather than the top's driver through the pin
+set root [[[$block findBTerm core_clk] getNet] getITerms]
+if {[llength $root] != 1} {
+  error "the clock pin drives [llength $root] pins, expected the root buffer alone"
+}
+set pin_box [[$block findBTerm core_clk] getBBox]
+[[lindex $root 0] getInst] setLocation [$pin_box xCenter] [expr {[$pin_box yMin] - 20000}]
+puts "Clock: root buffer [[[lindex $root 0] getInst] getName] moved to the clock pin"
 
 # Legalise the tree's buffers
 detailed_placement -max_displacement {1000 250}
@@ -113,33 +125,10 @@ proc mean_pin_arrival {iterms corner} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-# Delay each rebuilt branch, whose few levels clock its registers early, by
-# buffers ahead of its gate, until its registers' mean arrival at slow is
-# within 0.15 ns of all registers' mean
-set report [open $reports/cts_gated.txt a]
-foreach inst [$block getInsts] {
-  if {![string match gated_*_root_0 [$inst getName]]} continue
-  set gate [[[$inst findITerm A] getNet] getFirstOutput]
-  set gate [$gate getInst]
-  lassign [gated_subtree [[$gate findITerm GCLK] getNet]] sinks
-  set added 0
-  while {1} {
-    set arrival [mean_pin_arrival $sinks slow]
-    set ahead [expr {[mean_clock_arrival core_clk slow] - $arrival}]
-    if {$ahead <= 0.15 || $added >= 16} break
-    set clock_pin [get_pins [$gate getName]/CLK]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
-      -location [lmap value [$gate getLocation] {ord::dbu_to_microns $value}] \
-      -buffer_name [$inst getName]_delay_$added -net_name [$inst getName]_delay_net_$added
-    [[$gate findITerm CLK] getNet] setSigType CLOCK
-    incr added
-  }
-  set line [format "%s: %d delay buffers ahead of the gate; its registers %.3f ns before the mean at slow" \
-    [$gate getName] $added $ahead]
-  puts $report $line
-  puts "Clock: $line"
-}
-close $report
+# Clock each group of gates from beside a buffer of the tree
+set bank_count [llength [lsort -unique [lmap iterm $bank_pins {[$iterm getInst] getName}]]]
+set groups [balance_gated_branches $clock_net 150.0 $bank_count $reports/cts_gated.txt]
+puts "Clock: $groups gate groups balanced"
 detailed_placement -max_displacement {1000 250}
 
 # Find the leaf buffers, those that drive registers
@@ -175,7 +164,9 @@ puts "Clock: [llength $leaves] leaf buffers drive registers"
 # 2,054 hold buffers, which did not fit in the channels. Clocked early, the
 # read data also arrives early, and the inputs keep over 5 ns of setup slack.
 # Each bank takes the lowest node of the tree that clocks it at least 1.2 ns
-# before the registers' mean at slow.
+# before the registers' mean at slow, or the clock pin's own net where no node
+# is that early. With the tree's latency at 1.8 ns the south banks get about
+# 1.05 ns, and hold repair covers the rest.
 set early 1.2
 set mean_slow [mean_clock_arrival core_clk slow]
 set banks {}
@@ -218,6 +209,13 @@ dict for {bank pins} $banks {
   while {1} {
     set driver [$node getFirstOutput]
     if {[llength [$node getITerms]] <= 8} {
+      # Stand the buffer beside the clock pin when it hangs on the pin's own
+      # net. Beside the bank, its wire loaded the pin's driver and made the
+      # whole tree 0.6 ns later.
+      if {$driver eq "NULL"} {
+        set pin_box [[$block findBTerm core_clk] getBBox]
+        $buffer setLocation [$pin_box xCenter] [expr {[$pin_box yMin] - 20000}]
+      }
       [$buffer findITerm A] connect $node
       set ahead [expr {$mean_slow - [pin_arrival [lindex $pins 0] slow]}]
       if {$ahead >= $early || $driver eq "NULL"} break

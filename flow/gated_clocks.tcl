@@ -176,3 +176,159 @@ proc rebuild_wide_gated_branches {limit report} {
   close $file
   return $rebuilt
 }
+
+# Clock arrival at a pin in ns, at the slow corner, on the timing as it stands
+proc gated_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set seconds [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]
+  return [sta::time_sta_ui $seconds]
+}
+
+# Mean of a list of values
+proc gated_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Mean arrival of the registers below a list of gates, less a target, on
+# parasitics estimated afresh
+proc gated_late {gates registers target} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach gate $gates {
+    lappend arrivals {*}[lmap sink [dict get $registers $gate] {gated_arrival $sink}]
+  }
+  return [expr {[gated_mean $arrivals] - $target}]
+}
+
+# Clock the gates from the tree's own buffers. The tree builder hangs each
+# gate on a leaf like a register, and the gate and its branch then clock its
+# registers 0.5 to 0.8 ns after the ungated ones. Gates that need about the
+# same arrival are grouped by place, eight at most within 'span' um, and each
+# group takes an sg13g2_buf_8 that stands beside a buffer of the tree and
+# shares its input. The buffer is chosen whose input arrival, with the group
+# buffer's delay and its wire to the gates, best meets the group's need. The
+# group buffer stands beside the tree's buffer rather than among the gates:
+# hung there, its long input wire loaded the tree's upper nets and slowed
+# every register below them. The groups that need the earliest clock choose
+# first, and 'kept' loads of the clock pin's net stay free for the banks.
+proc balance_gated_branches {clock_net span kept report} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  # Find the gates and their registers
+  set registers {}
+  set gated {}
+  foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+    lassign [gated_subtree [[$gate findITerm GCLK] getNet]] sinks
+    dict set registers $gate $sinks
+    foreach sink $sinks {
+      dict set gated [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] 1
+    }
+  }
+
+  # Aim at the ungated registers' mean arrival
+  set ungated {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    if {![dict exists $gated $pin]} {
+      lappend ungated [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  set target [gated_mean $ungated]
+  puts [format "Clock: %d ungated registers at %.3f ns mean at slow" [llength $ungated] $target]
+
+  # List the tree's buffers with their input arrival
+  set candidates {}
+  set nets [list $clock_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      lappend candidates [list $inst $net [gated_arrival $iterm] [gated_um $x] [gated_um $y]]
+      lappend nets $output
+    }
+  }
+
+  # Group the gates by need and by place
+  set by_need {}
+  dict for {gate sinks} $registers {
+    set clock [gated_arrival [$gate findITerm CLK]]
+    set need [expr {$target - ([gated_mean [lmap sink $sinks {gated_arrival $sink}]] - $clock)}]
+    lassign [$gate getLocation] x y
+    dict lappend by_need [expr {round($need * 5)}] [list [$gate findITerm CLK] [gated_um $x] [gated_um $y] $gate $need]
+  }
+  set file [open $report a]
+  set index 0
+  foreach key [lsort -integer [dict keys $by_need]] {
+    set items [dict get $by_need $key]
+    foreach group [gated_groups $items 8 $span] {
+      set gates [lmap item $group {lindex $item 3}]
+      set need [gated_mean [lmap item $group {lindex $item 4}]]
+      set x [gated_mean [lmap item $group {lindex $item 1}]]
+      set y [gated_mean [lmap item $group {lindex $item 2}]]
+      lassign [gated_drive_groups [list $group] sg13g2_buf_8 clock_gate_group_$index] driver
+      set input [lindex $driver 0]
+      set buffer [$input getInst]
+      incr index
+
+      # Rank the tree's buffers by the arrival they promise: 0.2 ns for the
+      # group buffer and 0.6 ns a millimetre of its wire to the gates
+      set ranked {}
+      foreach candidate $candidates {
+        lassign $candidate inst net arrival cx cy
+        set room [expr {$net eq $clock_net ? 7 - $kept : 7}]
+        if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > $room} continue
+        set promised [expr {$arrival + 0.2 + 0.6 * (abs($cx - $x) + abs($cy - $y)) / 1000.0}]
+        lappend ranked [list [expr {abs($promised - $need)}] $inst $net]
+      }
+
+      # Try the four best and keep the one that comes closest
+      set best ""
+      foreach choice [lrange [lsort -real -index 0 $ranked] 0 3] {
+        lassign $choice - inst net
+        $input connect $net
+        $buffer setLocation {*}[$inst getLocation]
+        set late [gated_late $gates $registers $target]
+        $input disconnect
+        if {$best eq "" || abs($late) < abs($best_late)} {
+          set best $choice
+          set best_late $late
+        }
+        if {abs($late) <= 0.1} break
+      }
+      if {$best eq ""} {
+        error "no buffer of the tree has room for [$buffer getName]"
+      }
+      lassign $best - inst net
+      $input connect $net
+      $buffer setLocation {*}[$inst getLocation]
+      set line [format "%s: %d gates beside %s, their registers %.3f ns after the ungated mean at slow" \
+        [$buffer getName] [llength $gates] [$inst getName] $best_late]
+      puts $file $line
+      puts "Clock: $line"
+    }
+  }
+  close $file
+
+  # Take out the leaf buffers that drove gates alone and now drive nothing
+  foreach candidate $candidates {
+    set inst [lindex $candidate 0]
+    set output [[$inst findITerm X] getNet]
+    if {[llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} continue
+    set name [$inst getName]
+    set net_name [$output getName]
+    puts "Clock: $name drives nothing and is taken out"
+    [$inst findITerm A] disconnect
+    delete_instance [get_cells $name]
+    delete_net [get_nets $net_name]
+  }
+  return $index
+}
