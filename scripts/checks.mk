@@ -62,7 +62,13 @@ correlation:
 	  --band-lib-slow $(BAND_LIB_SLOW) --band-lib-fast $(BAND_LIB_FAST) --signoff $(SIGNOFF_OUT)/aff_top \
 	  --work $(CHECKS_BUILD)/correlation/aff_top --report $(CHECKS_BUILD)/correlation/aff_top.txt
 
-checks: four-state scan-shift em flat-timing floorplan correlation
+# No sg13g2_buf_1 in series on sign-off's 100 worst setup paths of each level,
+# as the correlation wrote them
+buffer-chains: correlation
+	scripts/buffer_chains.py $(CHECKS_BUILD)/correlation/aff_band/signoff.paths.rpt --level aff_band
+	scripts/buffer_chains.py $(CHECKS_BUILD)/correlation/aff_top/signoff.paths.rpt --level aff_top
+
+checks: four-state scan-shift em flat-timing floorplan correlation buffer-chains
 
 # Write IR drop and supply EM of both levels at 1.25 times the workload
 REPORTS ?= build/reports
@@ -112,9 +118,10 @@ checks-selftest:
 	$(call expect_failure,correlation,$(BAND_ENV) scripts/correlation.py --odb $(BAND_BUILD)/6_1_eco.odb \
 	  --spef-slow $(BAND_BUILD)/views/aff_band_slow.spef --signoff $(CASES)/correlation_cut_short/aff_band \
 	  --work $(SELFTEST)/correlation --report $(SELFTEST)/correlation.txt,sta.tsv: the last record is not 'end')
+	$(call expect_failure,buffer_chains,scripts/buffer_chains.py $(CASES)/buffer_chains_series.rpt --level aff_band --count 1,FAIL aff_band: 5 sg13g2_buf_1 in series)
 	@mkdir -p $(SELFTEST)/bist_final
 	sed -f tests/cases/bist_final/band_fail_flag_open.sed $(BAND_FINAL) > $(SELFTEST)/bist_final/band.v
 	$(call expect_failure,bist_final,BIST_FINAL_BUILD=$(SELFTEST)/bist_final/run scripts/bist_final.sh $(TOP_FINAL) $(SELFTEST)/bist_final/band.v,register MBIST_FAIL \(014\) reads 00010000)
 
-.PHONY: four-state scan-shift em flat-timing floorplan correlation checks power-reports bist-summary checks-selftest
+.PHONY: four-state scan-shift em flat-timing floorplan correlation buffer-chains checks power-reports bist-summary checks-selftest
 .PHONY: bist-final
