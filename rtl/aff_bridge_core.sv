@@ -9,6 +9,7 @@ module aff_bridge_core (
   input  logic [31:0] held_write_data,
   output logic        acknowledge,
   output logic [31:0] held_read_data,
+  output logic        next_access,
   output logic        register_access,
   output logic        register_write,
   output logic [9:0]  register_address,
@@ -32,6 +33,9 @@ module aff_bridge_core (
   );
 
   assign capture = armed && request_sync && !register_access && !acknowledge;
+
+  // Show the capture to the register file, which decodes its counter writes a cycle early
+  assign next_access = capture;
 
   // Run the four-phase handshake
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -5,6 +5,9 @@ module aff_register_file
 (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             next_access,
+  input  logic             next_write,
+  input  logic [9:0]       next_address,
   input  logic             register_access,
   input  logic             register_write,
   input  logic [9:0]       register_address,
@@ -37,12 +40,12 @@ module aff_register_file
   localparam int COUNTER_KINDS = 4;
 
   logic write_strobe;
-  logic counter_hit;
   logic [BANDS-1:0] counter_event [COUNTER_KINDS];
   logic [31:0] counter [BANDS][COUNTER_KINDS];
+  logic counter_read [BANDS][COUNTER_KINDS];
+  logic [31:0] counter_read_data;
 
   assign write_strobe = register_access && register_write;
-  assign counter_hit = (register_address[9:4] == COUNTER_BLOCK);
 
   // Configuration registers
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -73,11 +76,26 @@ module aff_register_file
 
   for (genvar band = 0; band < BANDS; band++) begin : g_band
     for (genvar kind = 0; kind < COUNTER_KINDS; kind++) begin : g_kind
+      logic counter_select;
       logic counter_write;
       logic counter_full;
 
-      assign counter_write = write_strobe && counter_hit
-        && (register_address[3:2] == 2'(band)) && (register_address[1:0] == 2'(kind));
+      assign counter_select = next_access && (next_address[9:4] == COUNTER_BLOCK)
+        && (next_address[3:2] == 2'(band)) && (next_address[1:0] == 2'(kind));
+
+      // Decode the read and write strobes a cycle early, from the request that the bridge
+      // takes. They are high exactly in that request's access cycle, so the counter's load
+      // enable and its read select come from flops instead of through the address decode.
+      always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          counter_read[band][kind] <= 1'b0;
+          counter_write <= 1'b0;
+        end else begin
+          counter_read[band][kind] <= counter_select;
+          counter_write <= counter_select && next_write;
+        end
+      end
+
       assign counter_full = &counter[band][kind];
 
       // Load on a write, which wins over an increment in the same cycle
@@ -93,39 +111,49 @@ module aff_register_file
     end
   end
 
-  // Read multiplexer
-  always_comb begin
-    register_read_data = '0;
-    if (counter_hit) begin
-      register_read_data = counter[register_address[3:2]][register_address[1:0]];
-    end else begin
-      case (register_address)
-        ID_ADDRESS: begin
-          register_read_data = ID_VALUE;
-        end
-        CONTROL_ADDRESS: begin
-          register_read_data[0] = cfg_filter_enable;
-        end
-        STATUS_ADDRESS: begin
-          register_read_data[0] = clearing;
-          register_read_data[1] = mbist_done;
-          register_read_data[2] = |mbist_fail_flags;
-        end
-        WINDOW_ADDRESS: begin
-          register_read_data[7:0] = cfg_window_min;
-          register_read_data[11:8] = cfg_neighbor_min;
-        end
-        TICK_ADDRESS: begin
-          register_read_data[7:0] = cfg_tick_divider;
-        end
-        MBIST_FAIL_ADDRESS: begin
-          register_read_data[17:0] = mbist_fail_flags;
-        end
-        default: begin
-          register_read_data = '0;
-        end
-      endcase
+  // Select the counter that the access reads. Each bit is one OR over the counters,
+  // which synthesis maps as a tree, where a running OR left a chain of gates.
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_read_bit
+    logic [BANDS*COUNTER_KINDS-1:0] selected;
+
+    for (genvar band = 0; band < BANDS; band++) begin : g_band
+      for (genvar kind = 0; kind < COUNTER_KINDS; kind++) begin : g_kind
+        assign selected[band*COUNTER_KINDS+kind] = counter_read[band][kind] && counter[band][kind][bit_index];
+      end
     end
+
+    assign counter_read_data[bit_index] = |selected;
+  end
+
+  // Read multiplexer. The bridge samples it only in the access cycle, where
+  // counter_read_data is zero unless the access reads a counter.
+  always_comb begin
+    register_read_data = counter_read_data;
+    case (register_address)
+      ID_ADDRESS: begin
+        register_read_data = ID_VALUE;
+      end
+      CONTROL_ADDRESS: begin
+        register_read_data[0] = cfg_filter_enable;
+      end
+      STATUS_ADDRESS: begin
+        register_read_data[0] = clearing;
+        register_read_data[1] = mbist_done;
+        register_read_data[2] = |mbist_fail_flags;
+      end
+      WINDOW_ADDRESS: begin
+        register_read_data[7:0] = cfg_window_min;
+        register_read_data[11:8] = cfg_neighbor_min;
+      end
+      TICK_ADDRESS: begin
+        register_read_data[7:0] = cfg_tick_divider;
+      end
+      MBIST_FAIL_ADDRESS: begin
+        register_read_data[17:0] = mbist_fail_flags;
+      end
+      default: begin
+      end
+    endcase
   end
 
 endmodule

@@ -41,6 +41,7 @@ module aff_registers import aff_pkg::*; (
   logic [31:0] held_write_data;
   logic [31:0] held_read_data;
 
+  logic next_access;
   logic register_access;
   logic register_write;
   logic [9:0] register_address;
@@ -95,6 +96,7 @@ module aff_registers import aff_pkg::*; (
     .held_write_data     (held_write_data),
     .acknowledge         (acknowledge),
     .held_read_data      (held_read_data),
+    .next_access         (next_access),
     .register_access     (register_access),
     .register_write      (register_write),
     .register_address    (register_address),
@@ -105,6 +107,9 @@ module aff_registers import aff_pkg::*; (
   aff_register_file u_register_file (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
+    .next_access         (next_access),
+    .next_write          (held_write),
+    .next_address        (held_address),
     .register_access     (register_access),
     .register_write      (register_write),
     .register_address    (register_address),
