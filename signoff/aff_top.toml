@@ -99,25 +99,24 @@ output_ns = [0.0, 4.0]
 
 # The six supply taps per rail on TopMetal2, three on each of the north and
 # south edges, where the top's power grid stage places them on the partition's
-# 1000.32 x 1893.78 um outline (its power_sources.toml, which the stage holds
+# 961.92 x 1905.12 um outline (its power_sources.toml, which the stage holds
 # equal to this list)
 [power]
 mode = "func"
 sources.VDD = [
-  ["TopMetal2", 669.480, 0.500], ["TopMetal2", 669.480, 2223.820],
-  ["TopMetal2", 2145.000, 0.500], ["TopMetal2", 2145.000, 2223.820],
-  ["TopMetal2", 3487.560, 0.500], ["TopMetal2", 3487.560, 2223.820],
+  ["TopMetal2", 669.480, 0.500], ["TopMetal2", 669.480, 2215.000],
+  ["TopMetal2", 1973.640, 0.500], ["TopMetal2", 1973.640, 2215.000],
+  ["TopMetal2", 3321.960, 0.500], ["TopMetal2", 3321.960, 2215.000],
 ]
 sources.VSS = [
-  ["TopMetal2", 694.680, 0.500], ["TopMetal2", 694.680, 2223.820],
-  ["TopMetal2", 2119.800, 0.500], ["TopMetal2", 2119.800, 2223.820],
-  ["TopMetal2", 3462.360, 0.500], ["TopMetal2", 3462.360, 2223.820],
+  ["TopMetal2", 644.280, 0.500], ["TopMetal2", 644.280, 2215.000],
+  ["TopMetal2", 2043.000, 0.500], ["TopMetal2", 2043.000, 2215.000],
+  ["TopMetal2", 3347.160, 0.500], ["TopMetal2", 3347.160, 2215.000],
 ]
 
-# The kit's main DRC rules, as at a release of a block over 10,000 cells; the
-# extra rules on the whole 10 mm2 die take over an hour
+# The kit's extra DRC rules too, at release 1.1
 [decks]
-extra_rules = false
+extra_rules = true
 
 # Release 1.1 targets beside the specification's: block area and the power
 # of the workload
