@@ -8,7 +8,8 @@ design's own hazards. Every finding below was shown with a failing case and
 fixed in the plan, and the specification carries the fix. A second review of
 the fixed plan added Cases 1 to 3, and the models and the flow added the rows
 M-1, M-2 and P-1 to P-4. The review of the revised partition floorplan
-added FR-1 to FR-3, and a review of the first full pass R-1 to R-7.
+added FR-1 to FR-3, and a review of the first full pass R-1 to R-7. The
+review of release 1.1's smaller outline added OR-1 to OR-6.
 
 Each row names the bench run (by its plusargs), the model or the flow run
 that covers it. A row stays open until that run exists and passes. The status
@@ -351,6 +352,61 @@ results table.
        every own check.
      - runs 033 (stopped at the top's sign-off) and 034
      - closed: both levels SIGNOFF PASS (run 034)
+   * - OR-1
+     - The 1.1 outline's 280 um strip was argued from the rows under the
+       estimator SRAMs, but the 260 um attempt's overflow reached y 2,167 um,
+       over the SRAM itself, where Metal5 is the only horizontal signal layer
+       and the strip's height changes nothing.
+     - moderate
+     - The strip was judged at global route before the outline was fixed:
+       280 um routed without overflow on the 1.0 partition (4,161 um wide)
+       and on the 1.1 partition (4,008 um wide).
+     - top global route trials on both partitions (runs 037 and 038)
+     - closed: overflow 0 at both
+   * - OR-2
+     - The fallback strip of 290 um would miss the 8,900,000 um2 goal, where
+       a 288.96 um strip (die height 2,220.54 um on the track grid) still
+       meets it.
+     - minor
+     - The fallback became 288.96 um (285.18 um on the release's 500-row
+       partition); it was not needed.
+     - top floorplan (run 038)
+     - closed
+   * - OR-3
+     - The block height of 2,211.6 um lies off the 0.42 um track grid.
+     - minor
+     - The floorplan snaps it up to 2,211.72 um (strip 280.14 um), 4,007.52 x
+       2,211.72 um = 8,863,512 um2; on the release's 500-row partition,
+       2,215.50 um and 8,878,660 um2.
+     - top floorplan (run 038)
+     - closed
+   * - OR-4
+     - The column's 997 vertical tracks mixed two bases. The 1.0 figure of
+       1,144 counts the whole 313.96 um column.
+     - minor
+     - On the same basis the 275.56 um column has 1,004 tracks (949 without
+       the halos), against at most 595 crossing nets in 1.0. The
+       specification gives 1,004.
+     - partition global route (run 036)
+     - closed: overflow 0
+   * - OR-5
+     - The forwarding loop was said to grow by two rows; the rows go into the
+       north band, above the loop, and the farthest read register stands
+       about 802 um from the centre band, not 790 um.
+     - minor
+     - No change to the design: the loop is about 0.93 mm, 19 um shorter
+       than in 1.0.
+     - partition sign-off timing (run 036)
+     - closed
+   * - OR-6
+     - The area of the four banks is 1,055,785 um2, so the core less the banks
+       is 733,257 um2; the north pins do not lie at the column's north end
+       but reach 110 um over the west bank.
+     - minor
+     - Figures corrected in the specification. The north band is full width,
+       so the pin span needs no change.
+     - partition floorplan check (run 036)
+     - closed
 
 The runs ``+test=workload``, ``+test=regs``, ``+test=errors``,
 ``+test=mbist_pass`` and ``+test=mbist_fault`` cover no finding here. They

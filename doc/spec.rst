@@ -357,8 +357,9 @@ REGION_SIZE  Cells           Without buffers  Flip-flops
 
 A region of 20 pixels brings the partition nearest the planned 17,000 cells,
 so ``REGION_SIZE`` stays 20 (48 regions per band, 192 in all). The top's own
-logic synthesizes to 12,893 cells, 11,764 once the 1,129 buffers that ABC
-adds are removed, with 2,393 flip-flops, against the planned 12,500.
+logic synthesizes to 13,211 cells, 12,125 once the 1,086 buffers that ABC
+adds are removed, with 2,425 flip-flops, against the planned 12,500 (release
+1.0: 11,764 and 2,393, before the register file's early decode).
 
 Floorplan
 ---------
@@ -368,10 +369,10 @@ around a centre column, so that every pin edge faces it: banks 0 and 2 stand
 against the west edge in R90 with their pins east, banks 1 and 3 against the
 east edge in MXR90 with their pins west, in the same bit order. Banks 0 and 1
 are the south pair, on the core's south edge; banks 2 and 3 the north pair.
-The column between them is 313.96 um wide (298.84 um of rows inside the
+The column between them is 275.56 um wide (260.44 um of rows inside the
 halos). A centre band of seven rows between the pairs holds the write in
 flight (``forward_word``) with the forwarding select, and the north band above
-the north pair holds the prediction table as an array of 52 rows, with 16 more
+the north pair holds the prediction table as an array of 52 rows, with 19 more
 rows for the logic around it. The read-data, write and BIST registers of each
 bank are placed beside its pins, in the row nearest each pin and at most
 30 um from the halo. The input register sits at the column's south end
@@ -383,16 +384,18 @@ The outline follows from the utilization target and the column:
 ==============================  ===========================================
 Item                            Value
 ==============================  ===========================================
-column width                    313.96 um, so that a VDD strap of the
+column width                    275.56 um, so that a VDD strap of the
                                 TopMetal1 grid (50.4 um per rail) crosses
-                                each bank's 38.8 um periphery supply strip
-core                            986.88 x 1,878.66 um (2,056 sites, 497 rows)
-core less the banks             798,436 um2
-cells at 56%                    447,000 um2 (446,096 um2 at global route,
-                                run 032)
-die                             1,000.32 x 1,893.78 um, 1,894,376 um2,
-                                aspect 1.89 (goal: at most 1,935,000 um2)
-north band                      68 rows (the table's 52 and 16); 54 rows
+                                each bank's 38.8 um periphery supply strip,
+                                5.38 um in on the east banks and 17.34 um in
+                                on the west banks
+core                            948.48 x 1,890.00 um (1,976 sites, 500 rows)
+core less the banks             736,842 um2
+cells at 56%                    412,600 um2 (415,768 um2 final on 499 rows,
+                                56.7%, run 039)
+die                             961.92 x 1,905.12 um, 1,832,573 um2,
+                                aspect 1.98 (goal: at most 1,850,000 um2)
+north band                      71 rows (the table's 52 and 19); 54 rows
                                 filled to 84% and overflowed (run 030)
 ==============================  ===========================================
 
@@ -401,13 +404,14 @@ column on Metal2 or Metal4, since the banks block Metal1 to Metal4. The global
 route stage counts the nets whose pins lie on both sides of a line across the
 column at each bank's quarter, middle and three-quarter heights, against the
 column's vertical tracks less the router's reserves (20% of Metal2, 5% of
-Metal4): at most 590 nets cross against 1,144 tracks (run 031), where the
-column floorplan had 1,034 against 846 and did not route.
+Metal4): 1,004 tracks over the 275.56 um column. Run 031 counted at most 590
+nets on the 313.96 um column of release 1.0 (1,144 tracks), where the
+earlier column floorplan had 1,034 against 846 and did not route.
 
 The S3 forwarding loop runs from a bank's read register to the select and
 the write register in the centre band. The farthest read register (a north
-bank's last bit) lies about 790 um above the centre band and up to 150 um
-from the column's centre, so the loop is one leg of at most about 0.94 mm,
+bank's last bit) lies about 802 um above the centre band and up to 130 um
+from the column's centre, so the loop is one leg of at most about 0.93 mm,
 against 1.12 mm in the column floorplan's run 023. The write data then leave
 the centre band for the banks in S4, which has a whole cycle. The read path
 from each bank is 7.35 ns of clock-to-output into a register beside its pin.
@@ -417,24 +421,30 @@ which are its supply pins. The turned banks' Metal4 supply pins run east-west
 at a 5.62 um pitch, and each TopMetal1 strap that crosses a bank joins every
 pin of its rail under it by a via stack (Via4, Metal5, TopVia1). The
 periphery's ``VDD!`` pins reach only 38.8 um in from the pin edge, and the
-column width places a VDD strap across that strip in each bank (688 to 816
-stack vias on it per bank, run 032). The power grid stage stops if a bank's
+column width places a VDD strap across that strip in each bank (816 stack
+vias on it in each west bank and 952 in each east bank, run 036). The power grid stage stops if a bank's
 ``VDD!`` pins have none.
 
 The utilization target is 56% of the final partition: standard cells over
-the core less the banks. Global placement leaves about 81% of the final
-figure and detailed placement about 89%, so the floorplan check holds the
-earlier stages to 56% divided by 1.23 and by 1.12.
+the core less the banks. Global placement leaves about 89% of the final
+figure and detailed placement, with the shared tie cells, about 92%, so the
+floorplan check holds the earlier stages to 56% divided by 1.13 and by 1.08
+(run 036).
 
 The top places the four partitions side by side along the south, 39.84 um
 apart, above a 30.24 um south margin for the event nets and the south supply
-buses, with a 300 um strip to the north for the top's own logic and its two
+buses, with a 280 um strip to the north for the top's own logic and its two
 SRAMs (pins facing south, a gap between them for the output bus). The block
-is 4,161.12 x 2,224.32 um (9,255,662 um2, against a goal of at most
-9,480,000 um2). The strip's height is set by the estimator SRAMs (136.97 um
-and their halos) under the north supply buses and by the routing below
-them, where the partitions' north pin nets and the clock trunks meet the
-top's logic: cut to 260 um, the top's global routing did not converge.
+is 4,007.52 x 2,215.50 um (8,878,660 um2, against the specification's goal
+of at most 9,480,000 um2 and release 1.1's of 8,900,000 um2). The strip's
+height is set by the estimator SRAMs (136.97 um and their halos) under the
+north supply buses and by the routing around them, where the partitions'
+north pin nets, the merge buses and the clock trunks meet the top's logic.
+Cut to 260 um on the 1.0 partitions, the top's global routing did not
+converge: its overflow lay under and beside the east end of the second
+SRAM, where Metal5 is the only horizontal layer over the SRAM. At 280 um it
+routed without overflow (runs 037 and 038). The largest strip that meets
+8,900,000 um2 on the 1,905.12 um partition is 285.18 um.
 
 Over the partitions the top has TopMetal2 straps directly above
 the partition's straps of the same rail, joined along their length. The
@@ -607,10 +617,29 @@ above.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d347680, the last commit that changed ``rtl/``.
-Every layout, sign-off run and hand-off view in this repository is built from
-it. A later change to ``rtl/`` needs a reason from a sign-off report, a row of
-the review table or a failing test, and is made as an ECO.
+Release 1.0 was built from the RTL frozen at commit d347680. Release 1.1
+freezes it again at the commit that gives the register file its early
+decode, and every layout, sign-off run and hand-off view of release 1.1 is
+built from that RTL. A later change to ``rtl/`` needs a reason from a
+sign-off report, a row of the review table or a failing test, and is made as
+an ECO.
+
+The register file's change has a written reason. Release 1.0's worst top
+path (+0.425 ns at slow) ran from the bridge's ``register_access`` register
+to a counter through 13 logic cells and 10 fan-out buffers. Each counter's
+write strobe was a 12-input AND of ``register_access``, ``register_write``
+and ``register_address``, all launched on one edge, which synthesis built as
+a serial chain (13 levels, 4.85 ns) whose shared nodes drove up to 40 loads,
+and the read multiplexer had the same shape (an address bit on up to 229
+gates). The bridge takes each request a cycle before ``register_access``
+rises, so the register file now decodes the held request in that cycle into
+32 registers, a write strobe and a read select for each of the 16 counters,
+each high in exactly that request's access cycle, and forms the read data as
+an OR tree over the selected counters. Every register, counter and AHB
+output keeps its value in every cycle: a Yosys sequential equivalence run
+against the release 1.0 register port proved all 750 matched points (the
+combinational read data outside access cycles, which nothing samples, left
+out), and the testbench, coverage and mutants pass unchanged.
 
 At the freeze every partition holds eight events in its output FIFO under
 a long output stall, as section Output FIFO gives. The stall run of the
