@@ -24,3 +24,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct,notes
 034,2026-12-26,aff_band,signoff,0.288,0.000,0.013,0,0,443969,55.6,clean make signoff of commit 2ecf69d; 2 x 2 floorplan; SIGNOFF PASS with 28 passed; die 1894386 um2; IR 0.042 %; EM 0.415 of bar; power 21.5 mW
 034,2026-12-26,aff_top,signoff,0.425,0.000,0.111,0,0,318286,32.2,clean make signoff of commit 2ecf69d; 0.6 ns setup margin in the top's repairs; taps of the new outline; signed off on the ECO database; SIGNOFF PASS with 29 passed; die 9255662 um2; IR 0.250 %; EM 0.967 of bar; flat timing +0.315 / +0.018 ns; power 100.5 mW
 035,2026-12-26,aff_top,release,0.425,0.000,0.111,0,0,318286,,signoff run --release on run 034's build: aff_band SIGNOFF PASS with 29 passed; aff_top SIGNOFF PASS with 30 passed; hand-off 77 files, SHA256SUMS 6688416f
+036,2026-12-26,aff_band,signoff,0.409,0.000,-0.061,0,0,415590,56.7,1.1 outline (column 275.56 um; 499 rows); shared tie cells; buf_8 tree roots; first sign-off missed hold on 53 input paths (-0.214 ns func; -0.314 shift) as the ECO chose its port reference on estimates; after the ECO read parasitics first only shift missed (-0.061 ns); power 21.31 mW
+037,2026-12-26,aff_top,groute,1.010,0.000,,0,,,36.3,280 um strip on the 1.0 partition: global route without overflow where 260 um had not converged
+038,2026-12-26,aff_top,signoff,1.175,0.000,0.095,0,0,307706,,top on run 036's partition; 4007.52 x 2211.72 um; trunks balanced by sizing; every check passed but levels (partition) and the power goal (97.28 mW against 95); extra DRC rules passed in 21 min; correlation -0.1 ps
+039,2026-12-26,aff_band,signoff,0.961,0.000,0.048,0,0,415768,56.7,tree balanced from its own buffers (no balancing chains; mean arrival 1.80 ns against 2.44); every check passed but record; power 21.33 mW; port skew 0.426 ns
