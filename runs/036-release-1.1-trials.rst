@@ -44,7 +44,10 @@ Run 036: partition on the 1.1 outline
 
 Column 275.56 um, 499 rows, shared tie cells (804 in place of 3,829),
 ``sg13g2_buf_1`` out of the placement repair, the tree's roots and balancing
-buffers ``sg13g2_buf_8``. Placement 381,937 um2 (52.1%), tree 411,856 um2,
+buffers ``sg13g2_buf_8``. A trial on release 1.0's outline that kept
+``sg13g2_buf_1`` out of every stage, global placement included, ended the
+tree stage at 416,675 um2 against 406,282 um2 with it out of the placement
+repair alone, so only that stage kept it out. Placement 381,937 um2 (52.1%), tree 411,856 um2,
 global route without overflow (412,477 um2, 56.3%), routed to 0 markers,
 415,590 um2 (56.7%) after the ECO. Sign-off failed on hold::
 
