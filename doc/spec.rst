@@ -391,8 +391,8 @@ column width                    275.56 um, so that a VDD strap of the
                                 on the west banks
 core                            948.48 x 1,890.00 um (1,976 sites, 500 rows)
 core less the banks             736,842 um2
-cells at 56%                    412,600 um2 (415,768 um2 final on 499 rows,
-                                56.7%, run 039)
+cells at 56%                    412,600 um2 (415,688 um2 final, 56.4%,
+                                run 040)
 die                             961.92 x 1,905.12 um, 1,832,573 um2,
                                 aspect 1.98 (goal: at most 1,850,000 um2)
 north band                      71 rows (the table's 52 and 19); 54 rows
