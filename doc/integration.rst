@@ -9,8 +9,8 @@ port and the memory BIST lies north of them. The ports, registers and
 outcomes are in the interface description. This note gives what you need to
 place, supply, clock, reset, time and test the block in the chip.
 
-Every figure below comes from run 034, the clean ``make signoff`` of both
-levels at commit 2ecf69d, and from the hand-off that ``make handoff`` gathered
+Every figure below comes from run 040, the clean ``make signoff`` of release
+1.1 at commit bd17594, and from the hand-off that ``make handoff`` gathered
 from it. Each hand-off writes these figures again in its ``reports/`` folder
 (``pins.txt``, ``port_timing.txt``, ``ir_em.txt`` and ``bist_summary.txt``),
 and those reports take precedence over the figures here.
@@ -18,31 +18,31 @@ and those reports take precedence over the figures here.
 Outline and pins
 ----------------
 
-The block is 4,161.12 um wide and 2,224.32 um tall (run 034). Each partition is
-1,000.32 um wide and 1,893.78 um tall, with its four map SRAMs turned in a
-2 x 2 around a centre column. The partitions are placed 1,040.16 um apart, so
-the channels between them are 39.84 um wide, and the top strip above them is
-300.30 um tall (run 034). The block's signals use layers up to TopMetal1,
-and TopMetal2 carries the supply alone. All pins are on Metal2 to Metal4 at
-the block's edge, 136 on the south edge, 70 on the north and 133 on the west.
-Positions are the pin centres, in um from the block's lower left corner
-(run 034).
+The block is 4,007.52 um wide and 2,215.50 um tall (run 040). Each partition
+is 961.92 um wide and 1,905.12 um tall with 500 rows, and its four map SRAMs
+are turned in a 2 x 2 around a centre column. The partitions are placed
+1,001.76 um apart, so the channels between them are 39.84 um wide, and the
+top strip above them is 280.14 um tall (run 040). The block's signals use
+layers up to TopMetal1, and TopMetal2 carries the supply alone. All pins are
+on Metal2 to Metal4 at the block's edge, 136 on the south edge, 70 on the
+north and 133 on the west. Positions are the pin centres, in um from the
+block's lower left corner (run 040).
 
 =====  ===========================================  =======================
 Edge   Pins                                         Position
 =====  ===========================================  =======================
-south  ``ev_valid[0]``, ``ev_data[31:0]``,            x 487.68 to 551.04
+south  ``ev_valid[0]``, ``ev_data[31:0]``,            x 468.48 to 531.84
        ``ev_ready[0]``
-south  band 1 (``ev_data[63:32]``)                  x 1,527.84 to 1,591.20
-south  band 2 (``ev_data[95:64]``)                  x 2,568.00 to 2,631.36
-south  band 3 (``ev_data[127:96]``)                 x 3,608.16 to 3,671.52
-north  ``core_clk``                                 x 2,051.52
-north  ``out_data``, ``out_keep``, ``out_valid``,     x 2,052.48 to 2,109.12
+south  band 1 (``ev_data[63:32]``)                  x 1,470.24 to 1,533.60
+south  band 2 (``ev_data[95:64]``)                  x 2,472.00 to 2,535.36
+south  band 3 (``ev_data[127:96]``)                 x 3,473.76 to 3,537.12
+north  ``core_clk``                                 x 1,974.72
+north  ``out_data``, ``out_keep``, ``out_valid``,     x 1,975.68 to 2,032.32
        ``out_ready``
-north  ``core_rst_n``                               x 2,110.08
-west   ``hclk``, ``hresetn``, the AHB-Lite           y 1,928.64 to 2,033.64
+north  ``core_rst_n``                               x 2,033.28
+west   ``hclk``, ``hresetn``, the AHB-Lite           y 1,939.56 to 2,044.56
        signals, ``mbist_*``, ``scan_*``
-west   ``scan_in[19:16]``, ``htrans[0]``,            y 2,217.60 to 2,222.64
+west   ``scan_in[19:16]``, ``htrans[0]``,            y 2,208.36 to 2,213.40
        ``haddr[1:0]``
 east   none
 =====  ===========================================  =======================
@@ -57,21 +57,21 @@ Supply
 ------
 
 The supply enters at six taps per rail, all on TopMetal2 and 16 um wide,
-three on the north edge and three on the south edge (run 034). You must
+three on the north edge and three on the south edge (run 040). You must
 connect every tap, because the IR drop figures below assume all six as ideal
 sources.
 
 ====  ==========================================  ================================
 Rail  Tap x (um)                                  Pin depth from the edge (um)
 ====  ==========================================  ================================
-VDD   661.48, 2,137.00, 3,479.56 (left edges)     44.04 north, 28.24 south
-VSS   686.68, 2,111.80, 3,454.36 (left edges)     21.70 north, 12.41 south
+VDD   661.48, 1,965.64, 3,313.96 (left edges)     42.78 north, 28.24 south
+VSS   636.28, 2,035.00, 3,339.16 (left edges)     21.07 north, 12.41 south
 ====  ==========================================  ================================
 
-Inside the block, 156 TopMetal2 straps run north to south above the
+Inside the block, 152 TopMetal2 straps run north to south above the
 partitions' TopMetal1 straps of the same rail (4 um wide, 50.4 um apart per
 rail), and TopMetal1 buses join them to the taps along the top strip and the
-30.24 um south margin (run 034). Keep chip-level TopMetal2 out of the block's
+30.24 um south margin (run 040). Keep chip-level TopMetal2 out of the block's
 outline.
 
 Clocks
@@ -87,14 +87,16 @@ hclk       20 ns     0.6 ns, 0.05 ns               west edge
 Both clocks run at 40 ns in scan shift. They are asynchronous to each other,
 and every crossing inside the block goes through its own synchronizers, so no
 timing relation between them is needed. The block contains its own clock
-trees. The port budgets below count from the clock at a register clock pin
-inside the block (the registers' mean arrival), not from the clock port. At
-the slow corner ``core_clk`` arrives there 3.285 ns after the port edge
-(2.972 ns early), at the fast corner 1.422 ns (1.287 ns early). ``hclk``
-arrives 0.458 ns after its port edge at slow (0.414 ns early) and 0.194 ns at
-fast (0.175 ns early), as ``reports/port_timing.txt`` gives for run 034.
-Your clock tree must deliver the readout's and the formatter's clocks with
-the same insertion delay, or you must shift the budgets by the difference.
+trees. The top balances its trunks to the four partitions by sizing their
+stages, and the partition's tree has no balancing chains. The port budgets
+below count from the clock at a register clock pin inside the block (the
+registers' mean arrival), not from the clock port. At the slow corner
+``core_clk`` arrives there 2.747 ns after the port edge (2.485 ns early), at
+the fast corner 1.166 ns (1.055 ns early). ``hclk`` arrives 0.476 ns after its
+port edge at slow (0.430 ns early) and 0.191 ns at fast (0.173 ns early), as
+``reports/port_timing.txt`` gives for run 040. Your clock tree must deliver
+the readout's and the formatter's clocks with the same insertion delay, or
+you must shift the budgets by the difference.
 
 Resets
 ------
@@ -130,45 +132,48 @@ scan shift     shift     ``scan_mode`` = 1, ``scan_en`` and ``mbist_en`` free
 Tie ``scan_mode`` and ``scan_en`` low in the application. The 20 scan chains
 are ``scan_in[4b+3:4b]`` for band b, ``scan_in[18:16]`` for the top on
 ``core_clk`` and ``scan_in[19]`` for the top on ``hclk``, with the outputs
-numbered alike. They hold 16,917 flops (run 034).
+numbered alike. They hold 16,949 flops (run 040).
 
 Port budgets
 ------------
 
 The table gives each interface's budget and the worst slack of its bits in
 the functional mode at the slow and the fast corner, from the hand-off read
-into OpenSTA as you would read it (``reports/port_timing.txt``, run 034).
+into OpenSTA as you would read it (``reports/port_timing.txt``, run 040).
 Setup is worst at the slow corner and hold at the fast corner. The BIST mode
 gives the same figures.
 
 ==============================  ==============  ======  ===========  ===========  ==========  ==========
 Ports                           Clock           Budget  Setup, slow  Setup, fast  Hold, slow  Hold, fast
 ==============================  ==============  ======  ===========  ===========  ==========  ==========
-``ev_valid``, ``ev_data`` in    core_clk        4.0 ns  2.747 ns     4.537 ns     0.423 ns    0.222 ns
-``ev_ready`` out                core_clk        4.0 ns  4.553 ns     5.272 ns     0.731 ns    0.236 ns
-``out_valid``, ``out_data``,    core_clk        5.0 ns  2.824 ns     4.033 ns     0.762 ns    0.220 ns
+``ev_valid``, ``ev_data`` in    core_clk        4.0 ns  2.258 ns     4.380 ns     0.637 ns    0.301 ns
+``ev_ready`` out                core_clk        4.0 ns  4.460 ns     5.196 ns     0.865 ns    0.341 ns
+``out_valid``, ``out_data``,    core_clk        5.0 ns  2.996 ns     4.104 ns     0.867 ns    0.257 ns
 ``out_keep`` out
-``out_ready`` in                core_clk        5.0 ns  2.268 ns     3.780 ns     1.062 ns    0.429 ns
-AHB-Lite inputs, ``hresetn``    hclk            9.0 ns  8.533 ns     9.694 ns     0.502 ns    0.220 ns
-AHB-Lite outputs                hclk            9.0 ns  9.427 ns     10.046 ns    0.469 ns    0.166 ns
-``mbist_done``, ``mbist_fail``  core_clk        5.0 ns  3.712 ns     4.356 ns     0.730 ns    0.222 ns
-``scan_in``, ``scan_out``       core_clk, hclk  4.0 ns  2.624 ns     4.356 ns     0.434 ns    0.157 ns
+``out_ready`` in                core_clk        5.0 ns  2.268 ns     3.774 ns     1.034 ns    0.446 ns
+AHB-Lite inputs, ``hresetn``    hclk            9.0 ns  8.883 ns     9.805 ns     0.557 ns    0.253 ns
+AHB-Lite outputs                hclk            9.0 ns  9.386 ns     10.029 ns    0.454 ns    0.156 ns
+``mbist_done``, ``mbist_fail``  core_clk        5.0 ns  3.874 ns     4.396 ns     0.603 ns    0.193 ns
+``scan_in``, ``scan_out``       core_clk, hclk  4.0 ns  2.695 ns     4.334 ns     0.479 ns    0.160 ns
 ==============================  ==============  ======  ===========  ===========  ==========  ==========
 
 The scan ports' setup figures are those of the ``core_clk`` chains, and their
 hold figures those of the ``hclk`` chain (bit 19). In scan shift every port
 has 10 ns at 40 ns. The least setup slack there is that of ``scan_en``, which
-is timed against both clocks: 6.633 ns at slow and 15.039 ns at fast. The
-least hold slack in scan shift is 0.323 ns at slow and 0.120 ns at fast
-(run 034).
+is timed against both clocks: 7.246 ns at slow and 15.201 ns at fast. The
+least hold slack in scan shift is 0.454 ns at slow and 0.153 ns at fast
+(run 040).
 
 An input budget is the latest arrival after the reference clock edge, and an
 output budget is the delay that the chip may spend from the port to its
 capturing register. The smallest input delay is 0.1 ns and the smallest output
 delay 0 ns. A positive slack is what the block leaves you on top of the
-budget: for example ``ev_data`` may arrive up to 7.832 ns after the edge at
-the slow corner, and ``ev_valid`` up to 6.747 ns. Every worst slack in the
-report matches the sign-off run's own sessions.
+budget: for example ``ev_data`` may arrive up to 8.080 ns after the edge at
+the slow corner, and ``ev_valid`` up to 6.258 ns. Every worst slack in the
+report matches the sign-off run's own sessions. Timed flat, with both levels'
+final netlists and parasitics together, the block's worst setup slack is
+0.406 ns in func and bist at slow and its worst hold slack 0.050 ns at fast
+(run 040).
 
 Memory BIST
 -----------
@@ -185,7 +190,7 @@ mode, so a chip can test the memories at power-up and go on without another
 reset. No event is taken during the march.
 
 The BIST was simulated on each level's final netlist with the other level as
-RTL, and on both final netlists together (``bist_summary.txt``, run 034).
+RTL, and on both final netlists together (``bist_summary.txt``, run 040).
 Every run had zero delay and no SDF. The level runs use functional cell
 models and start from four states (all ones and three random seeds). The run
 of both final netlists together uses Verilator with cell models from the
@@ -214,19 +219,22 @@ Register port
 Connect the slave to an AHB-Lite interconnect as an ordinary word-wide slave
 with a 4 KB window. Only word transfers are served, and other sizes get
 ERROR. Every access crosses to the core clock, so a read takes six wait
-states. Software should set ``WINDOW`` and ``TICK`` before traffic starts.
+states. The register file of release 1.1 decodes counter accesses a cycle
+early, which changes no port or register behaviour. Software should set
+``WINDOW`` and ``TICK`` before traffic starts.
 ``TICK.divider`` must equal the ``core_clk`` frequency in MHz (100 at
 100 MHz) for the local time to run in microseconds.
 
 Power, IR drop and EM
 ---------------------
 
-At the typical corner, the block takes 100.50 mW with the four-band workload
-(run 034): 21.52 mW in each partition (of which 7.20 mW in its four map
-SRAMs), 0.56 mW in the estimator SRAMs and 13.85 mW in the top's own cells.
-That is 84 mA per rail at 1.2 V, and 105 mA at 1.25 times. The activity comes
-from the workload test of the top's bench (seed 1) on each level's final
-netlist, with every pin annotated. The bench measures 200.0 Mevents/s in its
+At the typical corner, the block takes 97.60 mW with the four-band workload
+(run 040): 21.33 mW in each partition (of which 7.20 mW in its four map
+SRAMs), 0.56 mW in the estimator SRAMs and 11.73 mW in the top's own cells.
+That is 81 mA per rail at 1.2 V, and 102 mA at 1.25 times. Release 1.1 aims
+at 95 mW, so this goal is open (section Open items). The activity comes from
+the workload test of the top's bench (seed 1) on each level's final netlist,
+with every pin annotated. The bench measures 200.0 Mevents/s in its
 window from 132.0 to 232.0 us, but the power is the mean over the whole
 236.6 us run, which averages 187.1 Mevents/s. Glitch power is left out.
 
@@ -234,24 +242,24 @@ Sign-off solves the static drop of each rail once, at that power. The drop at
 1.25 times is that solution times 1.25, because the grid is a linear
 resistive network fed by fixed cell currents. The specification allows 2% per
 rail for both levels together, so the sum below adds each level's worst drop
-wherever it lies (``ir_em.txt``, run 034).
+wherever it lies (``ir_em.txt``, run 040).
 
 ====  ===========================  ===========================  ============
 Rail  Partition at 1.25 times      Top at 1.25 times            Sum
 ====  ===========================  ===========================  ============
-VDD   0.631 mV, 0.0526%            3.751 mV, 0.3126%            0.3652%
-VSS   0.444 mV, 0.0370%            3.483 mV, 0.2902%            0.3272%
+VDD   0.813 mV, 0.0677%            3.487 mV, 0.2906%            0.3583%
+VSS   0.826 mV, 0.0689%            3.565 mV, 0.2971%            0.3659%
 ====  ===========================  ===========================  ============
 
 Supply EM is judged on sign-off's per-segment currents at 1.25 times against
 0.7 x 0.6 = 42% of each layer's DC current limit in the technology LEF. No
-segment of either level is over that bar (run 034). The partition's worst
-segment is 0.415 of it (Metal1, VDD, a cell's supply finger), of 283,915
-wires and vias judged. The top's worst is 0.967 of it (Metal1, VDD,
-0.1056 mA in a 0.26 um supply finger at x 2,055.0 um, y 2,056.3 to
-2,057.0 um, in the top strip), of 335,118 judged. Every other layer of the
-top is at most 0.336 of the bar (Metal5). ``ir_em.txt`` lists the worst
-segment of every metal and via layer of both levels.
+segment of either level is over that bar (run 040). The partition's worst
+segment is 0.866 of it (Metal1, VDD, a cell's supply finger), of 260,112
+wires and vias judged. The top's worst is 0.822 of it (Metal1, VDD,
+0.08975 mA in a 0.26 um supply finger from x 2,056.3 um, y 2,048.3 um to
+x 2,056.5 um, y 2,049.4 um, in the top strip), of 321,838 judged. Every
+other layer of the top is at most 0.331 of the bar (Metal5). ``ir_em.txt``
+lists the worst segment of every metal and via layer of both levels.
 
 Hand-off contents
 -----------------
@@ -282,12 +290,14 @@ File                                        Content
 ``MANIFEST``, ``SHA256SUMS``                every file with its size, source and SHA-256
 ==========================================  ============================================================
 
-The hand-off of run 034 holds 77 files besides ``MANIFEST`` and
-``SHA256SUMS``. Its ``MANIFEST`` names both sign-off runs as PASS with the
-hash of each judged database, and the checkout it was gathered in (f099d91,
-which after 2ecf69d changed only the run table and the pending list). The
+The hand-off of run 040 holds 77 files besides ``MANIFEST`` and
+``SHA256SUMS``. Its ``MANIFEST`` gives the hash of each judged database and
+names the partition's sign-off run as PASS and the top's as OPEN, for the
+power goal below. It also names the checkout it was gathered in, 262db46,
+whose only uncommitted change is the run table that sign-off recorded. After
+bd17594 that commit changed only the pending list and a run record. The
 SHA-256 of its ``SHA256SUMS`` is
-6688416f41de86666c1ec2527f8e1d5716731cd205427ac8dbf3b4f7055d1a44. Check that
+217ae829f875d1ad1be56f262ce488c090af5d5e561c6d72522809d25bd1816d. Check that
 hash before you read any of its files, and run ``sha256sum -c SHA256SUMS`` in
 the hand-off's folder to check each file.
 
@@ -308,7 +318,7 @@ Known weaknesses
   specified reset lengths: the statistics pulse (``stat_accepted``) and the
   broadcast flag are never reset, and the BIST read enable is stuck at 1.
   Sign-off counts 28 of 30 mutants caught and 19 of 20 control mutants
-  (run 034).
+  (run 040).
 * The partition's power is that of band 0 in the workload, and the top counts
   every partition with it.
 * The power, and so IR drop and EM, is the workload's mean over its whole
@@ -319,8 +329,9 @@ Known weaknesses
   sources, so its TopMetal1 carries almost no current there. The top's
   solution carries each partition's current on those straps.
 * The IR solver lumps each cell's supply pins onto one node, so single
-  segments of the Metal1 supply fingers read high in the EM check. The top's
-  worst segment (0.967 of the bar in run 034) is such a finger.
+  segments of the Metal1 supply fingers read high in the EM check. The worst
+  segments of both levels (0.866 and 0.822 of the bar in run 040) are such
+  fingers.
 * The effective constraints give loads in fF without a units line, as
   section Hand-off contents describes.
 * The BIST simulations run with zero delay. The run of both final netlists
@@ -330,5 +341,13 @@ Known weaknesses
 Open items
 ----------
 
-No item is open. The sign-off's pending list is empty, and both levels gave
-SIGNOFF PASS in run 034.
+Two items are open in the sign-off's pending list. In run 040 the partition
+gave SIGNOFF PASS and the top SIGNOFF OPEN, with 29 checks passed and its
+goals open.
+
+* The block's workload power is 97.60 mW against the 95 mW goal of release
+  1.1.
+* The partition has ``sg13g2_buf_1`` cells in series on its worst setup
+  paths. All 100 of sign-off's worst paths carry two or more in series, and
+  the longest series is seven, from ``s2_forward[12]`` to ``s3_own_live``.
+  The project's check of weak buffers in series fails on it.
