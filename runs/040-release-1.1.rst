@@ -32,8 +32,12 @@ Verdicts
 
   Every ``sg13g2_buf_1`` in the partition (1,752) is a ``place*`` buffer of
   timing-driven global placement, which keeps its buffers ahead of the
-  placement stage, where the repair no longer uses the cell. Both misses
-  stand in the pending list.
+  placement stage, where the repair no longer uses the cell. Run 042 ran
+  global and detailed placement of run 040's partition again with the cell
+  kept out of global placement too: none was left, 3,247 ``sg13g2_buf_2``
+  stood in their place, and the cell area at detailed placement rose from
+  382,049 to 386,981 um2 (51.8 to 52.5%), which would end the partition near
+  57.1%, over its 57% bound. Both misses stand in the pending list.
 
 Figures
 -------
