@@ -87,6 +87,12 @@ band 0's observation FIFO fill count to ``u_obs_ingress.issue_time[7]``
 across the strip, through 18 wire and fan-out buffers (``sg13g2_buf_8`` and
 ``sg13g2_buf_2``).
 
+The partition's banks tap the clock pin's net 1.06 to 1.44 ns before the
+registers' mean at slow. The top's trunks needed no delay cell (the near
+trunks on ``sg13g2_buf_4`` and ``sg13g2_buf_8`` stages), and each register
+region took one ``sg13g2_dlygate4sd3_1`` to meet the partition's 1.51 ns
+latency, where release 1.0's took two against 2.15 ns.
+
 .. image:: 040-band-route.png
    :width: 300
 
