@@ -30,6 +30,8 @@ module aff_band_map_port
 );
 
   logic                      write_clock;
+  logic                      read_issued;
+  logic                      read_clock;
   logic                      write_enable;
   logic [MAP_ADDR_BITS-1:0]  write_address_held;
   logic [MAP_DATA_BITS-1:0]  write_word_held;
@@ -103,8 +105,25 @@ module aff_band_map_port
     .bist_write_data    ({MAP_DATA_BITS{bist_data_pin}})
   );
 
+  // Mark the cycle after a functional or BIST read, in which the bank's output holds that read's data
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= read || bist_read_pin;
+    end
+  end
+
+  // Clock the read data register only in that cycle, and hold the word otherwise
+  aff_clock_gate u_read_gate (
+    .clock       (clock),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
   // Register the read data at the pins, because the macro's clock-to-output leaves no room for logic
-  always_ff @(posedge clock) begin
+  always_ff @(posedge read_clock) begin
     read_data <= sram_data;
   end
 

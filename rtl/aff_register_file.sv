@@ -5,6 +5,7 @@ module aff_register_file
 (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             scan_en,
   input  logic             next_access,
   input  logic             next_write,
   input  logic [9:0]       next_address,
@@ -79,6 +80,8 @@ module aff_register_file
       logic counter_select;
       logic counter_write;
       logic counter_full;
+      logic counter_load;
+      logic counter_clock;
 
       assign counter_select = next_access && (next_address[9:4] == COUNTER_BLOCK)
         && (next_address[3:2] == 2'(band)) && (next_address[1:0] == 2'(kind));
@@ -98,13 +101,23 @@ module aff_register_file
 
       assign counter_full = &counter[band][kind];
 
+      // Clock the counter only in a cycle that loads or counts
+      assign counter_load = counter_write || (counter_event[kind][band] && !counter_full);
+
+      aff_clock_gate u_counter_gate (
+        .clock       (core_clk),
+        .enable      (counter_load),
+        .test_enable (scan_en),
+        .gated_clock (counter_clock)
+      );
+
       // Load on a write, which wins over an increment in the same cycle
-      always_ff @(posedge core_clk or negedge core_rst_n) begin
+      always_ff @(posedge counter_clock or negedge core_rst_n) begin
         if (!core_rst_n) begin
           counter[band][kind] <= '0;
         end else if (counter_write) begin
           counter[band][kind] <= register_write_data;
-        end else if (counter_event[kind][band] && !counter_full) begin
+        end else begin
           counter[band][kind] <= counter[band][kind] + 32'd1;
         end
       end

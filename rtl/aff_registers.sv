@@ -15,6 +15,7 @@ module aff_registers import aff_pkg::*; (
   output logic [31:0] hrdata,
   input  logic core_clk,
   input  logic core_rst_n,
+  input  logic scan_en,
   output logic cfg_filter_enable,
   output logic [7:0] cfg_window_min,
   output logic [3:0] cfg_neighbor_min,
@@ -107,6 +108,7 @@ module aff_registers import aff_pkg::*; (
   aff_register_file u_register_file (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
     .next_access         (next_access),
     .next_write          (held_write),
     .next_address        (held_address),

@@ -141,6 +141,7 @@ module aff_top
     .hrdata            (hrdata),
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
+    .scan_en           (scan_en),
     .cfg_filter_enable (cfg_filter_enable),
     .cfg_window_min    (cfg_window_min),
     .cfg_neighbor_min  (cfg_neighbor_min),
