@@ -15,18 +15,20 @@ remove_buffers
 # centre column, every pin edge facing it. The column is 275.56 um wide, so
 # that a VDD strap of the TopMetal1 grid crosses the 38.8 um strip of each
 # bank's periphery supply (VDD!) along its pin edge, 5.4 um in on the east
-# banks. The core is 500 rows tall, which puts the partition's cells at 56% of
+# banks. The core is 501 rows tall, which puts the partition's cells at 56% of
 # the core less the banks. The south pair stands on the core's south edge,
 # the centre band between the pairs keeps seven rows, and the north band the
-# rest: 71 rows, the table's 52 and 19 for the logic around it. A 54-row north
-# band filled to 84% and overflowed at global route.
+# rest: 72 rows, the table's 52 and 20 for the logic around it. A 54-row north
+# band filled to 84% and overflowed at global route. The 501st row takes the
+# sg13g2_buf_2 fan-out buffers that global placement now uses in place of
+# sg13g2_buf_1 (run 042: 4,932 um2 more at placement).
 set core_margin 6.72
 set core_bottom 7.56
 set row_height 3.78
 set bank_width 336.46
 set bank_length 784.48
 set column 275.56
-set core_rows 500
+set core_rows 501
 set die_width [expr {2 * $core_margin + 2 * $bank_width + $column}]
 set die_height [expr {2 * $core_bottom + $core_rows * $row_height}]
 initialize_floorplan -site CoreSite \
@@ -58,7 +60,7 @@ if {[llength $banks] != 4} {
 # pair. The east banks take the orientation whose read data bit 0 lies at the
 # same height as in the west banks, so that the two sides mirror.
 set halo 7.56
-set north_band [expr {71 * $row_height}]
+set north_band [expr {72 * $row_height}]
 set core_top [expr {$die_height - $core_bottom}]
 set south_y $core_bottom
 set north_y [expr {$core_top - $north_band - $halo - $bank_length}]

@@ -56,7 +56,11 @@ place_register_block {s0_event*} [expr {$column_west + 40}] [expr {$column_east 
 place_register_block {forward_word*} $column_west $column_east [expr {$south_top + 7.56}]
 
 # Place the cells, timing-driven: it gained 0.8 ns of slack over the plain
-# placer here, with the chains stitched only afterwards
+# placer here, with the chains stitched only afterwards. Its own buffering
+# keeps out sg13g2_buf_1 as every later repair does: with it, the placer's
+# fan-out buffers ran up to seven sg13g2_buf_1 in series on the worst paths
+# (run 040), each driving eight loads and the next buffer.
+keep_buf_1_out_of_repair
 global_placement -timing_driven -density 0.56 -pad_left 1 -pad_right 1
 
 # Stitch four chains on core_clk between scan_in[3:0] and scan_out[3:0]

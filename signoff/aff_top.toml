@@ -99,19 +99,19 @@ output_ns = [0.0, 4.0]
 
 # The six supply taps per rail on TopMetal2, three on each of the north and
 # south edges, where the top's power grid stage places them on the partition's
-# 961.92 x 1905.12 um outline (its power_sources.toml, which the stage holds
+# 961.92 x 1908.90 um outline (its power_sources.toml, which the stage holds
 # equal to this list)
 [power]
 mode = "func"
 sources.VDD = [
-  ["TopMetal2", 669.480, 0.500], ["TopMetal2", 669.480, 2215.000],
-  ["TopMetal2", 1973.640, 0.500], ["TopMetal2", 1973.640, 2215.000],
-  ["TopMetal2", 3321.960, 0.500], ["TopMetal2", 3321.960, 2215.000],
+  ["TopMetal2", 669.480, 0.500], ["TopMetal2", 669.480, 2218.780],
+  ["TopMetal2", 1973.640, 0.500], ["TopMetal2", 1973.640, 2218.780],
+  ["TopMetal2", 3321.960, 0.500], ["TopMetal2", 3321.960, 2218.780],
 ]
 sources.VSS = [
-  ["TopMetal2", 644.280, 0.500], ["TopMetal2", 644.280, 2215.000],
-  ["TopMetal2", 2043.000, 0.500], ["TopMetal2", 2043.000, 2215.000],
-  ["TopMetal2", 3347.160, 0.500], ["TopMetal2", 3347.160, 2215.000],
+  ["TopMetal2", 644.280, 0.500], ["TopMetal2", 644.280, 2218.780],
+  ["TopMetal2", 2043.000, 0.500], ["TopMetal2", 2043.000, 2218.780],
+  ["TopMetal2", 3347.160, 0.500], ["TopMetal2", 3347.160, 2218.780],
 ]
 
 # The kit's extra DRC rules too, at release 1.1
