@@ -368,17 +368,19 @@ results table.
        a 288.96 um strip (die height 2,220.54 um on the track grid) still
        meets it.
      - minor
-     - The fallback became 288.96 um (285.18 um on the release's 500-row
-       partition); it was not needed.
+     - The fallback became 288.96 um (285.18 um on run 040's 500-row
+       partition, 281.40 um on the release's 501-row partition); it was not
+       needed.
      - top floorplan (run 038)
      - closed
    * - OR-3
      - The block height of 2,211.6 um lies off the 0.42 um track grid.
      - minor
      - The floorplan snaps it up to 2,211.72 um (strip 280.14 um), 4,007.52 x
-       2,211.72 um = 8,863,512 um2; on the release's 500-row partition,
-       2,215.50 um and 8,878,660 um2.
-     - top floorplan (run 038)
+       2,211.72 um = 8,863,512 um2; on run 040's 500-row partition,
+       2,215.50 um and 8,878,660 um2, and on the release's 501-row partition
+       2,219.28 um and 8,893,809 um2.
+     - top floorplan (runs 038, 040 and 043)
      - closed
    * - OR-4
      - The column's 997 vertical tracks mixed two bases. The 1.0 figure of

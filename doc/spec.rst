@@ -137,8 +137,8 @@ Stage  Register    Work
 S0     edge 0      input register at the south edge
 S1     edge 1      bank, word and region from the input register, straight to the pins of
                    banks r-1, r and r+1; the banks sample the read at edge 1
-S2     edge 2      SRAM access; read data registered at each bank's pin edge; prediction
-                   table read
+S2     edge 2      SRAM access; read data registered at each bank's pin edge (its clock
+                   gated to the edge after a read); prediction table read
 S3     edge 3      forwarding select against the write in flight; new own-row word into the
                    write register at that bank's pin edge
 S4     edge 4      the bank samples the write at edge 4; ages, window and phase
@@ -356,10 +356,13 @@ REGION_SIZE  Cells           Without buffers  Flip-flops
 ===========  ==============  ===============  ==========
 
 A region of 20 pixels brings the partition nearest the planned 17,000 cells,
-so ``REGION_SIZE`` stays 20 (48 regions per band, 192 in all). The top's own
-logic synthesizes to 13,211 cells, 12,125 once the 1,086 buffers that ABC
-adds are removed, with 2,425 flip-flops, against the planned 12,500 (release
-1.0: 11,764 and 2,393, before the register file's early decode).
+so ``REGION_SIZE`` stays 20 (48 regions per band, 192 in all). With the RTL
+of release 1.1 (run 043) the partition synthesizes to 17,481 cells, 16,186
+without buffers, with 3,635 flip-flops. The top's own logic synthesizes to
+12,184 cells, 11,368 once the 816 buffers that ABC adds are removed, with
+2,425 flip-flops, against the planned 12,500 (release 1.0: 11,764 and 2,393,
+before the register file's early decode; run 040: 12,125, before the
+counters' clock gates took their load multiplexers).
 
 Floorplan
 ---------
@@ -372,7 +375,7 @@ are the south pair, on the core's south edge; banks 2 and 3 the north pair.
 The column between them is 275.56 um wide (260.44 um of rows inside the
 halos). A centre band of seven rows between the pairs holds the write in
 flight (``forward_word``) with the forwarding select, and the north band above
-the north pair holds the prediction table as an array of 52 rows, with 19 more
+the north pair holds the prediction table as an array of 52 rows, with 20 more
 rows for the logic around it. The read-data, write and BIST registers of each
 bank are placed beside its pins, in the row nearest each pin and at most
 30 um from the halo. The input register sits at the column's south end
@@ -389,14 +392,17 @@ column width                    275.56 um, so that a VDD strap of the
                                 each bank's 38.8 um periphery supply strip,
                                 5.38 um in on the east banks and 17.34 um in
                                 on the west banks
-core                            948.48 x 1,890.00 um (1,976 sites, 500 rows)
-core less the banks             736,842 um2
-cells at 56%                    412,600 um2 (415,688 um2 final, 56.4%,
-                                run 040)
-die                             961.92 x 1,905.12 um, 1,832,573 um2,
+core                            948.48 x 1,893.78 um (1,976 sites, 501 rows)
+core less the banks             740,428 um2
+cells at 56%                    414,640 um2 (419,836 um2 final,
+                                56.7%, run 043)
+die                             961.92 x 1,908.90 um, 1,836,209 um2,
                                 aspect 1.98 (goal: at most 1,850,000 um2)
-north band                      71 rows (the table's 52 and 19); 54 rows
-                                filled to 84% and overflowed (run 030)
+north band                      72 rows (the table's 52 and 20); 54 rows
+                                filled to 84% and overflowed (run 030); the
+                                72nd row takes the sg13g2_buf_2 that global
+                                placement uses in place of sg13g2_buf_1
+                                (run 042)
 ==============================  ===========================================
 
 Every net between the north and the south of the partition passes the
@@ -435,7 +441,7 @@ The top places the four partitions side by side along the south, 39.84 um
 apart, above a 30.24 um south margin for the event nets and the south supply
 buses, with a 280 um strip to the north for the top's own logic and its two
 SRAMs (pins facing south, a gap between them for the output bus). The block
-is 4,007.52 x 2,215.50 um (8,878,660 um2, against the specification's goal
+is 4,007.52 x 2,219.28 um (8,893,809 um2, against the specification's goal
 of at most 9,480,000 um2 and release 1.1's of 8,900,000 um2). The strip's
 height is set by the estimator SRAMs (136.97 um and their halos) under the
 north supply buses and by the routing around them, where the partitions'
@@ -444,7 +450,7 @@ Cut to 260 um on the 1.0 partitions, the top's global routing did not
 converge: its overflow lay under and beside the east end of the second
 SRAM, where Metal5 is the only horizontal layer over the SRAM. At 280 um it
 routed without overflow (runs 037 and 038). The largest strip that meets
-8,900,000 um2 on the 1,905.12 um partition is 285.18 um.
+8,900,000 um2 on the 1,908.90 um partition is 281.40 um.
 
 Over the partitions the top has TopMetal2 straps directly above
 the partition's straps of the same rail, joined along their length. The
@@ -533,7 +539,8 @@ Offset          Name            Type  Reset         Fields
 
 The counters are 32 bits and saturate at 0xFFFF_FFFF. A write loads the
 written value. An increment in the same core cycle as a write to that counter
-is lost, because the write wins.
+is lost, because the write wins. Each counter's clock is gated, so it is
+clocked only in a cycle that writes it or counts an event below saturation.
 
 Every access, ID and unmapped addresses included, crosses to the core domain
 through a four-phase request and acknowledge bridge, with ``hreadyout`` low
@@ -618,9 +625,10 @@ RTL freeze
 ----------
 
 Release 1.0 was built from the RTL frozen at commit d347680. Release 1.1
-freezes it again at the commit that gives the register file its early
-decode, and every layout, sign-off run and hand-off view of release 1.1 is
-built from that RTL. A later change to ``rtl/`` needs a reason from a
+froze it again at the commit that gives the register file its early decode
+(0d5f8ae, run 040), and a third time for its power goal (130b8b2, below);
+the release's layouts, sign-off runs and hand-off views are built from that
+last RTL. A later change to ``rtl/`` needs a reason from a
 sign-off report, a row of the review table or a failing test, and is made as
 an ECO.
 
@@ -640,6 +648,29 @@ output keeps its value in every cycle: a Yosys sequential equivalence run
 against the release 1.0 register port proved all 750 matched points (the
 combinational read data outside access cycles, which nothing samples, left
 out), and the testbench, coverage and mutants pass unchanged.
+
+Release 1.1 freezes the RTL a third time, at commit 130b8b2, for the block's
+power goal of 95 mW. Run 040's sign-off power report (the workload run,
+typical corner) gave 97.60 mW, and read by instance, most of each level's
+register power is in flip-flops whose clock pins switch every cycle: in each
+partition the 256 read data registers at the banks' pins, loaded every cycle
+whatever the bank did, took 1.10 of its 7.49 mW of registers (the workload
+reads a bank in 37% of cycles), and at the top the 512 counter flip-flops,
+held by their load enable in most cycles, took 2.12 of 5.51 mW. Each bank's
+read data register now has a clock gate (``aff_clock_gate``) enabled by a
+register of the bank's read strobe, functional or BIST, so that it loads
+only on the edge after a read, when the bank's output holds that read's word,
+and holds the word otherwise. Each counter has a clock gate enabled in a
+cycle that writes it or counts an event below saturation; its write and
+increment are those of the early decode above. Both gates take ``scan_en``
+as their test enable, so scan shift clocks every flip-flop. The testbench's
+16 runs and coverage pass on the new RTL. The top's mutant draw catches 26 of
+30 (bar: 85%) and 17 of 20 control mutants (bar: 70%), against 27 and 18
+before: its two new survivors are the counters' saturation term
+(``!counter_full`` stuck at 0 or at 1), since no run of the locked testbench
+brings a 32-bit counter to 0xFFFF_FFFF. No equivalence proof against the
+earlier RTL was run: the read data register differs from release 1.0's in the
+cycles after no read, which no output of the testbench's runs shows.
 
 At the freeze every partition holds eight events in its output FIFO under
 a long output stall, as section Output FIFO gives. The stall run of the
