@@ -32,3 +32,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct,notes
 040,2026-12-26,aff_top,signoff,1.701,0.000,0.120,0,0,312683,,clean make signoff of commit bd17594 (release 1.1); 4007.52 x 2215.50 um; SIGNOFF OPEN with 29 passed (power 97.60 mW against the 95 mW goal); extra DRC rules clean; IR 0.238 %; EM 0.822 of bar; flat timing +0.406 / +0.050 ns
 041,2026-12-26,aff_top,release,1.701,0.000,0.120,0,0,312683,,signoff run --release on run 040's build beside the lock: aff_band SIGNOFF PASS with 30 passed; aff_top SIGNOFF FAIL with 30 passed and the open power goal (97.60 mW against 95); hand-off 77 files; SHA256SUMS 217ae829
 042,2026-12-26,aff_band,place,1.709,0.000,-0.716,,,386981,52.5,run 040's partition placed again with sg13g2_buf_1 kept out of timing-driven global placement: none left (3247 sg13g2_buf_2) for 4932 um2 more than run 040 at this stage
+043,2026-12-26,aff_band,signoff,1.097,0.000,0.049,0,0,419836,56.7,clean make signoff of commit 85ad7ae (release 1.1 build; pending list emptied at 7ea9623 before the top's sign-off); read data registers clock-gated; no sg13g2_buf_1; 961.92 x 1908.90 um; SIGNOFF PASS with 29 passed; power 20.81 mW; correlation -0.8 ps
+043,2026-12-26,aff_top,signoff,1.890,0.000,0.134,0,0,309464,,clean make signoff of commit 85ad7ae (release 1.1 build); counters clock-gated; 4007.52 x 2219.28 um; SIGNOFF PASS with 30 passed; power 92.63 mW; extra DRC rules clean; IR 0.218 %; EM 0.893 of bar; flat timing +1.097 / +0.049 ns; strict antenna deck 8 gates at 200.6 to 212.0
+044,2026-12-26,aff_top,release,1.890,0.000,0.134,0,0,309464,,signoff run --release on run 043's build beside the lock: aff_band SIGNOFF PASS with 30 passed; aff_top SIGNOFF PASS with 31 passed; hand-off 77 files at 316faaa; SHA256SUMS 2a96b0dc
