@@ -9,24 +9,27 @@ port and the memory BIST lies north of them. The ports, registers and
 outcomes are in the interface description. This note gives what you need to
 place, supply, clock, reset, time and test the block in the chip.
 
-Every figure below comes from run 040, the clean ``make signoff`` of release
-1.1 at commit bd17594, and from the hand-off that ``make handoff`` gathered
-from it. Each hand-off writes these figures again in its ``reports/`` folder
+Every figure below comes from run 043, the release build of release 1.1, and
+from the hand-off that ``make handoff`` gathered from it. Run 043 is the clean
+``make signoff`` of commit 85ad7ae, with the checkout brought to 7ea9623
+(which only empties the pending list) before the top's sign-off, followed by
+the release sign-off runs of both levels and ``make handoff`` at commit
+316faaa. Each hand-off writes these figures again in its ``reports/`` folder
 (``pins.txt``, ``port_timing.txt``, ``ir_em.txt`` and ``bist_summary.txt``),
 and those reports take precedence over the figures here.
 
 Outline and pins
 ----------------
 
-The block is 4,007.52 um wide and 2,215.50 um tall (run 040). Each partition
-is 961.92 um wide and 1,905.12 um tall with 500 rows, and its four map SRAMs
+The block is 4,007.52 um wide and 2,219.28 um tall (run 043). Each partition
+is 961.92 um wide and 1,908.90 um tall with 501 rows, and its four map SRAMs
 are turned in a 2 x 2 around a centre column. The partitions are placed
 1,001.76 um apart, so the channels between them are 39.84 um wide, and the
-top strip above them is 280.14 um tall (run 040). The block's signals use
+top strip above them is 280.14 um tall (run 043). The block's signals use
 layers up to TopMetal1, and TopMetal2 carries the supply alone. All pins are
 on Metal2 to Metal4 at the block's edge, 136 on the south edge, 70 on the
 north and 133 on the west. Positions are the pin centres, in um from the
-block's lower left corner (run 040).
+block's lower left corner (run 043).
 
 =====  ===========================================  =======================
 Edge   Pins                                         Position
@@ -40,9 +43,9 @@ north  ``core_clk``                                 x 1,974.72
 north  ``out_data``, ``out_keep``, ``out_valid``,     x 1,975.68 to 2,032.32
        ``out_ready``
 north  ``core_rst_n``                               x 2,033.28
-west   ``hclk``, ``hresetn``, the AHB-Lite           y 1,939.56 to 2,044.56
+west   ``hclk``, ``hresetn``, the AHB-Lite           y 1,943.76 to 2,048.76
        signals, ``mbist_*``, ``scan_*``
-west   ``scan_in[19:16]``, ``htrans[0]``,            y 2,208.36 to 2,213.40
+west   ``scan_in[19:16]``, ``htrans[0]``,            y 2,212.56 to 2,217.60
        ``haddr[1:0]``
 east   none
 =====  ===========================================  =======================
@@ -57,9 +60,10 @@ Supply
 ------
 
 The supply enters at six taps per rail, all on TopMetal2 and 16 um wide,
-three on the north edge and three on the south edge (run 040). You must
+three on the north edge and three on the south edge (run 043). You must
 connect every tap, because the IR drop figures below assume all six as ideal
-sources.
+sources, each at its centre 0.5 um inside the edge (y 0.50 um on the south
+edge and y 2,218.78 um on the north edge).
 
 ====  ==========================================  ================================
 Rail  Tap x (um)                                  Pin depth from the edge (um)
@@ -71,7 +75,7 @@ VSS   636.28, 2,035.00, 3,339.16 (left edges)     21.07 north, 12.41 south
 Inside the block, 152 TopMetal2 straps run north to south above the
 partitions' TopMetal1 straps of the same rail (4 um wide, 50.4 um apart per
 rail), and TopMetal1 buses join them to the taps along the top strip and the
-30.24 um south margin (run 040). Keep chip-level TopMetal2 out of the block's
+30.24 um south margin (run 043). Keep chip-level TopMetal2 out of the block's
 outline.
 
 Clocks
@@ -91,10 +95,10 @@ trees. The top balances its trunks to the four partitions by sizing their
 stages, and the partition's tree has no balancing chains. The port budgets
 below count from the clock at a register clock pin inside the block (the
 registers' mean arrival), not from the clock port. At the slow corner
-``core_clk`` arrives there 2.747 ns after the port edge (2.485 ns early), at
-the fast corner 1.166 ns (1.055 ns early). ``hclk`` arrives 0.476 ns after its
-port edge at slow (0.430 ns early) and 0.191 ns at fast (0.173 ns early), as
-``reports/port_timing.txt`` gives for run 040. Your clock tree must deliver
+``core_clk`` arrives there 2.765 ns after the port edge (2.502 ns early), at
+the fast corner 1.158 ns (1.048 ns early). ``hclk`` arrives 0.465 ns after its
+port edge at slow (0.421 ns early) and 0.185 ns at fast (0.167 ns early), as
+``reports/port_timing.txt`` gives for run 043. Your clock tree must deliver
 the readout's and the formatter's clocks with the same insertion delay, or
 you must shift the budgets by the difference.
 
@@ -132,48 +136,48 @@ scan shift     shift     ``scan_mode`` = 1, ``scan_en`` and ``mbist_en`` free
 Tie ``scan_mode`` and ``scan_en`` low in the application. The 20 scan chains
 are ``scan_in[4b+3:4b]`` for band b, ``scan_in[18:16]`` for the top on
 ``core_clk`` and ``scan_in[19]`` for the top on ``hclk``, with the outputs
-numbered alike. They hold 16,949 flops (run 040).
+numbered alike. They hold 16,965 flops (run 043).
 
 Port budgets
 ------------
 
 The table gives each interface's budget and the worst slack of its bits in
 the functional mode at the slow and the fast corner, from the hand-off read
-into OpenSTA as you would read it (``reports/port_timing.txt``, run 040).
+into OpenSTA as you would read it (``reports/port_timing.txt``, run 043).
 Setup is worst at the slow corner and hold at the fast corner. The BIST mode
 gives the same figures.
 
 ==============================  ==============  ======  ===========  ===========  ==========  ==========
 Ports                           Clock           Budget  Setup, slow  Setup, fast  Hold, slow  Hold, fast
 ==============================  ==============  ======  ===========  ===========  ==========  ==========
-``ev_valid``, ``ev_data`` in    core_clk        4.0 ns  2.258 ns     4.380 ns     0.637 ns    0.301 ns
-``ev_ready`` out                core_clk        4.0 ns  4.460 ns     5.196 ns     0.865 ns    0.341 ns
-``out_valid``, ``out_data``,    core_clk        5.0 ns  2.996 ns     4.104 ns     0.867 ns    0.257 ns
+``ev_valid``, ``ev_data`` in    core_clk        4.0 ns  2.289 ns     4.383 ns     0.714 ns    0.326 ns
+``ev_ready`` out                core_clk        4.0 ns  4.508 ns     5.200 ns     0.823 ns    0.333 ns
+``out_valid``, ``out_data``,    core_clk        5.0 ns  3.024 ns     4.097 ns     0.698 ns    0.254 ns
 ``out_keep`` out
-``out_ready`` in                core_clk        5.0 ns  2.268 ns     3.774 ns     1.034 ns    0.446 ns
-AHB-Lite inputs, ``hresetn``    hclk            9.0 ns  8.883 ns     9.805 ns     0.557 ns    0.253 ns
-AHB-Lite outputs                hclk            9.0 ns  9.386 ns     10.029 ns    0.454 ns    0.156 ns
-``mbist_done``, ``mbist_fail``  core_clk        5.0 ns  3.874 ns     4.396 ns     0.603 ns    0.193 ns
-``scan_in``, ``scan_out``       core_clk, hclk  4.0 ns  2.695 ns     4.334 ns     0.479 ns    0.160 ns
+``out_ready`` in                core_clk        5.0 ns  1.890 ns     3.661 ns     1.296 ns    0.531 ns
+AHB-Lite inputs, ``hresetn``    hclk            9.0 ns  8.901 ns     9.803 ns     0.566 ns    0.256 ns
+AHB-Lite outputs                hclk            9.0 ns  9.499 ns     10.064 ns    0.453 ns    0.157 ns
+``mbist_done``, ``mbist_fail``  core_clk        5.0 ns  3.394 ns     4.194 ns     1.097 ns    0.401 ns
+``scan_in``, ``scan_out``       core_clk, hclk  4.0 ns  2.415 ns     4.330 ns     0.541 ns    0.193 ns
 ==============================  ==============  ======  ===========  ===========  ==========  ==========
 
-The scan ports' setup figures are those of the ``core_clk`` chains, and their
-hold figures those of the ``hclk`` chain (bit 19). In scan shift every port
-has 10 ns at 40 ns. The least setup slack there is that of ``scan_en``, which
-is timed against both clocks: 7.246 ns at slow and 15.201 ns at fast. The
-least hold slack in scan shift is 0.454 ns at slow and 0.153 ns at fast
-(run 040).
+The scan ports' setup figures are those of the ``core_clk`` chains. Their hold
+figure at slow is that of a ``core_clk`` chain (``scan_out[2]``), and at fast
+that of the ``hclk`` chain (bit 19). In scan shift every port has 10 ns at
+40 ns. The least setup slack there is that of ``scan_en``, which is timed
+against both clocks: 8.927 ns at slow and 15.761 ns at fast. The least hold
+slack in scan shift is 0.453 ns at slow and 0.156 ns at fast (run 043).
 
 An input budget is the latest arrival after the reference clock edge, and an
 output budget is the delay that the chip may spend from the port to its
 capturing register. The smallest input delay is 0.1 ns and the smallest output
 delay 0 ns. A positive slack is what the block leaves you on top of the
-budget: for example ``ev_data`` may arrive up to 8.080 ns after the edge at
-the slow corner, and ``ev_valid`` up to 6.258 ns. Every worst slack in the
+budget: for example ``ev_data`` may arrive up to 8.059 ns after the edge at
+the slow corner, and ``ev_valid`` up to 6.289 ns. Every worst slack in the
 report matches the sign-off run's own sessions. Timed flat, with both levels'
 final netlists and parasitics together, the block's worst setup slack is
-0.406 ns in func and bist at slow and its worst hold slack 0.050 ns at fast
-(run 040).
+1.097 ns in func and bist at slow and its worst hold slack 0.049 ns at fast
+(run 043).
 
 Memory BIST
 -----------
@@ -190,7 +194,7 @@ mode, so a chip can test the memories at power-up and go on without another
 reset. No event is taken during the march.
 
 The BIST was simulated on each level's final netlist with the other level as
-RTL, and on both final netlists together (``bist_summary.txt``, run 040).
+RTL, and on both final netlists together (``bist_summary.txt``, run 043).
 Every run had zero delay and no SDF. The level runs use functional cell
 models and start from four states (all ones and three random seeds). The run
 of both final netlists together uses Verilator with cell models from the
@@ -228,13 +232,13 @@ early, which changes no port or register behaviour. Software should set
 Power, IR drop and EM
 ---------------------
 
-At the typical corner, the block takes 97.60 mW with the four-band workload
-(run 040): 21.33 mW in each partition (of which 7.20 mW in its four map
-SRAMs), 0.56 mW in the estimator SRAMs and 11.73 mW in the top's own cells.
-That is 81 mA per rail at 1.2 V, and 102 mA at 1.25 times. Release 1.1 aims
-at 95 mW, so this goal is open (section Open items). The activity comes from
-the workload test of the top's bench (seed 1) on each level's final netlist,
-with every pin annotated. The bench measures 200.0 Mevents/s in its
+At the typical corner, the block takes 92.63 mW with the four-band workload
+(run 043): 20.81 mW in each partition (of which 7.20 mW in its four map
+SRAMs), 0.56 mW in the estimator SRAMs and 8.84 mW in the top's own cells.
+That is 77 mA per rail at 1.2 V, and 96 mA at 1.25 times. Release 1.1 allows
+at most 95 mW, so this goal is met. The activity comes from the workload test
+of the top's bench (seed 1) on each level's final netlist, with every pin
+annotated. The bench measures 200.0 Mevents/s in its
 window from 132.0 to 232.0 us, but the power is the mean over the whole
 236.6 us run, which averages 187.1 Mevents/s. Glitch power is left out.
 
@@ -242,23 +246,23 @@ Sign-off solves the static drop of each rail once, at that power. The drop at
 1.25 times is that solution times 1.25, because the grid is a linear
 resistive network fed by fixed cell currents. The specification allows 2% per
 rail for both levels together, so the sum below adds each level's worst drop
-wherever it lies (``ir_em.txt``, run 040).
+wherever it lies (``ir_em.txt``, run 043).
 
 ====  ===========================  ===========================  ============
 Rail  Partition at 1.25 times      Top at 1.25 times            Sum
 ====  ===========================  ===========================  ============
-VDD   0.813 mV, 0.0677%            3.487 mV, 0.2906%            0.3583%
-VSS   0.826 mV, 0.0689%            3.565 mV, 0.2971%            0.3659%
+VDD   0.751 mV, 0.0626%            3.247 mV, 0.2706%            0.3332%
+VSS   1.474 mV, 0.1228%            3.274 mV, 0.2728%            0.3956%
 ====  ===========================  ===========================  ============
 
 Supply EM is judged on sign-off's per-segment currents at 1.25 times against
 0.7 x 0.6 = 42% of each layer's DC current limit in the technology LEF. No
-segment of either level is over that bar (run 040). The partition's worst
-segment is 0.866 of it (Metal1, VDD, a cell's supply finger), of 260,112
-wires and vias judged. The top's worst is 0.822 of it (Metal1, VDD,
-0.08975 mA in a 0.26 um supply finger from x 2,056.3 um, y 2,048.3 um to
-x 2,056.5 um, y 2,049.4 um, in the top strip), of 321,838 judged. Every
-other layer of the top is at most 0.331 of the bar (Metal5). ``ir_em.txt``
+segment of either level is over that bar (run 043). The partition's worst
+segment is 0.564 of it (Metal1, VSS, a cell's supply finger), of 268,207
+wires and vias judged. The top's worst is 0.893 of it (Metal1, VDD,
+0.09753 mA in a 0.26 um supply finger from x 2,033.75 um, y 1,964.86 um to
+x 2,033.95 um, y 1,965.60 um, in the top strip), of 319,818 judged. Every
+other layer of the top is at most 0.321 of the bar (Metal5). ``ir_em.txt``
 lists the worst segment of every metal and via layer of both levels.
 
 Hand-off contents
@@ -290,14 +294,15 @@ File                                        Content
 ``MANIFEST``, ``SHA256SUMS``                every file with its size, source and SHA-256
 ==========================================  ============================================================
 
-The hand-off of run 040 holds 77 files besides ``MANIFEST`` and
+The hand-off of run 043 holds 77 files besides ``MANIFEST`` and
 ``SHA256SUMS``. Its ``MANIFEST`` gives the hash of each judged database and
-names the partition's sign-off run as PASS and the top's as OPEN, for the
-power goal below. It also names the checkout it was gathered in, 262db46,
-whose only uncommitted change is the run table that sign-off recorded. After
-bd17594 that commit changed only the pending list and a run record. The
-SHA-256 of its ``SHA256SUMS`` is
-217ae829f875d1ad1be56f262ce488c090af5d5e561c6d72522809d25bd1816d. Check that
+names both levels' sign-off runs as PASS. It also names the checkout it was
+gathered in, 316faaa, with no uncommitted change. After 85ad7ae the commits
+up to 316faaa changed only the pending list, the specification, the design
+review and the run table that sign-off recorded. The release sign-off runs
+read the same input files, databases included, as the runs that the hand-off
+names. The SHA-256 of its ``SHA256SUMS`` is
+2a96b0dc43ac7b7b8d8cf35ec86be89d5cbe3fea0a161eee8548416f0d76bb3d. Check that
 hash before you read any of its files, and run ``sha256sum -c SHA256SUMS`` in
 the hand-off's folder to check each file.
 
@@ -318,7 +323,7 @@ Known weaknesses
   specified reset lengths: the statistics pulse (``stat_accepted``) and the
   broadcast flag are never reset, and the BIST read enable is stuck at 1.
   Sign-off counts 28 of 30 mutants caught and 19 of 20 control mutants
-  (run 040).
+  (run 043).
 * The partition's power is that of band 0 in the workload, and the top counts
   every partition with it.
 * The power, and so IR drop and EM, is the workload's mean over its whole
@@ -330,7 +335,7 @@ Known weaknesses
   solution carries each partition's current on those straps.
 * The IR solver lumps each cell's supply pins onto one node, so single
   segments of the Metal1 supply fingers read high in the EM check. The worst
-  segments of both levels (0.866 and 0.822 of the bar in run 040) are such
+  segments of both levels (0.564 and 0.893 of the bar in run 043) are such
   fingers.
 * The effective constraints give loads in fF without a units line, as
   section Hand-off contents describes.
@@ -341,13 +346,8 @@ Known weaknesses
 Open items
 ----------
 
-Two items are open in the sign-off's pending list. In run 040 the partition
-gave SIGNOFF PASS and the top SIGNOFF OPEN, with 29 checks passed and its
-goals open.
-
-* The block's workload power is 97.60 mW against the 95 mW goal of release
-  1.1.
-* The partition has ``sg13g2_buf_1`` cells in series on its worst setup
-  paths. All 100 of sign-off's worst paths carry two or more in series, and
-  the longest series is seven, from ``s2_forward[12]`` to ``s3_own_live``.
-  The project's check of weak buffers in series fails on it.
+No item is open. The sign-off's pending list is empty, and in run 043 both
+levels give SIGNOFF PASS, the partition with 29 checks passed and the top
+with 30. Every goal of release 1.1 is met, the block's workload power of
+92.63 mW among them. The release sign-off runs of both levels also give
+SIGNOFF PASS, with 30 and 31 checks passed.
