@@ -12,9 +12,9 @@ place, supply, clock, reset, time and test the block in the chip.
 Every figure below comes from run 043, the release build of release 1.1, and
 from the hand-off that ``make handoff`` gathered from it. Run 043 is the clean
 ``make signoff`` of commit 85ad7ae, with the checkout brought to 7ea9623
-(which only empties the pending list) before the top's sign-off, followed by
-the release sign-off runs of both levels and ``make handoff`` at commit
-316faaa. Each hand-off writes these figures again in its ``reports/`` folder
+(which only empties the pending list) before the top's sign-off. The
+release sign-off runs of both levels (run 044) followed in that checkout, and
+``make handoff`` at commit 316faaa, which adds the recorded figures. Each hand-off writes these figures again in its ``reports/`` folder
 (``pins.txt``, ``port_timing.txt``, ``ir_em.txt`` and ``bist_summary.txt``),
 and those reports take precedence over the figures here.
 
@@ -349,5 +349,5 @@ Open items
 No item is open. The sign-off's pending list is empty, and in run 043 both
 levels give SIGNOFF PASS, the partition with 29 checks passed and the top
 with 30. Every goal of release 1.1 is met, the block's workload power of
-92.63 mW among them. The release sign-off runs of both levels also give
-SIGNOFF PASS, with 30 and 31 checks passed.
+92.63 mW among them. The release sign-off runs of both levels (run 044)
+also give SIGNOFF PASS, with 30 and 31 checks passed.
