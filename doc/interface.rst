@@ -140,6 +140,7 @@ Offset          Name            Type  Reset         Fields
 0x010           TICK            RW    0x0000_0064   [7:0] divider (core cycles per microsecond)
 0x014           MBIST_FAIL      RO    0x0000_0000   [15:0] map bank k of band b at bit 4b+k,
                                                     [16] estimator SRAM A, [17] estimator SRAM B
+0x018           LOCK            RW    0x0000_0044   [3:0] lock_at, [7:4] unlock_at
 0x100 + 16b     ACCEPTED_b      RW    0x0000_0000   events taken by band b, invalid ones included
 0x104 + 16b     SUPPRESSED_b    RW    0x0000_0000   events suppressed in band b
 0x108 + 16b     INVALID_b       RW    0x0000_0000   invalid events dropped in band b
@@ -160,6 +161,43 @@ and the number of window neighbours that confirms a flash (section
 Measurement and suppression). ``TICK.divider`` is the number of core cycles
 per microsecond of local time. A value of 0 counts as 1. Tests lower it to
 compress time.
+
+``LOCK`` sets the confidence (0 to 15, section Estimator) at which the
+estimator locks a region, and the confidence down to which a locked region
+stays locked. A region locks at an update that leaves its confidence at
+``lock_at`` or above, and once locked it stays locked while its confidence is
+at least ``unlock_at``. Every update sends the new flag to the region's band
+with the prediction, and only a locked region's events are suppressed.
+
+================================================  ====================================================================
+Field values                                      Outcome
+================================================  ====================================================================
+lock_at = 0                                       Every region locks at its first update and stays locked until
+                                                  the next clear sweep, whatever ``unlock_at``.
+lock_at = 1 to 15, unlock_at >= lock_at           A region locks at ``lock_at`` and unlocks at the first update that
+                                                  leaves it below ``lock_at``, without hysteresis. The reset value
+                                                  (4 and 4) gives the behaviour of release 1.1.
+lock_at = 1 to 15, unlock_at = 1 to lock_at - 1   A region locks at ``lock_at`` and unlocks at the first update that
+                                                  leaves it below ``unlock_at``.
+lock_at = 1 to 15, unlock_at = 0                  A region locks at ``lock_at`` and stays locked until the next clear
+                                                  sweep.
+================================================  ====================================================================
+
+With ``LOCK`` = 0x14, for example, a region that has just locked at
+confidence 4 stays locked through three inconsistent observations
+(confidence 3, 2 and 1) and unlocks on the fourth (confidence 0). At the
+reset value it unlocks on the first.
+
+A write changes no region's flag by itself. Each region keeps its flag until
+its next update, which judges it with the new thresholds and the flag it
+held, so a region locked under the old values can stay locked under new
+values that would not have locked it. To unlock every region at once, reset the core. The clear sweep that
+follows, like the one after the BIST, unlocks every region.
+
+The ID register is the same in release 1.1 and 1.2. To tell them apart, write
+``LOCK`` with a nonzero value and read it back. Release 1.1 has no register
+at 0x018 and reads zero there. Write back the value that you want to run with
+afterwards.
 
 The counters saturate at 0xFFFF_FFFF. A write loads the written value, and an
 increment in the same core cycle as the write is lost. A read returns the
@@ -218,14 +256,18 @@ broadcast and table read of one   The read returns the entry before the broadcas
 entry in one cycle                broadcast.
 edge advance and broadcast on     The broadcast wins and the advance is dropped.
 one entry
-two observations of one region    The second update uses the result of the first. Observations of one
-                                  band enter the estimator in their order, bands in round-robin order. A
-                                  full 4-entry FIFO drops the new observation and counts it, unless an
-                                  entry leaves in the same cycle.
+two observations of one region    The second update uses the result of the first, lock flag included.
+                                  Observations of one band enter the estimator in their order, bands in
+                                  round-robin order. A full 4-entry FIFO drops the new observation and
+                                  counts it, unless an entry leaves in the same cycle.
 counter increment and read        The read returns the value before the increment.
 counter increment and write       The write wins, and the increment is lost.
 configuration write during        Events taken after the write's OKAY use the new value. An event in the
 traffic                           pipeline at that time may be judged with either value, field by field.
+LOCK write and an estimator       An update that completes after the core cycle in which the core side
+update                            writes ``LOCK`` uses the new thresholds, and one that completes in that
+                                  cycle the old ones. Every observation that enters the estimator after
+                                  the write's OKAY is judged with the new thresholds.
 BIST entry and exit               BIST starts only at a core reset release with ``mbist_en`` high, so no
                                   event is in flight. No event is taken until the sweep after the BIST
                                   has ended. Register accesses are served throughout.

@@ -287,12 +287,15 @@ at address ``48 * band + region``.
 =========  ====  ============  ==============================
 SRAM       Bits  Field         Notes
 =========  ====  ============  ==============================
-state A    3:0   confidence    0 to 15; locked when >= 4
+state A    3:0   confidence    0 to 15
 state A    17:4  period        microseconds
+state A    18    lock          flag with hysteresis, see LOCK
 state B    15:0  edge          local time of the last flash start
 =========  ====  ============  ==============================
 
-The unused bits are written as zero.
+The unused bits are written as zero. The clear sweep writes zero to every
+region, lock flag included, so every region starts unlocked after reset and
+after BIST.
 
 Each band's observations enter a 4-entry FIFO at the top. A full FIFO drops
 the new observation and counts it in the band's OBS_DROPPED counter, unless an
@@ -309,9 +312,24 @@ For an observation with period ``p = 8a`` and time ``t``:
   up to 15;
 * otherwise (inconsistent) the confidence falls by one.
 
+The update then sets the region's lock flag from the new confidence ``C``,
+the region's flag before the update (``lock_old``) and the two thresholds of
+the LOCK register:
+
+``lock = C >= LOCK.lock_at || (lock_old && C >= LOCK.unlock_at)``
+
+A region therefore locks when its confidence reaches ``lock_at`` and, once
+locked, stays locked while its confidence is at least ``unlock_at``. The new
+flag is both stored in state A and sent as the broadcast's lock bit. At the
+register's reset value both thresholds are 4, and the law reduces to
+``C >= 4``, the rule of release 1.1. The hold term uses the flag that the
+estimator stored. A stale count of 15 (section Prediction table) unlocks only
+the partition's table entry and leaves that flag as it is.
+
 Updates of one region back to back are forwarded, so the second uses the
-first's result. The blend is computed as ``(p + 7P) >> 3``, which equals
-``P + ((p - P) >>> 3)``. After each update the estimator broadcasts
+first's result, and its ``lock_old`` is the first's new flag. The blend is
+computed as ``(p + 7P) >> 3``, which equals ``P + ((p - P) >>> 3)``. After
+each update the estimator broadcasts
 ``{region[5:0], lock, P[13:0], E[15:0]}`` (37 bits) to the region's band.
 
 Merge and output
@@ -531,11 +549,33 @@ Offset          Name            Type  Reset         Fields
 0x00C           WINDOW          RW    0x0000_0220   [7:0] window_min (us), [11:8] neighbor_min
 0x010           TICK            RW    0x0000_0064   [7:0] divider (core cycles per microsecond)
 0x014           MBIST_FAIL      RO    0             [15:0] map bank 4b+k, [17:16] estimator SRAM A, B
+0x018           LOCK            RW    0x0000_0044   [3:0] lock_at, [7:4] unlock_at
 0x100 + 16b     ACCEPTED_b      RW    0             events accepted by band b, invalid ones included
 0x104 + 16b     SUPPRESSED_b    RW    0             events suppressed in band b
 0x108 + 16b     INVALID_b       RW    0             invalid events dropped in band b
 0x10C + 16b     OBS_DROPPED_b   RW    0             observations of band b dropped at a full FIFO
 ==============  ==============  ====  ============  ===============================================
+
+LOCK holds the estimator's lock thresholds (section Estimator). Confidence
+runs from 0 to 15. A ``lock_at`` of 0 locks every region at its first update
+and keeps it locked whatever ``unlock_at``, and a ``lock_at`` of 1 to 15 locks
+a region when its confidence reaches that value. An ``unlock_at`` below
+``lock_at`` gives hysteresis, and an ``unlock_at`` of 0 keeps a locked region
+locked until the next clear sweep. An ``unlock_at`` above ``lock_at`` acts as
+one equal to it. For example, with LOCK = 0x14 a region that has just locked
+at confidence 4 stays locked through three inconsistent observations
+(confidence 3, 2 and 1) and unlocks on the fourth (0), while the reset value
+unlocks it on the first.
+
+Like the other configuration registers, LOCK is loaded by the core side of
+the bridge at the end of the access cycle (``register_access`` high). Every
+update that completes after that cycle uses the new thresholds. An update
+that completes in the access cycle itself, its result entering the
+estimator's write register at the same edge as LOCK, uses the old ones. A
+write changes no lock flag by itself. A region keeps its stored flag until
+its next update, which is judged with the new thresholds and that flag, so
+the only way to unlock every region at once is a core reset, whose clear
+sweep clears every flag.
 
 The counters are 32 bits and saturate at 0xFFFF_FFFF. A write loads the
 written value. An increment in the same core cycle as a write to that counter
