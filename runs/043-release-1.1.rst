@@ -38,8 +38,8 @@ Changes, each from a report
 Run
 ---
 
-Run 043 is ``make signoff THREADS=8`` on a fresh clone of commit 85ad7ae in
-``/work/clean12``, beside the specification's lock, the build folder empty.
+Run 043 is ``make signoff THREADS=8`` on a fresh clone of commit 85ad7ae,
+beside the specification's lock, the build folder empty.
 The clone was brought to 7ea9623 (the pending list only, read by no build
 stage) before the top's sign-off started. It took 100 minutes (detailed
 routing 12 threads), and its log holds no make error: partition global
