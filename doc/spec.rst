@@ -719,3 +719,94 @@ and from full traffic, and closes row R-1 of the review table. It does not
 reproduce the limit of seven that an earlier run record reported, so the RTL
 was not changed. The same run fails on copies of the RTL that hold seven
 events, which ``tests/cases/bench`` keeps as patches.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the LOCK register and the estimator's stored lock flag as a
+functional ECO on the routed release 1.1 top. The partitions and the top's
+release 1.1 RTL, testbench, scripts and database stay as they are, and make
+rebuilds them. The RTL and testbench change is a patch (``eco/``) that make
+applies to a copy under ``build/``, and the ECO is a scripted stage
+(``make eco-layout``) on the top database that release 1.1's flow writes
+(``build/aff_top/6_1_eco.odb``). The ECO has its own sign-off configuration,
+which includes the same limits and compares the result with that database.
+
+Method
+~~~~~~
+
+No tool computes a functional patch, and a fresh synthesis of the patched
+RTL differs from the frozen netlist almost everywhere (11,149 cells against
+11,368, from ABC's restructuring). The change is therefore written once more
+at the frozen netlist's register boundary, as a small patch module
+(``eco/lock_patch.sv``). Its inputs are nets that the frozen netlist already
+has, each found by a register pin or a macro pin: the D pins of the four
+``write_confidence`` registers (the new confidence, except during the clear
+sweep), the Q pins of ``sweep_pending``, ``bist_seen``, ``mbist_active``,
+``fetched_hit``, ``write_lock`` and the bridge's ``register_access``,
+``register_write``, ``register_address`` and ``register_write_data``
+registers, the ``mbist_en`` input buffer, state A's read data bit 18 and the
+D pins of ``held_read_data[7:0]``. Its outputs take over the D pins of
+``write_lock`` and ``held_read_data[7:0]``. State A's write data bit 18,
+tied low in release 1.1, is joined to ``write_lock``. The module recomputes
+the sweep term from registers, so that every output is the RTL's function of
+the frozen netlist's state, and sign-off's equivalence check proves the final
+netlist against the patched RTL's synthesis, register by register.
+
+The top's synthesis script, library and cell limits map the module. The
+stage creates its cells in the routed database with the register names of
+the patched RTL's synthesis (scan flip-flops in place of plain ones, as the
+flow's scan replacement gives), connects them, and removes every gate that
+drove only a pin that the patch takes over, back to registers and shared
+nets. Each new cell starts at the middle of the placed pins that it reaches,
+the lock flag's logic held beside ``write_lock`` and LOCK with its read path
+beside the register file, and the placer legalises the new cells alone, every
+start cell locked. Each new flip-flop joins the nearest net of its kind with
+room below the kit's fan-out limit of 8: a leaf of its clock's tree, a reset
+net of the register file or bridge, and a scan enable net. Repair then
+buffers the new and changed nets alone (the unchanged nets are held), the
+start's fill is put back wherever the new cells left it room, every changed
+net and every clock trunk is routed again, antennas are repaired, and the
+stage writes the database, DEF, netlist and parasitics. The stage repeats
+exactly at a fixed thread count (8 in the release build).
+
+Plan
+~~~~
+
+==========================  ======================================================  =========
+Change                      Cells                                                   Count
+==========================  ======================================================  =========
+added: LOCK                 8 scan flip-flops (``cfg_lock_at``, ``cfg_unlock_at``),  8 + logic
+                            write enable and hold selection
+added: LOCK read path       address decode and a 2:1 selection in front of each of
+                            ``held_read_data[7:0]``
+added: lock flag            ``stored_lock`` (scan flip-flop), its tie-high reset,
+                            two 4-bit comparators, the sweep term, the forwarding
+                            selection and the final AND-OR
+added in all                the patch module's cells                                at most 86
+added: repair buffers       the LOCK fields' eight nets across the strip (about     at most 100
+                            2.7 mm each) and the new inputs' nets
+added: antenna diodes       on rerouted nets                                        at most 20
+removed                     the seven gates of ``write_lock``'s old D (confidence   at most 7
+                            >= 4), and the start's fill cells under new cells
+resized, moved              none                                                    0
+==========================  ======================================================  =========
+
+Nets rerouted: every net whose pins change (the patch's own nets, the nets
+that gain a load or lose one, the leaves, resets and scan enables that take a
+new flip-flop, the chain links that a new flip-flop splits, state A's bit 18
+and its tie net) and every clock trunk, which the router reworks wherever it
+passes. The new cells stand in free sites of the top's strip: LOCK and its
+read path in the west end, within about 60 um of the bridge's registers, and
+the lock flag's logic within about 100 um of ``write_lock`` near the
+estimator's SRAMs.
+
+The eight LOCK flip-flops are clocked from leaves of the register tree of
+band 0's branch (``clknet_5_*__leaf_u_band0_region_clock_regs``), the branch
+that clocks the register file's other configuration registers, and
+``stored_lock`` from a leaf behind the estimator's stored-state clock gate
+(``u_estimator.u_stored_gate``), as ``stored_confidence`` is. No clock buffer
+is added. In scan, the LOCK flip-flops are stitched into the chain of
+``scan_in[16]`` ahead of a ``cfg_tick_divider`` register, and ``stored_lock``
+into the chain of ``scan_in[18]`` ahead of ``stored_period[0]``, so those
+chains grow by 8 and 1.

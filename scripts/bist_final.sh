@@ -41,9 +41,10 @@ rm -f "$build"/mbist_{pass,fault}.log{,.cmd}
 } > "$build/record.txt"
 
 # Find the bench and its inputs
-read -r -a bench_files < <(python3 -c 'import json; print(" ".join(json.load(open("designs/aff_top.json"))["bench"]["files"]))')
-read -r -a bench_includes < <(python3 -c 'import json; print(" ".join("-I" + p for p in json.load(open("designs/aff_top.json"))["bench"]["inc"]))')
-[ ${#bench_files[@]} -gt 0 ] || cannot_run "designs/aff_top.json lists no bench files"
+design_file=${DESIGN_FILE:-designs/aff_top.json}
+read -r -a bench_files < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_file")
+read -r -a bench_includes < <(python3 -c 'import json, sys; print(" ".join("-I" + p for p in json.load(open(sys.argv[1]))["bench"]["inc"]))' "$design_file")
+[ ${#bench_files[@]} -gt 0 ] || cannot_run "$design_file lists no bench files"
 for file in "$top_netlist" "$band_netlist" "$liberty" tb/models/*.v "${bench_files[@]}"; do
   [ -f "$file" ] || cannot_run "$file is missing"
 done

@@ -6,8 +6,13 @@ TOP_FINAL ?= $(SIGNOFF_OUT)/aff_top/layout/final.v
 BAND_FINAL ?= $(SIGNOFF_OUT)/aff_band/layout/final.v
 CHECKS_OPENROAD = openroad -exit -no_init -threads 1
 
+# Release 1.2's top is the ECO'd database, judged by the ECO's sign-off run in
+# $(SIGNOFF_OUT)/aff_top, against the patched RTL and bench
+CHECKED_TOP_BUILD ?= $(ECO_BUILD)
+export DESIGN_FILE ?= designs/aff_top_eco.json
+
 # Check that no control output is unknown after reset, on the RTL and the final netlists
-four-state:
+four-state: eco-src
 	scripts/four_state.sh
 	scripts/four_state.sh $(TOP_FINAL) $(BAND_FINAL)
 
@@ -57,8 +62,8 @@ correlation:
 	  --spef-slow $(BAND_BUILD)/views/aff_band_slow.spef --spef-fast $(BAND_BUILD)/views/aff_band_fast.spef \
 	  --signoff $(SIGNOFF_OUT)/aff_band --bank-slews \
 	  --work $(CHECKS_BUILD)/correlation/aff_band --report $(CHECKS_BUILD)/correlation/aff_band.txt
-	$(TOP_ENV) scripts/correlation.py --odb $(TOP_BUILD)/6_1_eco.odb \
-	  --spef-slow $(TOP_BUILD)/6_1_eco_slow.spef --spef-fast $(TOP_BUILD)/6_1_eco_fast.spef \
+	$(TOP_ENV) scripts/correlation.py --odb $(CHECKED_TOP_BUILD)/6_1_eco.odb \
+	  --spef-slow $(CHECKED_TOP_BUILD)/6_1_eco_slow.spef --spef-fast $(CHECKED_TOP_BUILD)/6_1_eco_fast.spef \
 	  --band-lib-slow $(BAND_LIB_SLOW) --band-lib-fast $(BAND_LIB_FAST) --signoff $(SIGNOFF_OUT)/aff_top \
 	  --work $(CHECKS_BUILD)/correlation/aff_top --report $(CHECKS_BUILD)/correlation/aff_top.txt
 
@@ -84,7 +89,7 @@ bist-summary:
 	scripts/bist_summary.py $(SIGNOFF_OUT) $(REPORTS)/bist_summary.txt
 
 # Run the memory BIST on both final netlists together
-bist-final:
+bist-final: eco-src
 	BIST_FINAL_BUILD=$(CHECKS_BUILD)/bist_final scripts/bist_final.sh $(TOP_FINAL) $(BAND_FINAL)
 
 checks: bist-final

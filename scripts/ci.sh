@@ -43,6 +43,10 @@ signoff_step() {
 # Sources: lock, design, bench, mutants and coverage of the whole block
 signoff_step top_function signoff run signoff/aff_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.top.function
 
+# The same groups on release 1.2's patched copy of the RTL and bench
+step eco_src make eco-src
+signoff_step eco_function signoff run signoff/aff_top_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.eco.function
+
 # Partition flow to global placement, with the floorplan and scan check
 step band_flow make band-ci THREADS=8
 

@@ -11,7 +11,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 # Take the RTL, or the netlists given
 if [ $# -eq 0 ]; then
   view=rtl
-  sources=$(python3 -c 'import json; print(" ".join(json.load(open("designs/aff_top.json"))["files"]))')
+  sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_FILE:-designs/aff_top.json}")
 else
   view=netlist
   sources="$*"

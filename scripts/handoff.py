@@ -105,10 +105,13 @@ def run_input(level, pattern):
         fail(f"the {level} sign-off run lists {len(found)} inputs like {pattern}, not one")
     return found[0]
 
+# Release 1.2's top is the ECO'd database in its own build folder
+BUILDS = {"aff_band": "build/aff_band", "aff_top": os.environ.get("HANDOFF_TOP_BUILD", "build/aff_top_eco")}
+
 levels = {}
 for level in LEVELS:
-    database, database_digest = run_input(level, rf"build/{level}/[^/]+\.odb")
-    gds, gds_digest = run_input(level, rf"build/{level}/[^/]+\.gds")
+    database, database_digest = run_input(level, rf"{BUILDS[level]}/[^/]+\.odb")
+    gds, gds_digest = run_input(level, rf"{BUILDS[level]}/[^/]+\.gds")
     levels[level] = {"verdict": reports[level]["verdict"], "database": database, "database_sha256": database_digest}
     say(f"{level}: layout {gds}, database {database}")
 
@@ -124,7 +127,7 @@ for level in LEVELS:
             take(signoff_out / level / f"timing/{mode}/{name}/effective.sdc", f"{level}/effective/{level}.{mode}.{name}.sdc")
 
     # Tie the views to the signed-off database through the flow's record of their inputs
-    views = Path(f"build/{level}/views")
+    views = Path(f"{BUILDS[level]}/views")
     recorded = recorded_inputs(views / f"{level}.hash")
     if recorded.get(database) != database_digest:
         fail(f"{views}/{level}.hash records {database} as {recorded.get(database, 'absent')[:16]}, "
