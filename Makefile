@@ -35,7 +35,7 @@ ci:
 signoff:
 	$(MAKE) band-gds band-views
 	$(MAKE) -j2 signoff-band top-eco
-	$(MAKE) eco-partition-check eco-synth eco-layout eco-gds eco-views
+	$(MAKE) eco-synth eco-layout eco-gds eco-views
 	signoff run signoff/aff_top_eco.toml --record --out build/signoff/aff_top
 	$(MAKE) -k checks power-reports bist-summary
 

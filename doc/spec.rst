@@ -729,8 +729,11 @@ release 1.1 RTL, testbench, scripts and database stay as they are, and make
 rebuilds them. The RTL and testbench change is a patch (``eco/``) that make
 applies to a copy under ``build/``, and the ECO is a scripted stage
 (``make eco-layout``) on the top database that release 1.1's flow writes
-(``build/aff_top/6_1_eco.odb``). The ECO has its own sign-off configuration,
-which includes the same limits and compares the result with that database.
+(``build/aff_top/6_1_eco.odb``). Before the stage runs, the rebuilt partition
+(layout, abstract and timing views) and the rebuilt top's DEF and netlist are
+compared byte for byte with release 1.1's (``make eco-start-check``). The ECO
+has its own sign-off configuration, which includes the same limits and
+compares the result with that database.
 
 Method
 ~~~~~~
@@ -740,73 +743,123 @@ RTL differs from the frozen netlist almost everywhere (11,149 cells against
 11,368, from ABC's restructuring). The change is therefore written once more
 at the frozen netlist's register boundary, as a small patch module
 (``eco/lock_patch.sv``). Its inputs are nets that the frozen netlist already
-has, each found by a register pin or a macro pin: the D pins of the four
-``write_confidence`` registers (the new confidence, except during the clear
-sweep), the Q pins of ``sweep_pending``, ``bist_seen``, ``mbist_active``,
-``fetched_hit``, ``write_lock`` and the bridge's ``register_access``,
-``register_write``, ``register_address`` and ``register_write_data``
-registers, the ``mbist_en`` input buffer, state A's read data bit 18 and the
-D pins of ``held_read_data[7:0]``. Its outputs take over the D pins of
-``write_lock`` and ``held_read_data[7:0]``. State A's write data bit 18,
-tied low in release 1.1, is joined to ``write_lock``. The module recomputes
-the sweep term from registers, so that every output is the RTL's function of
-the frozen netlist's state, and sign-off's equivalence check proves the final
-netlist against the patched RTL's synthesis, register by register.
+has, each found by a register pin or a macro pin:
 
-The top's synthesis script, library and cell limits map the module. The
-stage creates its cells in the routed database with the register names of
-the patched RTL's synthesis (scan flip-flops in place of plain ones, as the
-flow's scan replacement gives), connects them, and removes every gate that
-drove only a pin that the patch takes over, back to registers and shared
-nets. Each new cell starts at the middle of the placed pins that it reaches,
-the lock flag's logic held beside ``write_lock`` and LOCK with its read path
-beside the register file, and the placer legalises the new cells alone, every
-start cell locked. Each new flip-flop joins the nearest net of its kind with
-room below the kit's fan-out limit of 8: a leaf of its clock's tree, a reset
-net of the register file or bridge, and a scan enable net. Repair then
-buffers the new and changed nets alone (the unchanged nets are held), the
-start's fill is put back wherever the new cells left it room, every changed
-net and every clock trunk is routed again, antennas are repaired, and the
-stage writes the database, DEF, netlist and parasitics. The stage repeats
-exactly at a fixed thread count (8 in the release build).
+* the D pins of the four ``write_confidence`` registers, which carry the new
+  confidence except during the clear sweep,
+* the Q pins of ``sweep_pending`` (stored inverted, as ``ready``),
+  ``bist_seen``, ``mbist_active``, ``fetched_hit`` and ``write_lock``, and
+  the output of the ``mbist_en`` input buffer, from which the module
+  recomputes the sweep term,
+* the Q pins of the bridge's ``register_access``, ``register_write``,
+  ``register_address`` and ``register_write_data[7:0]`` registers,
+* state A's read data bit 18 and the D pins of ``held_read_data[7:0]``.
+
+Its outputs take over the D pins of ``write_lock`` and ``held_read_data[7:0]``
+(the old read data becomes an input of a 2:1 selection). State A's write data
+bit 18, tied low in release 1.1, is joined to ``write_lock``. Every output is
+the patched RTL's function of the frozen netlist's state, and sign-off's
+equivalence check proves the final netlist against the patched RTL's
+synthesis register by register, next-state function against next-state
+function. A wrong sweep term, a misread boundary net or a register whose
+next state the patch should have changed and did not fails that proof.
+
+The top's synthesis script, library and cell limits map the module (86
+cells). LOCK's reset value sets bits 2 and 6, which the mapping stores
+inverted behind a reset flip-flop, as it does for WINDOW and TICK. The stage
+creates the cells in the routed database with the register names of the
+patched RTL's synthesis (scan flip-flops in place of plain ones, as the
+flow's scan replacement gives), connects them, and then removes the gates
+that the reconnection leaves without a load, back to registers and shared
+nets (the tie cell of bit 18 keeps its other loads). Each new cell starts at
+the middle of the placed pins that it reaches: the lock flag's logic, the
+fan-in of ``write_lock``'s new D that feeds nothing else, is held beside
+``write_lock``, and LOCK with its read path beside the bridge. The placer
+legalises the new cells alone, every start cell locked.
+
+Each new flip-flop joins the nearest net of its kind that has room below the
+kit's fan-out limit of 8. LOCK takes the leaves that clock the register
+file's configuration registers, the resets of the register file and the
+bridge's core half, and any scan enable net. ``stored_lock`` takes a leaf
+behind the estimator's stored-state clock gate (``u_estimator.u_stored_gate``),
+as ``stored_confidence`` does, and a tie-high reset, as the other stored-state
+registers have none. The stage traces each new flip-flop's clock, reset and
+scan enable back through buffers and clock gates, and stops unless they reach
+the same sources as ``cfg_window_min[0]`` (LOCK: ``core_clk`` with no clock
+gate, the core reset, ``scan_en``) or ``stored_period[0]`` (``core_clk``
+through ``u_estimator.u_stored_gate``, ``scan_en``). No clock buffer is
+added. The new flip-flops are stitched into the chain of the nearest start
+flip-flop of their kind, ahead of it.
+
+Repair then buffers the new and changed nets alone (the unchanged nets are
+held). The fill is placed again, and each filler that lands where a start
+filler stood keeps that filler's name, so that only the fill under the new
+cells is new. Every net whose pins change is routed again, and so is every
+clock trunk: the router reworks the trunks that it passes, and a trial that
+kept their wires left six trunk nets open (run 045). Antennas on the
+rerouted nets are repaired, and the stage writes the database, DEF, netlist
+and parasitics. It repeats exactly at a fixed thread count (8 in the
+release build).
 
 Plan
 ~~~~
 
-==========================  ======================================================  =========
-Change                      Cells                                                   Count
-==========================  ======================================================  =========
-added: LOCK                 8 scan flip-flops (``cfg_lock_at``, ``cfg_unlock_at``),  8 + logic
-                            write enable and hold selection
-added: LOCK read path       address decode and a 2:1 selection in front of each of
-                            ``held_read_data[7:0]``
-added: lock flag            ``stored_lock`` (scan flip-flop), its tie-high reset,
-                            two 4-bit comparators, the sweep term, the forwarding
-                            selection and the final AND-OR
-added in all                the patch module's cells                                at most 86
-added: repair buffers       the LOCK fields' eight nets across the strip (about     at most 100
-                            2.7 mm each) and the new inputs' nets
-added: antenna diodes       on rerouted nets                                        at most 20
-removed                     the seven gates of ``write_lock``'s old D (confidence   at most 7
-                            >= 4), and the start's fill cells under new cells
-resized, moved              none                                                    0
-==========================  ======================================================  =========
+The counts are the ECO's targets. The sign-off configuration bounds cells
+moved, and the stage's report lists every cell added, removed and resized.
 
-Nets rerouted: every net whose pins change (the patch's own nets, the nets
-that gain a load or lose one, the leaves, resets and scan enables that take a
-new flip-flop, the chain links that a new flip-flop splits, state A's bit 18
-and its tie net) and every clock trunk, which the router reworks wherever it
-passes. The new cells stand in free sites of the top's strip: LOCK and its
-read path in the west end, within about 60 um of the bridge's registers, and
-the lock flag's logic within about 100 um of ``write_lock`` near the
-estimator's SRAMs.
+==========================  ========================================================  ===========
+Change                      Cells                                                     Count
+==========================  ========================================================  ===========
+added: patch module         LOCK's 8 scan flip-flops with their write enable and
+                            hold selection; the address decode and a 2:1 selection
+                            in front of each of ``held_read_data[7:0]``;
+                            ``stored_lock``, its tie-high, two 4-bit comparators,
+                            the sweep term, the forwarding selection and the final
+                            AND-OR                                                    86
+added: repair buffers       mostly LOCK's eight fields, about 2.7 mm across the
+                            strip from the bridge to the estimator, at the flow's
+                            0.75 ns slew limit (about 9 a field)                      at most 100
+added: antenna diodes       on rerouted nets                                          at most 20
+added in all                                                                          at most 206
+removed: logic              the seven gates of ``write_lock``'s old D (its
+                            ``final_confidence >= 4``, which nothing else reads):
+                            four nand2, two nand3, one a21oi                          7
+removed: fill               the start's fill under the new cells                      not bounded
+resized, moved              none                                                      0
+nets rerouted               the patch's nets, the start nets that gain or lose a
+                            pin (boundary nets, leaves, resets, scan enables,
+                            chain links, bit 18's tie net) and the 15 clock trunks    at most 280
+==========================  ========================================================  ===========
 
-The eight LOCK flip-flops are clocked from leaves of the register tree of
-band 0's branch (``clknet_5_*__leaf_u_band0_region_clock_regs``), the branch
-that clocks the register file's other configuration registers, and
-``stored_lock`` from a leaf behind the estimator's stored-state clock gate
-(``u_estimator.u_stored_gate``), as ``stored_confidence`` is. No clock buffer
-is added. In scan, the LOCK flip-flops are stitched into the chain of
-``scan_in[16]`` ahead of a ``cfg_tick_divider`` register, and ``stored_lock``
-into the chain of ``scan_in[18]`` ahead of ``stored_period[0]``, so those
-chains grow by 8 and 1.
+The new cells stand in free sites of the top's strip: LOCK and its read path
+in the west end, within about 60 um of the bridge's registers, and the lock
+flag's logic within about 100 um of ``write_lock`` near the estimator's
+SRAMs. The eight LOCK flip-flops hang on leaves of the register tree of band
+0's branch (``clknet_5_*__leaf_u_band0_region_clock_regs``) and are stitched
+into the chain of ``scan_in[16]`` ahead of ``cfg_tick_divider[6]``;
+``stored_lock`` hangs on ``clknet_3_1__leaf_u_estimator.stored_clock`` and is
+stitched into the chain of ``scan_in[18]`` ahead of ``stored_period[0]``.
+The chains of ``scan_in[16]`` to ``scan_in[19]`` grow from 777, 777, 777 and
+94 flip-flops to 785, 777, 778 and 94.
+
+In release 1.1 the lock flag's path ends at ``write_lock`` with the confidence
+at its D pin about 8.8 ns after the edge at the slow corner, so the two
+comparators, the sweep term and the AND-OR have about 2 ns; the trial stage
+gave +1.87 ns at ``write_lock`` against +1.89 ns for the worst path of release
+1.1. The LOCK fields' long nets start at a register and end at the
+comparators or at ``held_read_data``, with over 1.6 ns to spare.
+
+Checks
+~~~~~~
+
+Besides sign-off (equivalence against the patched RTL's synthesis, the
+[frozen] comparison, timing in every mode, clocks and port skew, DRC with the
+extra rules, LVS, antennas, IR, EM and power), the ECO'd top goes through the
+project's own checks: flat timing, scan shift through every chain with the
+new lengths, the four-state reset run, EM, correlation, buffer chains and the
+BIST of both final netlists together. The patched testbench adds the
+hysteresis run (``+test=hysteresis``: LOCK = 0x14, the reset value, 0 in
+either field, ``unlock_at`` above ``lock_at``, a LOCK write while a region is
+locked, back-to-back updates of one region) and the saturation run
+(``+test=saturation``), and checks LOCK's reset value and read-back in
+``+test=regs``.

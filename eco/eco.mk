@@ -30,7 +30,7 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 eco-bench: eco-src
 	signoff run signoff/aff_top_eco.toml --only lock,design,bench --out build/signoff/aff_top_eco.bench
 
-.PHONY: eco-src eco-synth eco-bench eco-layout eco-gds eco-views eco-partition-check FORCE
+.PHONY: eco-src eco-synth eco-bench eco-layout eco-gds eco-views eco-start-check eco-start-check-selftest FORCE
 
 # The ECO's logic at the routed top's register boundary, mapped as the top's
 # synthesis maps, and written as cells for the stage
@@ -108,6 +108,20 @@ eco-gds: $(ECO_BUILD)/6_1_eco.gds
 eco-views: $(ECO_BUILD)/views/aff_top.lef
 
 # The partition of release 1.2 is release 1.1's: its layout, abstract and
-# timing views must equal the release 1.1 hand-off's, byte for byte
-eco-partition-check:
-	@sha256sum -c eco/release_1_1_partition.sha256 | sed 's/^/eco-partition-check: /'
+# timing views must equal the release 1.1 hand-off's, and the top that the ECO
+# starts from release 1.1's routed top, byte for byte
+START_SUMS ?= eco/release_1_1_start.sha256
+eco-start-check:
+	@grep -v '^#' $(START_SUMS) | sha256sum --strict -c | sed 's/^/eco-start-check: /'
+
+# Show that the check fails on a list whose partition layout differs
+eco-start-check-selftest:
+	@mkdir -p build/checks/selftest
+	@sed -E '0,/^[0-9a-f]{64}/s//0000000000000000000000000000000000000000000000000000000000000000/' \
+	  eco/release_1_1_start.sha256 > build/checks/selftest/other_start.sha256
+	@if $(MAKE) --no-print-directory eco-start-check START_SUMS=build/checks/selftest/other_start.sha256; then \
+	  echo "=== eco-start-check passed a partition that differs"; exit 1; fi
+	@echo "=== eco-start-check failed on the differing partition, as it must"
+
+checks-selftest: eco-start-check-selftest
+checks: eco-start-check

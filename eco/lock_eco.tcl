@@ -106,12 +106,18 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # Take the fill out, noting each filler, so that the new cells can be legalised
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set fillers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $fill_cells} {
-    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+proc save_fillers {} {
+  global fill_cells
+  set fillers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+      lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
   }
+  return $fillers
 }
+
+set fillers [save_fillers]
 remove_fillers
 global_route -start_incremental
 
@@ -270,6 +276,30 @@ while {[llength $frontier] > 0} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       lappend frontier [$iterm getNet]
+    }
+  }
+}
+
+# A gate that also feeds LOCK's read path stays with LOCK
+proc feeds_outside {name} {
+  global flag_group write_lock_d
+  foreach iterm [[find_inst $name] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && $load ne $write_lock_d && ![dict exists $flag_group [[$load getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set write_lock_d [find_iterm u_estimator.write_lock_reg D]
+for {set changed 1} {$changed} {} {
+  set changed 0
+  foreach name [dict keys $flag_group] {
+    if {[feeds_outside $name]} {
+      dict unset flag_group $name
+      set changed 1
     }
   }
 }
@@ -478,6 +508,61 @@ proc chain_of {inst} {
   return "no chain"
 }
 
+# Count a chain's flops from its scan output back to its scan input
+proc chain_length {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getNet]
+  set flops 0
+  for {set step 0} {$step < 10000} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return $flops
+    }
+    set cell [$driver getInst]
+    if {[string match sg13g2_sdf* [[$cell getMaster] getName]]} {
+      incr flops
+      set net [[$cell findITerm SCD] getNet]
+    } else {
+      set net [[$cell findITerm A] getNet]
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return $flops
+    }
+  }
+  error "ECO: chain $index does not end"
+}
+
+# Trace a pin back through buffers, inverters, delay cells and clock gates to a
+# register or a port, naming the clock gates passed
+proc trace_source {iterm} {
+  set net [$iterm getNet]
+  set gates {}
+  for {set step 0} {$step < 200} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $gates]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [list undriven $gates]
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      lappend gates [$cell getName]
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      return [list [$cell getName] $gates]
+    }
+  }
+  error "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no source within 200 cells"
+}
+
+set chains_before {}
+foreach index {16 17 18 19} {
+  lappend chains_before [chain_length $index]
+}
+
 set register_flops {}
 set stored_flops {}
 foreach inst $flops {
@@ -489,57 +574,72 @@ foreach inst $flops {
 }
 stitch_beside $register_flops u_registers.u_register_file.cfg_*
 stitch_beside $stored_flops u_estimator.stored_*
+set chains_after {}
+foreach index {16 17 18 19} {
+  lappend chains_after [chain_length $index]
+}
+puts $report "scan chains 16 to 19: $chains_before flops before, $chains_after after"
 
-# Put the fill back where the new cells left it room, with new fill in the gaps
-proc save_fillers {} {
-  global fill_cells
-  set fillers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in $fill_cells} {
-      lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# Hold each new flop's clock, reset and scan enable to the sources of its kind:
+# LOCK on the ungated register tree and the configuration registers' reset,
+# stored_lock behind the stored-state gate, every scan enable from scan_en
+set window [find_inst "u_registers.u_register_file.cfg_window_min\[0\]_reg"]
+set stored [find_inst "u_estimator.stored_period\[0\]_reg"]
+foreach inst $flops {
+  set kind [expr {$inst in $register_flops ? $window : $stored}]
+  foreach pin {CLK RESET_B SCE} {
+    set found [trace_source [$inst findITerm $pin]]
+    set expected [trace_source [$kind findITerm $pin]]
+
+    # Registers without a reset hold RESET_B high, each from a tie cell of its own place
+    if {$pin eq "RESET_B" && $inst in $stored_flops} {
+      set found [[[find_inst [lindex $found 0]] getMaster] getName]
+      set expected [[[find_inst [lindex $expected 0]] getMaster] getName]
     }
+    if {$found ne $expected} {
+      error "ECO: [$inst getName]/$pin comes from $found, [$kind getName]/$pin from $expected"
+    }
+    puts $report "source [$inst getName]/$pin: $found"
   }
-  return $fillers
 }
 
-proc restore_fillers {fillers new_insts} {
+# Fill again, and give each filler that lands where a start filler stood, of
+# the same kind, that filler's name, so that only the fill under new cells is
+# new. The placer ignores fill, so the start's fill is never put back as such,
+# and the router loses track of a renamed cell, so each is made anew.
+proc refill {fillers} {
   global fill_cells report
   set block [ord::get_db_block]
-  set boxes {}
-  foreach inst $new_insts {
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set restored 0
-  set lost {}
-  foreach filler $fillers {
-    lassign $filler name master_name x y orient
-    set master [[ord::get_db] findMaster $master_name]
-    set x_max [expr {$x + [$master getWidth]}]
-    set y_max [expr {$y + [$master getHeight]}]
-    set blocked 0
-    foreach box $boxes {
-      lassign $box box_x box_y box_x_max box_y_max
-      if {$box_x < $x_max && $box_x_max > $x && $box_y < $y_max && $box_y_max > $y} {
-        set blocked 1
-        break
-      }
-    }
-    if {$blocked} {
-      lappend lost $name
-      continue
-    }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
   filler_placement -prefix ECO_FILL_ $fill_cells
+  set names [dict create]
+  foreach filler $fillers {
+    lassign $filler name master x y orient
+    dict set names [list $master $x $y $orient] $name
+  }
+  set renamed 0
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $fill_cells || ![string match ECO_FILL_* [$inst getName]]} continue
+    set key [list $master {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $names $key] && [$block findInst [dict get $names $key]] eq "NULL"} {
+      set master [$inst getMaster]
+      lassign [$inst getLocation] x y
+      set orient [$inst getOrient]
+      odb::dbInst_destroy $inst
+      set inst [odb::dbInst_create $block $master [dict get $names $key]]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr renamed
+    } else {
+      incr added
+    }
+  }
   global_connect
-  puts $report "fill: [llength $fillers] fillers, $restored put back, [llength $lost] under new cells: $lost"
+  puts $report "fill: [llength $fillers] fillers before, $renamed in place again, [expr {[llength $fillers] - $renamed}] gone, $added new"
 }
-restore_fillers $fillers $new_insts
+refill $fillers
 
 # Route again every net whose pins changed, and every trunk, since the router
 # reworks the trunks that it passes
@@ -584,16 +684,9 @@ set antenna_nets [count_antenna_nets]
 for {set pass 1} {$antenna_nets > 0 && $pass <= 3} {incr pass} {
   puts "ECO: antenna pass $pass on $antenna_nets nets"
   set fillers [save_fillers]
-  set before [lmap inst [$block getInsts] {$inst getName}]
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  set diodes {}
-  foreach inst [$block getInsts] {
-    if {[$inst getName] ni $before} {
-      lappend diodes $inst
-    }
-  }
-  restore_fillers $fillers $diodes
+  refill $fillers
   detailed_route -output_drc $reports/eco_lock_drc.rpt -droute_end_iter 64 -verbose 1
   set antenna_nets [count_antenna_nets]
 }

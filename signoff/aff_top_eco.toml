@@ -7,8 +7,8 @@ patience = 6
 
 [files]
 synth = "build/aff_top_eco/1_synth.v"
-odb = "build/aff_top_eco/6_2_eco.odb"
-gds = "build/aff_top_eco/6_2_eco.gds"
+odb = "build/aff_top_eco/6_1_eco.odb"
+gds = "build/aff_top_eco/6_1_eco.gds"
 
 [[mode]]
 name = "func"
@@ -124,12 +124,17 @@ extra_rules = true
 # places, and its flops join existing leaves of the register tree. The netlist
 # and logic change by design, and so do the base layers, where the new cells
 # take the place of fill. Removed are the start's fill cells under the new
-# cells and the gates that drove only the taken pins; the new flops are the
-# tree's only new sinks.
+# cells and the gates left without a load; the new flops are the tree's only
+# new sinks.
 [frozen]
 start = "build/aff_top/6_1_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO: netlist, logic and base layers change with the new cells; placement excepts the fill under them and the gates left without a load, clock_tree the nine new flops"
+except = [
+  "_15139_", "_15140_", "_15141_", "_15142_", "_15143_", "_15144_", "_15145_",
+  "u_registers.u_register_file.cfg_lock_at*", "u_registers.u_register_file.cfg_unlock_at*",
+  "u_estimator.stored_lock_reg",
+]
+reason = "a functional ECO: netlist, logic and base layers change with the new cells; placement excepts the seven gates of write_lock's old D, which the change leaves without a load, and clock_tree the nine new flops on existing leaves"
 
 # Release 1.1 targets beside the specification's, and the ECO's own
 [[goal]]
