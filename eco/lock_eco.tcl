@@ -141,7 +141,14 @@ dict set inputs mbist_en:0 $mbist_en_net
 dict set inputs mbist_active:0 [pin_net u_mbist.mbist_active_reg Q]
 dict set inputs fetched_hit:0 [pin_net u_estimator.fetched_hit_reg Q]
 dict set inputs write_lock:0 [pin_net u_estimator.write_lock_reg Q]
-dict set inputs state_lock:0 [pin_net u_estimator.u_state_a.u_sram {A_DOUT[18]}]
+
+# State A's read data leaves the SRAM through a buffer at its pin, as every bit does
+set state_lock [pin_net u_estimator.u_state_a.u_sram {A_DOUT[18]}]
+set pin_buffer [lindex [lmap iterm [$state_lock getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+if {[load_count $state_lock] != 1 || ![string match sg13g2_buf_* [[$pin_buffer getMaster] getName]]} {
+  error "ECO: state A's read data bit 18 does not leave through one buffer"
+}
+dict set inputs state_lock:0 [[$pin_buffer findITerm X] getNet]
 dict set inputs register_access:0 [pin_net u_registers.u_bridge_core.register_access_reg Q]
 dict set inputs register_write:0 [pin_net u_registers.u_bridge_core.register_write_reg Q]
 for {set bit 0} {$bit < 10} {incr bit} {
@@ -328,6 +335,12 @@ proc pin_places {inst placed {grouped 1}} {
 }
 set flag_anchor [inst_centre [find_inst u_estimator.write_lock_reg]]
 set placed [dict create]
+
+# Put stored_lock beside the buffer at its SRAM pin, as the other stored-state registers stand
+set stored_lock [find_inst u_estimator.stored_lock_reg]
+$stored_lock setLocation {*}[inst_centre $pin_buffer]
+$stored_lock setPlacementStatus PLACED
+dict set placed [$stored_lock getName] 1
 for {set pass 0} {$pass < 8 && [dict size $placed] < [llength $new_insts]} {incr pass} {
   foreach inst $new_insts {
     if {[dict exists $placed [$inst getName]]} continue
