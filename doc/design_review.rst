@@ -9,7 +9,9 @@ fixed in the plan, and the specification carries the fix. A second review of
 the fixed plan added Cases 1 to 3, and the models and the flow added the rows
 M-1, M-2 and P-1 to P-4. The review of the revised partition floorplan
 added FR-1 to FR-3, and a review of the first full pass R-1 to R-7. The
-review of release 1.1's smaller outline added OR-1 to OR-6.
+review of release 1.1's smaller outline added OR-1 to OR-6, and the review of
+release 1.2's ECO plan EC-1 to EC-15. That review was made on the
+requirements and the plan alone, by a reviewer with no part in the plan.
 
 Each row names the bench run (by its plusargs), the model or the flow run
 that covers it. A row stays open until that run exists and passes. The status
@@ -408,6 +410,139 @@ results table.
      - Figures corrected in the specification. The north band is full width,
        so the pin span needs no change.
      - partition floorplan check (run 036)
+     - closed
+
+   * - EC-1
+     - The lock flag's new logic (two comparators, the sweep term, an
+       AND-OR) follows the confidence at the end of the estimator's update,
+       where release 1.1 had one OR, and the LOCK fields cross 2.7 mm.
+     - serious
+     - The plan gives release 1.1's timing there (the confidence at
+       ``write_lock``'s D about 8.8 ns after the edge at slow) and holds the
+       flag's logic beside ``write_lock``; the stage's first placement missed
+       by 6.1 ns before that.
+     - ECO stage trials (run 045); ECO sign-off slack (run 046)
+     - closed
+   * - EC-2
+     - Routing every clock trunk again puts their wires, the latency to each
+       partition, port skew and flat timing at risk.
+     - serious
+     - Kept: a trial that left the trunks' wires in place had six trunk
+       nets open, since the router reworks the trunks that it passes. The
+       trunks keep their non-default rule and are checked again.
+     - trunk check on the ECO'd database, ECO sign-off clocks and routing,
+       flat timing (runs 045, 046)
+     - closed
+   * - EC-3
+     - LOCK's reset value sets two bits, and "the nearest reset net" could
+       be a fabric-side reset.
+     - serious
+     - The mapping stores the set bits inverted behind reset flip-flops, as
+       it does WINDOW's and TICK's. Resets are taken only from the register
+       file and the bridge's core half, and the stage traces each one to the
+       source of ``cfg_window_min[0]``'s reset.
+     - stage report; equivalence (resets); ``+test=regs``, ``+test=resets``
+       (run 046)
+     - closed
+   * - EC-4
+     - Equivalence compares next-state functions and does not prove that a
+       new flip-flop hangs on the right clock, gate, reset or scan enable.
+     - serious
+     - The stage traces each new flip-flop's clock, reset and scan enable
+       back through buffers and clock gates and stops unless they reach the
+       sources of a start register of the same kind. The patched testbench
+       runs on the final netlist too.
+     - stage report; sign-off gatesim; BIST of both final netlists (run 046)
+     - closed
+   * - EC-5
+     - The sweep term is recomputed from registers. Off by a cycle, a region
+       could stay locked after the sweep.
+     - serious
+     - Equivalence proves ``write_lock``'s next state, with the sweep term,
+       against the patched RTL's synthesis from any state. The hysteresis
+       run covers ``lock_at`` of 0 after reset.
+     - ECO sign-off equiv; ``+test=hysteresis`` (run 046)
+     - closed
+   * - EC-6
+     - The pins that the patch takes over are asserted, not derived.
+     - minor
+     - Any register whose next state differs between the final netlist and
+       the patched RTL's synthesis fails the equivalence proof, so a missed
+       pin cannot pass. Release 1.1 reads 0x018 as zero (its own bench's
+       regs run).
+     - ECO sign-off equiv (run 046); release 1.1 bench (run 043)
+     - closed
+   * - EC-7
+     - "Every gate that drove only a taken pin" would also remove the read
+       multiplexer that the patch still uses.
+     - minor
+     - The specification now removes the gates that the reconnection leaves
+       without a load, and the stage lists them: seven.
+     - stage report (run 046)
+     - closed
+   * - EC-8
+     - The counts mix logic with fill and are loose.
+     - minor
+     - Counted by kind, fill apart; the configuration bounds moved and
+       resized cells, and the stage lists every cell added, removed and
+       resized.
+     - ECO sign-off frozen and goals (run 046)
+     - closed
+   * - EC-9
+     - New sinks on band 0's register leaves shift those leaves, which may
+       clock port registers.
+     - minor
+     - No clock buffer is added and each leaf stays at 8 sinks or fewer.
+       Port skew is judged again on the ECO'd top.
+     - ECO sign-off clocks (run 046)
+     - closed
+   * - EC-10
+     - Chain lengths, insertion points and hold on the new scan links are not
+       stated.
+     - minor
+     - The plan gives them (785, 777, 778 and 94 flops); shift-mode hold is
+       in sign-off's slack at every corner.
+     - scan shift check; ECO sign-off slack in shift (run 046)
+     - closed
+   * - EC-11
+     - ``stored_lock`` has no reset, and state A's bit 18 is unknown until
+       the first sweep.
+     - minor
+     - As ``stored_confidence`` in the patched RTL: the flag is read only
+       for a fetched observation, after the sweep has cleared every region.
+     - four-state check on the final netlists (run 046)
+     - closed
+   * - EC-12
+     - No list of tests.
+     - minor
+     - The plan's Checks section lists them; release 1.1's bench on the
+       patched RTL fails only at its regs run's probe of 0x018, which LOCK
+       now holds.
+     - patched bench, coverage and mutants (run 046)
+     - closed
+   * - EC-13
+     - Free sites near the bridge and ``write_lock`` are not shown, and
+       diodes may find no room with every start cell locked.
+     - minor
+     - The placer legalised every new cell within 60 um; the router ends
+       with no marker and the antenna repair with no violation.
+     - ECO sign-off placement, routing, antenna, DRC and LVS (run 046)
+     - closed
+   * - EC-14
+     - The stage repeats only if the rebuilt release 1.1 top is the
+       signed-off one.
+     - minor
+     - ``make eco-start-check`` compares the rebuilt partition and the
+       rebuilt top's DEF and netlist with release 1.1's, byte for byte; the
+       thread count is fixed at 8.
+     - eco-start-check (run 046)
+     - closed
+   * - EC-15
+     - Power, IR and EM must be judged again; removed fill may hold decap.
+     - minor
+     - The kit's fill cells hold no decap. Sign-off's power and IR and the
+       project's EM check run on the ECO'd top.
+     - ECO sign-off power and IR; EM check (run 046)
      - closed
 
 The runs ``+test=workload``, ``+test=regs``, ``+test=errors``,

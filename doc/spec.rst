@@ -804,8 +804,9 @@ release build).
 Plan
 ~~~~
 
-The counts are the ECO's targets. The sign-off configuration bounds cells
-moved, and the stage's report lists every cell added, removed and resized.
+The counts are the ECO's targets, and the sign-off configuration bounds each
+by sign-off's own count, which leaves fill aside. The stage's report lists
+every cell added, removed and resized.
 
 ==========================  ========================================================  ===========
 Change                      Cells                                                     Count
@@ -828,7 +829,9 @@ removed: fill               the start's fill under the new cells                
 resized, moved              none                                                      0
 nets rerouted               the patch's nets, the start nets that gain or lose a
                             pin (boundary nets, leaves, resets, scan enables,
-                            chain links, bit 18's tie net) and the 15 clock trunks    at most 280
+                            chain links, bit 18's tie net) and the 15 clock trunks,
+                            about 245, and the neighbours whose wires the router
+                            reworks on the way (sign-off's count)                     at most 400
 ==========================  ========================================================  ===========
 
 The new cells stand in free sites of the top's strip: LOCK and its read path

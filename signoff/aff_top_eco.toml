@@ -145,6 +145,23 @@ max = 8900000
 figure = "power_mw"
 max = 95.0
 
+# The ECO plan's counts, as the specification's Release 1.2 ECO section gives them
+[[goal]]
+figure = "cells_added"
+max = 206
+
+[[goal]]
+figure = "cells_removed"
+max = 7
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
