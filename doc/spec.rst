@@ -707,8 +707,14 @@ as their test enable, so scan shift clocks every flip-flop. The testbench's
 16 runs and coverage pass on the new RTL. The top's mutant draw catches 26 of
 30 (bar: 85%) and 17 of 20 control mutants (bar: 70%), against 27 and 18
 before: its two new survivors are the counters' saturation term
-(``!counter_full`` stuck at 0 or at 1), since no run of the locked testbench
-brings a 32-bit counter to 0xFFFF_FFFF. No equivalence proof against the
+(``!counter_full`` stuck at 0 or at 1). The ``+test=errors`` run does fill
+four counters (ACCEPTED_0, INVALID_1, SUPPRESSED_2 and OBS_DROPPED_3), but
+mutants are drawn per instance of the generate loop, and the two survivors
+sit in SUPPRESSED_1 (``counter_full`` stuck at 0) and INVALID_2
+(``!counter_full`` stuck at 1), which that run leaves at 0xC3A5_xxxx. Release
+1.2's testbench adds a saturation run that brings all 16 counters to
+0xFFFF_FFFF and holds them there, and it catches both (section Release 1.2
+ECO). No equivalence proof against the
 earlier RTL was run: the read data register differs from release 1.0's in the
 cycles after no read, which no output of the testbench's runs shows.
 
@@ -860,9 +866,19 @@ Besides sign-off (equivalence against the patched RTL's synthesis, the
 extra rules, LVS, antennas, IR, EM and power), the ECO'd top goes through the
 project's own checks: flat timing, scan shift through every chain with the
 new lengths, the four-state reset run, EM, correlation, buffer chains and the
-BIST of both final netlists together. The patched testbench adds the
-hysteresis run (``+test=hysteresis``: LOCK = 0x14, the reset value, 0 in
-either field, ``unlock_at`` above ``lock_at``, a LOCK write while a region is
-locked, back-to-back updates of one region) and the saturation run
-(``+test=saturation``), and checks LOCK's reset value and read-back in
-``+test=regs``.
+BIST of both final netlists together.
+
+Sign-off allows twelve testbench runs, and release 1.1 uses all twelve, so the
+patched testbench takes a list of tests in one run, each from power-up:
+``+test=latency,stall`` and ``+test=errors,saturation`` join two pairs, and
+``+test=hysteresis`` is the twelfth run. The hysteresis test steps one region
+through consistent and inconsistent observations and checks its lock against
+the model after each, with LOCK at 0x44, 0x14, 0x40, 0x04 and 0x62, back to
+back updates of one region, a reset with regions locked, and a LOCK write
+while a region is locked. The saturation test preloads all 16 counters just
+below 0xFFFF_FFFF, drives events of each kind in each band past saturation,
+and checks that each holds 0xFFFF_FFFF and that a write still loads it. The
+regs test reads LOCK's reset value and write-back, and probes 0x01C where
+release 1.1 probed 0x018 as unmapped. Release 1.1's testbench fails on the
+patched RTL at that probe alone (``register unmapped (018) reads 000000ef``),
+and then, with LOCK left at 0xEF, on events that its model suppresses.
