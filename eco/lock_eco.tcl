@@ -336,9 +336,50 @@ proc pin_places {inst placed {grouped 1}} {
 set flag_anchor [inst_centre [find_inst u_estimator.write_lock_reg]]
 set placed [dict create]
 
-# Put stored_lock beside the buffer at its SRAM pin, as the other stored-state registers stand
+# Hang stored_lock on the stored-state leaf with room whose registers stand
+# nearest the buffer at its SRAM pin, in the middle of those registers, so that
+# the leaf's wire stays short; the buffered read data goes the rest of the way
+proc pin_nets {pattern pin} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[string match tiehi* [$net getName]] || [string match tielo* [$net getName]]} continue
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+
+proc sink_centre {net} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [inst_centre [$iterm getInst]] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+    incr count
+  }
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+set fanout_limit 8
 set stored_lock [find_inst u_estimator.stored_lock_reg]
-$stored_lock setLocation {*}[inst_centre $pin_buffer]
+set stored_leaf NULL
+foreach net [pin_nets u_estimator.stored_* CLK] {
+  if {[load_count $net] >= $fanout_limit} continue
+  set d [distance [inst_centre $pin_buffer] [sink_centre $net]]
+  if {$stored_leaf eq "NULL" || $d < $stored_distance} {
+    set stored_leaf $net
+    set stored_distance $d
+  }
+}
+if {$stored_leaf eq "NULL"} {
+  error "ECO: no stored-state leaf has room for stored_lock"
+}
+$stored_lock setLocation {*}[sink_centre $stored_leaf]
 $stored_lock setPlacementStatus PLACED
 dict set placed [$stored_lock getName] 1
 for {set pass 0} {$pass < 8 && [dict size $placed] < [llength $new_insts]} {incr pass} {
@@ -368,7 +409,6 @@ if {[dict size $placed] < [llength $new_insts]} {
 
 # Join each new flop to the nearest net of a kind that has room below the fanout
 # limit: a leaf of its clock's tree, a reset net and a scan enable net
-set fanout_limit 8
 proc nearest_net {inst candidates} {
   global fanout_limit
   set best NULL
@@ -390,18 +430,6 @@ proc nearest_net {inst candidates} {
   return $best
 }
 
-proc pin_nets {pattern pin} {
-  set nets [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {[string match tiehi* [$net getName]] || [string match tielo* [$net getName]]} continue
-    dict set nets [$net getName] $net
-  }
-  return [dict values $nets]
-}
 
 # Registers of LOCK take the leaves and resets of the register file's own
 # configuration registers; the stored flag takes the leaves of the stored state
@@ -449,7 +477,7 @@ foreach inst $locked {
 foreach inst $flops {
   set name [$inst getName]
   if {[string match u_estimator.stored_* $name]} {
-    set leaf [nearest_net $inst $stored_leaves]
+    set leaf $stored_leaf
   } else {
     set leaf [nearest_net $inst $register_leaves]
     [$inst findITerm RESET_B] connect [nearest_net $inst $register_resets]
