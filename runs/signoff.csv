@@ -34,3 +34,20 @@ aff_top,setup_slack_ns,1.88957
 aff_top,synth_cells,11368
 aff_top,timed_endpoints,21847
 aff_top,wire_length_um,1.51688e+06
+aff_top_eco,bench_latency_cycles,10
+aff_top_eco,bench_mevents_per_s,200
+aff_top_eco,bench_window_end_ns,232005
+aff_top_eco,bench_window_start_ns,132005
+aff_top_eco,cell_area_um2,311569
+aff_top_eco,core_area_um2,8.57772e+06
+aff_top_eco,die_area_um2,8.89381e+06
+aff_top_eco,excepted_endpoints,8197
+aff_top_eco,exceptions,13
+aff_top_eco,hold_slack_ns,0.134284
+aff_top_eco,max_delays_ns,40
+aff_top_eco,period_ns,10
+aff_top_eco,power_mw,92.6997
+aff_top_eco,setup_slack_ns,1.87568
+aff_top_eco,synth_cells,11149
+aff_top_eco,timed_endpoints,21937
+aff_top_eco,wire_length_um,1.55589e+06
