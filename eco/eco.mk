@@ -109,10 +109,10 @@ eco-views: $(ECO_BUILD)/views/aff_top.lef
 
 # The partition of release 1.2 is release 1.1's: its layout, abstract and
 # timing views must equal the release 1.1 hand-off's, and the top that the ECO
-# starts from release 1.1's routed top, byte for byte
+# starts from release 1.1's routed top, byte for byte, a GDS's dates aside
 START_SUMS ?= eco/release_1_1_start.sha256
 eco-start-check:
-	@grep -v '^#' $(START_SUMS) | sha256sum --strict -c | sed 's/^/eco-start-check: /'
+	python3 eco/start_check.py $(START_SUMS)
 
 # Show that the check fails on a list whose partition layout differs
 eco-start-check-selftest:

@@ -1,6 +1,7 @@
-# Release 1.1's partition as handed off (SHA256SUMS of the run 043 hand-off) and the release 1.1 top database's
-# DEF and netlist from run 043's build: eco-start-check compares the rebuilt files that the ECO starts from
-d7ea2e261cb0917a8317aaa2aaec0d460b6c695b5e4519b24da9d32a355125ee  build/aff_band/6_1_eco.gds
+# Release 1.1's partition as handed off in run 043 and the release 1.1 top's DEF and netlist from run 043's build:
+# eco-start-check compares the rebuilt files that the ECO starts from. The partition GDS's digest is taken with the
+# GDS dates (BGNLIB and BGNSTR) zeroed, since each stream writes its own; its file digest in the hand-off is d7ea2e26...
+8abbeba4d42d70c159a74245adcd7881cbf1e78968bddf92a50fd587e0970055  build/aff_band/6_1_eco.gds
 8dfaec5e822c0a97abac2c9a2cf6e8f4d7bc9ec699e0f04222fc9ec8b0dfb7ee  build/aff_band/views/aff_band.lef
 1202b8221532d124b5e3bfb3c7301c2646ea6618a890f998dbc2c63520af8a97  build/aff_band/views/aff_band_slow.lib
 3f35755e24254be32623dfbc4e40c08e0296fa47638e732b1e38bb8be3ef3990  build/aff_band/views/aff_band_typ.lib
