@@ -33,10 +33,12 @@ def main():
         raise SystemExit("start_check: FAIL usage: start_check.py LIST")
     failed = 0
     checked = 0
+    total = 0
     for line in open(sys.argv[1]):
         if line.startswith("#") or not line.strip():
             continue
         expected, path = line.split()
+        total += 1
         try:
             found = file_digest(path)
         except OSError as error:
@@ -50,7 +52,7 @@ def main():
             print(f"start_check: {path}: FAILED, {found[:16]} against {expected[:16]}")
             failed += 1
     if failed or not checked:
-        print(f"start_check: FAIL {failed} of {checked + failed} files differ from release 1.1's")
+        print(f"start_check: FAIL {failed} of {total} files differ from release 1.1's or cannot be read")
         sys.exit(1)
     print(f"start_check: PASS {checked} files equal to release 1.1's")
 
