@@ -35,3 +35,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct,notes
 043,2026-12-26,aff_band,signoff,1.097,0.000,0.049,0,0,419836,56.7,clean make signoff of commit 85ad7ae (release 1.1 build; pending list emptied at 7ea9623 before the top's sign-off); read data registers clock-gated; no sg13g2_buf_1; 961.92 x 1908.90 um; SIGNOFF PASS with 29 passed; power 20.81 mW; correlation -0.8 ps
 043,2026-12-26,aff_top,signoff,1.890,0.000,0.134,0,0,309464,,clean make signoff of commit 85ad7ae (release 1.1 build); counters clock-gated; 4007.52 x 2219.28 um; SIGNOFF PASS with 30 passed; power 92.63 mW; extra DRC rules clean; IR 0.218 %; EM 0.893 of bar; flat timing +1.097 / +0.049 ns; strict antenna deck 8 gates at 200.6 to 212.0
 044,2026-12-26,aff_top,release,1.890,0.000,0.134,0,0,309464,,signoff run --release on run 043's build beside the lock: aff_band SIGNOFF PASS with 30 passed; aff_top SIGNOFF PASS with 31 passed; hand-off 77 files at 316faaa; SHA256SUMS 2a96b0dc
+045,2026-12-26,aff_top,eco,1.823,0.000,0.134,0,0,,,lock ECO stage trials a to i on run 043's top: flag logic held beside write_lock (-6.104 ns before); unchanged nets held in repair (2 start cells resized before); trunks rerouted (6 open when kept); fill placed anew with start names; stored_lock behind the SRAM pin's buffer; sign-off tries 1 and 2 (equiv pass)
+046,2026-12-26,aff_top,signoff,1.823,0.000,0.134,0,0,311583,,clean make signoff of 59dc790 (release 1.2 first build): aff_band SIGNOFF PASS 29; aff_top_eco SIGNOFF FAIL 30 passed, clocks failed on stored_lock/CLK slew 509 ps (limit 150); checks not run; 124 min
+047,2026-12-26,aff_top,signoff,1.876,0.000,0.134,0,0,311569,,release 1.2 build: run 046's checkout at cc72855 (ECO stage only); aff_band SIGNOFF PASS 29; aff_top_eco SIGNOFF PASS 31; added 156 removed 7 resized 0 moved 0 rerouted 382; power 92.70 mW; IR 0.217 %; EM 0.896; own checks pass (eco-start-check after zeroing GDS dates)

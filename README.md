@@ -9,7 +9,7 @@ SRAMs) under a top level (`aff_top`) with the flicker estimator (two 256 x 32
 two-port SRAMs), the output merge, an AHB-Lite register port and a March C-
 memory BIST over all 18 SRAMs.
 
-<img src="runs/043-top-route.png" alt="aff_top routed, with the four partitions" width="480">
+<img src="runs/047-eco-top.png" alt="aff_top with the lock ECO, its new cells marked" width="480">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -18,43 +18,153 @@ in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-Release 1.1 is built by run 043, one `make signoff` of a clean checkout of
-commit 85ad7ae, brought to 7ea9623 (the pending list only) before the top's
-sign-off read it; 100 minutes on 8 threads, with no make error. Both
-levels give **SIGNOFF PASS**: `aff_band` with 29 checks passed and `aff_top`
-with 30, the lock, levels and the kit's extra DRC rules included, every
-release 1.1 goal met. Every own check passed. Every figure below comes from
-run 043 unless its row names another; later commits change only records,
-documents and the recorded figures. The RTL is frozen for release 1.1 at
-commit 130b8b2 (specification, section RTL freeze).
+Release 1.2 is built by run 047: `make signoff THREADS=8` in the checkout of
+run 046 (a fresh clone of commit 59dc790 beside the specification's lock,
+with an empty build folder) brought to commit cc72855, which changes only the
+ECO stage; the stages whose inputs' content was unchanged were kept. The
+partition and the ECO'd top give **SIGNOFF PASS**: `aff_band` with 29 checks
+passed and the ECO'd top (`signoff/aff_top_eco.toml`) with 31, the lock,
+levels, equivalence, frozen, goals and the kit's extra DRC rules included.
+On that build, with the lock beside it, `signoff run --release` gave
+RELEASE_RUNS. Every figure below comes from run 047 unless its row names
+another; later commits change only records, documents, the recorded figures
+and the start check's GDS dates. Release 1.2's RTL is release 1.1's (frozen
+at 130b8b2) with the ECO's patch (`eco/rtl.patch`).
 
 Closed: every sign-off check of both levels, timing in func, bist and shift
 at the slow, typical and fast corners and flat across the hierarchy, the
-kit's main and extra DRC rules at both levels, LVS, IR drop, and the
-project's own checks: four-state reset, scan shift, EM, flat timing, the
-floorplan, the flow's correlation with sign-off, weak buffers in series,
-and the BIST of both final netlists together. The partition is 56.7%
-utilized in 1,836,209 um2, the block is 8,893,809 um2 and draws 92.63 mW at
-the workload, inside release 1.1's goals. The pending list is empty.
+kit's main and extra DRC rules, LVS, IR drop, the ECO's frozen figures and
+goals, equivalence of the ECO'd netlist with the patched RTL's synthesis, and
+the project's own checks: four-state reset, scan shift, EM, flat timing, the
+floorplan, the flow's correlation with sign-off, weak buffers in series, the
+BIST of both final netlists together and the start check of the partition and
+the release 1.1 top against release 1.1's. The block draws 92.70 mW at the
+workload. The pending list is empty.
 
-Open: nothing in `signoff/pending`. Release runs: see the next section.
+Open: nothing in `signoff/pending`.
 
-Known weaknesses: a few noise ON events with their own pixel history can
-unlock a locked region, as the estimator law allows; three partition
-mutants (a statistics pulse and the broadcast flag never reset, BIST read
-enable stuck at 1) cannot be caught from the ports under the specified reset
-lengths, and four of the top's thirty sampled mutants survive, two of them
-the counters' saturation term, since no run of the locked testbench fills a
-32-bit counter. The IR solver joins each cell's supply pin shapes to one
-node, so rail current can cross a cell and a single Metal1 finger segment
-reads high in the EM check. The partition's south banks are clocked ahead
-of the registers' mean, and its bank clock pins see up to 0.59 ns of slew
-at slow (inside the SRAM's Liberty limit). The top's port registers on
-`core_clk` lie within 0.456 ns of the mean at slow, 44 ps inside the 0.5 ns
-limit (0.337 ns in run 040). A stricter copy of the kit's antenna deck,
-which counts no diode that only a higher metal joins, finds eight gates in
-the top's strip at cumulative ratios of 200.6 to 212.0 against 200, which
-the kit's own deck and sign-off pass (runs/043-release-1.1.rst).
+Known weaknesses: with LOCK at its reset value a few noise ON events with
+their own pixel history unlock a locked region, as in release 1.1; software
+holds it with a lower `unlock_at`. Five of the top's fifty sampled mutants
+survive, all in partition logic (the output FIFO's count bit 3, which the
+FIFO of seven never sets, two of the prediction table's maintenance terms,
+which delay an edge advance by one visit, the scrubber's reset constant and
+the time divider's unreset count); no test was added for them. The hysteresis
+run sees a region's lock only through suppressed probe events, never writes
+LOCK while observations are in flight, and no run resets `hclk` alone to show
+that LOCK keeps its value. The IR solver joins each cell's supply pin shapes
+to one node, so a single Metal1 finger segment reads high in the EM check.
+The partition's south banks are clocked ahead of the registers' mean. The
+top's port registers on `core_clk` lie within 0.454 ns of the mean at slow,
+46 ps inside the 0.5 ns limit: `u_mbist.mbist_done`'s register stands at the
+strip's west end (349, 2007 um) on a leaf of band 0's register tree, whose
+trunk reaches its delay gate 0.25 ns ahead of band 2's (two `sg13g2_buf_16`
+and one `sg13g2_buf_8` against three `sg13g2_buf_4`), while most port
+registers hang on the other branches; the ECO's new sinks did not move it.
+Release 1.1's own top ECO (rebuilt in every build) spends about 14 minutes
+with no output in its first detailed route: the third iteration's last worker
+clears 31 violations alone (cpu time 14:33 for 14:31 elapsed); the lock ECO's
+route shows no such pause. The ECO stage's path report is appended to, not
+rewritten, when the stage runs twice in one build folder. A stricter copy of
+the kit's antenna deck finds eight gates in release 1.1's strip at ratios of
+200.6 to 212.0 against 200 (runs/043-release-1.1.rst); it was not run on the
+ECO'd top.
+
+## Release 1.2
+
+Release 1.2 adds a programmable lock hysteresis to the estimator, as a
+functional ECO on the routed, signed-off release 1.1 top. In release 1.1 a
+region's lock flag was `confidence >= 4`, so a region that had just locked
+unlocked on its first inconsistent (noise) observation. The new LOCK register
+(0x018: `lock_at` [3:0], `unlock_at` [7:4], reset value 0x0000_0044) sets the
+confidence at which a region locks and the one down to which it stays locked,
+and the estimator keeps each region's flag in bit 18 of state A, cleared by
+the clear sweep. With the reset value the block behaves exactly as release
+1.1; with LOCK = 0x14 a region that has just locked stays locked through
+three inconsistent observations and unlocks on the fourth (`+test=hysteresis`,
+checked against the model). The specification's Estimator, Register port and
+Release 1.2 ECO sections and the interface description give the law, every
+field value's outcome and the ECO plan, which was reviewed once on the
+requirements alone (review rows EC-1 to EC-15).
+
+The partitions and the top's release 1.1 RTL, testbench, scripts and
+database are unchanged, and make rebuilds them: the RTL and testbench change
+is a patch in `eco/` that `make eco-src` applies to a copy under `build/`,
+and `make eco-layout` runs the ECO on the top database that release 1.1's
+flow writes. The change is written once more at the frozen netlist's
+register boundary (`eco/lock_patch.sv`), mapped with the top's synthesis
+script, and placed in free sites of the strip with every start cell locked;
+sign-off proves the final netlist equivalent to the patched RTL's synthesis.
+`make eco-start-check` holds the rebuilt partition (GDS, abstract, timing
+views) and the rebuilt top's DEF and netlist to release 1.1's byte for byte.
+Runs 045 (the stage's trials), 046 (the first clean build, which failed one
+clock pin's slew) and 047 (the release build) are recorded in
+runs/045-eco-trials.rst, runs/046-release-1.2-first-build.rst and
+runs/047-release-1.2.rst.
+
+Run 047, `make signoff THREADS=8` in the checkout of run 046 brought to
+commit cc72855 (the stage's fix), kept every stage whose inputs' content was
+unchanged (both levels of release 1.1 and the patched RTL's synthesis) and
+ran the ECO stage and everything after it: **SIGNOFF PASS** for `aff_band`
+(29 checks passed) and for the ECO'd top (`signoff/aff_top_eco.toml`, 31
+checks passed, equivalence, frozen, goals, levels and the kit's extra DRC
+rules included). The figures below are run 047's unless a row names another.
+
+| Frozen figure (sign-off's count, fill aside) | Plan | Run 047 |
+| --- | --- | --- |
+| Cells added | at most 206 | 156: the patch's 86 and 70 repair buffers (the stage also added 11 antenna diodes, which sign-off counts with fill) |
+| Cells removed | at most 7 | 7 (the gates of `write_lock`'s old `>= 4` term) |
+| Cells resized | 0 | 0 |
+| Start cells moved | 0 | 0 |
+| Nets rerouted | at most 400 | 382 (240 taken off by the stage, trunks included) |
+| Ports, pins, pin order, outline | unchanged | unchanged; die 8,893,809 um2 |
+| Partitions | release 1.1's by hash | equal to the release 1.1 hand-off's GDS, abstract and Liberty |
+| Equivalence with the patched RTL's synthesis | proved | 2,434 of 2,434 registers, 107 outputs, 1,104 macro inputs |
+
+| Setup / hold slack, ns | Release 1.1 (run 043) | Release 1.2 (run 047) |
+| --- | --- | --- |
+| func (= bist), slow | +1.890 / +0.267 | +1.876 / +0.266 |
+| func (= bist), typ | +3.021 / +0.191 | +3.015 / +0.191 |
+| func (= bist), fast | +3.661 / +0.134 | +3.657 / +0.134 |
+| shift, slow | +6.860 / +0.267 | +6.910 / +0.266 |
+| shift, typ | +8.127 / +0.191 | +8.154 / +0.191 |
+| shift, fast | +8.826 / +0.134 | +8.841 / +0.134 |
+
+TNS is 0 in every mode and corner before and after. The worst setup path is
+release 1.1's (`out_ready` to the merge's spare clock gate); the lock flag's
+path ends at `write_lock` with +2.09 ns and `stored_lock`'s at +2.82 ns
+(the stage's timing at slow).
+
+| Power at the workload, mW (typical) | Release 1.1 (run 043) | Release 1.2 (run 047) |
+| --- | --- | --- |
+| Top's clock tree | 3.79 | 3.82 |
+| Top's registers | 3.74 | 3.77 |
+| Top's SRAMs | 0.56 | 0.56 |
+| Top's combinational logic | 0.26 | 0.26 |
+| Top's repair buffers | 1.05 | 1.06 |
+| Four partitions | 83.23 | 83.23 |
+| Block | 92.63 | 92.70 (goal 95.0) |
+
+Every own check ran on the ECO'd block: four-state reset (RTL and final
+netlists), scan shift through all 20 chains (16,974 flops; the top's chains
+785, 777, 778 and 94), supply EM at 1.25 times (top 0.896 of the bar, Metal1),
+flat timing (setup +1.097 ns at slow and +3.740 ns at fast, hold +0.049 ns at
+fast, the partition's paths as in release 1.1), the floorplan, the flow's
+correlation with sign-off (top -0.1 ps), weak buffers in series (none) and
+the BIST of both final netlists together. All passed in run 047 except
+`eco-start-check`, which then compared the partition GDS byte for byte and
+failed on its dates: the rebuilt GDS differs from release 1.1's in 1,224
+bytes, all of them the BGNLIB and BGNSTR dates that the stream writes. The
+check now zeroes those dates (commit 8538a78), and `make -k checks` on run
+047's build then passed, that check included; the abstract, the Liberty views
+and the rebuilt top's DEF and netlist are equal byte for byte. IR drop at 1.0
+times: top 0.217 % VDD and 0.217 % VSS; both levels at 1.25 times 0.333 % VDD
+and 0.394 % VSS. Port skew on `core_clk` is 0.454 ns at slow (0.456 ns in
+release 1.1), and the worst clock-pin slew 88.6 ps.
+
+Release 1.1's top stays one make target away (`make signoff-top-1.1`), and
+release 1.1 and 1.0 are built by `make signoff` on their own commits (85ad7ae
+and 2ecf69d).
 
 ## Release 1.1
 
@@ -150,34 +260,35 @@ extra DRC rules at the top, which sign-off leaves out of a release over
 
 ## Targets and results
 
-| Target | Specification | Measured (run 043) |
+| Target | Specification | Measured (run 047) |
 | --- | --- | --- |
 | Throughput, four bands | at least 199.9 Mevents/s | 200.0 Mevents/s |
 | Latency without contention | at most 10 cycles | 10 cycles |
 | Output FIFO under a long stall | eight events per band | eight in every band (`+test=stall`) |
-| Coverage | 90 % lines and branches | top 99.8 % / 99.4 %; partition 100 % / 99.3 % |
-| Mutants | 85 % of 30, 70 % of 20 in control | top 26/30, 17/20; partition 28/30, 19/20 |
+| Coverage | 90 % lines and branches | top 99.8 % / 99.4 % (patched copy); partition 100 % / 99.3 % |
+| Mutants | 85 % of 30, 70 % of 20 in control | top 27/30, 18/20 (patched copy); partition 28/30, 19/20 |
 | Partition cells at synthesis | about 17,000, ceiling 34,000 | 17,481 (16,186 without buffers) |
-| Top's own cells at synthesis | about 12,500, ceiling 25,000 | 11,368 without buffers |
+| Top's own cells at synthesis | about 12,500, ceiling 25,000 | 11,368 without buffers (release 1.1's netlist, which the ECO keeps; the patched RTL alone gives 11,149) |
 | Partition setup / hold, 3 modes, 3 corners | slack at least 0 | worst +1.097 ns (func, slow) / +0.049 ns (fast), TNS 0 |
-| Top setup / hold, 3 modes, 3 corners | slack at least 0 | worst +1.890 ns (func, slow) / +0.134 ns (fast), TNS 0 |
+| Top setup / hold, 3 modes, 3 corners | slack at least 0 | worst +1.876 ns (func, slow) / +0.134 ns (fast), TNS 0 |
 | Flat timing, both levels | slack at least 0 | setup +1.097 ns (func and bist, slow), hold +0.049 ns (fast) |
 | Clock-pin slew at typical | at most 150 ps | partition 71 ps; top 89 ps |
-| Port registers' clock skew | at most 0.5 ns from the mean | partition 0.224 ns; top 0.456 ns (func, slow; shift 0.533 ns against its 1.2 ns) |
+| Port registers' clock skew | at most 0.5 ns from the mean | partition 0.224 ns; top 0.454 ns (func, slow; shift 0.535 ns against its 1.2 ns) |
 | Partition utilization | 56 % within one point | 56.7 % |
 | Partition die area | at most 1,935,000 um2 (release 1.1: 1,850,000) | 1,836,209 um2 (961.92 x 1,908.90 um) |
 | Block die area | at most 9,480,000 um2 (release 1.1: 8,900,000) | 8,893,809 um2 (4,007.52 x 2,219.28 um) |
 | Channels between partitions | at most 40 um | 39.84 um |
 | Clock trunks | double width and spacing | trunk check passes |
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no violation |
-| Static IR drop per level, 1.0 times | at most 0.8 % | partition 0.050 % VDD, 0.098 % VSS; top 0.217 % VDD, 0.218 % VSS |
-| Static IR drop, both levels, 1.25 times | at most 2 % per rail | VDD 0.333 %, VSS 0.396 % |
-| Supply EM, 1.25 times the currents | under 42 % of the LEF DC limit | partition 0.564 of that bar; top 0.893 (both Metal1) |
-| DRC and LVS | no marker | 0 and pass, both levels (the top with the kit's extra rules) |
-| Scan shift | every chain | 4 chains, 3,635 flops (partition); 20 chains, 16,965 flops (block) |
+| Static IR drop per level, 1.0 times | at most 0.8 % | partition 0.050 % VDD, 0.098 % VSS; top 0.217 % VDD, 0.217 % VSS |
+| Static IR drop, both levels, 1.25 times | at most 2 % per rail | VDD 0.333 %, VSS 0.394 % |
+| Supply EM, 1.25 times the currents | under 42 % of the LEF DC limit | partition 0.564 of that bar; top 0.896 (both Metal1) |
+| DRC and LVS | no marker | 0 and pass, both levels (the ECO'd top with the kit's extra rules) |
+| Scan shift | every chain | 4 chains, 3,635 flops (partition); 20 chains, 16,974 flops (block) |
 | Four-state after reset | no unknown control output | none, on RTL and final netlists |
 | Memory BIST on final netlists | all 18 SRAMs | pass and fault runs pass on each level's final netlist and on both together |
-| Power, workload | (release 1.1: block at most 95 mW) | partition 20.8 mW; block 92.6 mW |
+| Power, workload | (release 1.1: block at most 95 mW) | partition 20.8 mW; block 92.7 mW |
+| Lock hysteresis (release 1.2) | LOCK = 0x14 holds a locked region through three inconsistent observations; 0x44 as release 1.1 | as specified (`+test=hysteresis`, bench and model) |
 
 ## Using the repository
 
@@ -189,9 +300,12 @@ also needs Debian's `rumur`, which it installs.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command that CI runs: sign-off's lock, design, bench, mutants and coverage groups on the top, the partition flow to global placement with the floorplan check, and early sign-off of both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, ECOs included, the whole `signoff run` of each with `--record`, the project's own checks, the IR and EM reports and the BIST summary; 100 minutes on 8 threads (run 043) |
-| `make handoff` | The hand-off of both levels from the last sign-off run, in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC as written and as each sign-off timing session resolved it, the BIST runs, IR and EM at 1.25 times, port timing and a manifest |
+| `make ci` | The test command that CI runs: sign-off's lock, design, bench, mutants and coverage groups on release 1.1's top and on release 1.2's patched copy, the partition flow to global placement with the floorplan check, and early sign-off of both levels and of the ECO's configuration |
+| `make signoff` | Both levels of release 1.1 from a clean checkout to GDS, ECOs included, the partition's `signoff run`, the lock ECO on the top and the ECO'd top's `signoff run` (`signoff/aff_top_eco.toml`, into `build/signoff/aff_top`), each with `--record`, the project's own checks on the partition and the ECO'd top, the IR and EM reports and the BIST summary; 124 minutes on 8 threads (run 046) |
+| `make signoff-top-1.1` | Release 1.1's top, without the ECO, through its own sign-off |
+| `make eco-src`, `make eco-layout` | The patched copy of the RTL and testbench under `build/aff_top_eco/src`; the ECO stage on the routed release 1.1 top (then `eco-gds`, `eco-views`) |
+| `make eco-start-check` | The rebuilt partition and release 1.1 top against release 1.1's, by hash |
+| `make handoff` | The hand-off of the partition and the ECO'd top from the last sign-off run, in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC as written and as each sign-off timing session resolved it, the BIST runs, IR and EM at 1.25 times, port timing and a manifest |
 | `make checks` | The project's own checks on the last sign-off run: four-state, scan shift, EM, flat timing, the floorplan, the flow's correlation with sign-off, weak buffers in series on the worst paths, and the BIST of both final netlists together |
 | `make power-reports` | IR and EM at 1.25 times, and the power by group and the cells by class of each level, from the last sign-off run |
 | `make bench` | The testbench on the RTL through sign-off |
@@ -207,8 +321,9 @@ content and reruns only when that changes.
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog RTL, one module per file; `aff_pkg.sv` holds the parameters |
-| `tb/` | Self-checking top-level testbench, reference model and SRAM models with fault injection |
+| `rtl/` | SystemVerilog RTL of release 1.1, one module per file; `aff_pkg.sv` holds the parameters |
+| `tb/` | Self-checking top-level testbench, reference model and SRAM models with fault injection (release 1.1's, locked) |
+| `eco/` | Release 1.2's lock ECO: the RTL and testbench patches, the patch module at the frozen netlist's register boundary, the ECO stage, its make fragment and release 1.1's reference hashes |
 | `model/` | Murphi models |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make fragments |
