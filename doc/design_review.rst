@@ -421,7 +421,7 @@ results table.
        ``write_lock``'s D about 8.8 ns after the edge at slow) and holds the
        flag's logic beside ``write_lock``; the stage's first placement missed
        by 6.1 ns before that.
-     - ECO stage trials (run 045); ECO sign-off slack (run 046)
+     - ECO stage trials (run 045); ECO sign-off slack (run 047)
      - closed
    * - EC-2
      - Routing every clock trunk again puts their wires, the latency to each
@@ -431,7 +431,7 @@ results table.
        nets open, since the router reworks the trunks that it passes. The
        trunks keep their non-default rule and are checked again.
      - trunk check on the ECO'd database, ECO sign-off clocks and routing,
-       flat timing (runs 045, 046)
+       flat timing (runs 045, 047)
      - closed
    * - EC-3
      - LOCK's reset value sets two bits, and "the nearest reset net" could
@@ -442,7 +442,7 @@ results table.
        file and the bridge's core half, and the stage traces each one to the
        source of ``cfg_window_min[0]``'s reset.
      - stage report; equivalence (resets); ``+test=regs``, ``+test=resets``
-       (run 046)
+       (run 047)
      - closed
    * - EC-4
      - Equivalence compares next-state functions and does not prove that a
@@ -452,7 +452,7 @@ results table.
        back through buffers and clock gates and stops unless they reach the
        sources of a start register of the same kind. The patched testbench
        runs on the final netlist too.
-     - stage report; sign-off gatesim; BIST of both final netlists (run 046)
+     - stage report; sign-off gatesim; BIST of both final netlists (run 047)
      - closed
    * - EC-5
      - The sweep term is recomputed from registers. Off by a cycle, a region
@@ -461,7 +461,7 @@ results table.
      - Equivalence proves ``write_lock``'s next state, with the sweep term,
        against the patched RTL's synthesis from any state. The hysteresis
        run covers ``lock_at`` of 0 after reset.
-     - ECO sign-off equiv; ``+test=hysteresis`` (run 046)
+     - ECO sign-off equiv; ``+test=hysteresis`` (run 047)
      - closed
    * - EC-6
      - The pins that the patch takes over are asserted, not derived.
@@ -470,7 +470,7 @@ results table.
        the patched RTL's synthesis fails the equivalence proof, so a missed
        pin cannot pass. Release 1.1 reads 0x018 as zero (its own bench's
        regs run).
-     - ECO sign-off equiv (run 046); release 1.1 bench (run 043)
+     - ECO sign-off equiv (run 047); release 1.1 bench (run 043)
      - closed
    * - EC-7
      - "Every gate that drove only a taken pin" would also remove the read
@@ -478,7 +478,7 @@ results table.
      - minor
      - The specification now removes the gates that the reconnection leaves
        without a load, and the stage lists them: seven.
-     - stage report (run 046)
+     - stage report (run 047)
      - closed
    * - EC-8
      - The counts mix logic with fill and are loose.
@@ -486,7 +486,7 @@ results table.
      - Counted by kind, fill apart; the configuration bounds moved and
        resized cells, and the stage lists every cell added, removed and
        resized.
-     - ECO sign-off frozen and goals (run 046)
+     - ECO sign-off frozen and goals (run 047)
      - closed
    * - EC-9
      - New sinks on band 0's register leaves shift those leaves, which may
@@ -494,7 +494,7 @@ results table.
      - minor
      - No clock buffer is added and each leaf stays at 8 sinks or fewer.
        Port skew is judged again on the ECO'd top.
-     - ECO sign-off clocks (run 046)
+     - ECO sign-off clocks (run 047)
      - closed
    * - EC-10
      - Chain lengths, insertion points and hold on the new scan links are not
@@ -502,7 +502,7 @@ results table.
      - minor
      - The plan gives them (785, 777, 778 and 94 flops); shift-mode hold is
        in sign-off's slack at every corner.
-     - scan shift check; ECO sign-off slack in shift (run 046)
+     - scan shift check; ECO sign-off slack in shift (run 047)
      - closed
    * - EC-11
      - ``stored_lock`` has no reset, and state A's bit 18 is unknown until
@@ -510,7 +510,7 @@ results table.
      - minor
      - As ``stored_confidence`` in the patched RTL: the flag is read only
        for a fetched observation, after the sweep has cleared every region.
-     - four-state check on the final netlists (run 046)
+     - four-state check on the final netlists (run 047)
      - closed
    * - EC-12
      - No list of tests.
@@ -518,7 +518,7 @@ results table.
      - The plan's Checks section lists them; release 1.1's bench on the
        patched RTL fails only at its regs run's probe of 0x018, which LOCK
        now holds.
-     - patched bench, coverage and mutants (run 046)
+     - patched bench, coverage and mutants (run 047)
      - closed
    * - EC-13
      - Free sites near the bridge and ``write_lock`` are not shown, and
@@ -526,7 +526,7 @@ results table.
      - minor
      - The placer legalised every new cell within 60 um; the router ends
        with no marker and the antenna repair with no violation.
-     - ECO sign-off placement, routing, antenna, DRC and LVS (run 046)
+     - ECO sign-off placement, routing, antenna, DRC and LVS (run 047)
      - closed
    * - EC-14
      - The stage repeats only if the rebuilt release 1.1 top is the
@@ -535,14 +535,14 @@ results table.
      - ``make eco-start-check`` compares the rebuilt partition and the
        rebuilt top's DEF and netlist with release 1.1's, byte for byte; the
        thread count is fixed at 8.
-     - eco-start-check (run 046)
+     - eco-start-check (run 047)
      - closed
    * - EC-15
      - Power, IR and EM must be judged again; removed fill may hold decap.
      - minor
      - The kit's fill cells hold no decap. Sign-off's power and IR and the
        project's EM check run on the ECO'd top.
-     - ECO sign-off power and IR; EM check (run 046)
+     - ECO sign-off power and IR; EM check (run 047)
      - closed
 
 The runs ``+test=workload``, ``+test=regs``, ``+test=errors``,
