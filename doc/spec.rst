@@ -786,10 +786,11 @@ legalises the new cells alone, every start cell locked.
 Each new flip-flop joins the nearest net of its kind that has room below the
 kit's fan-out limit of 8. LOCK takes the leaves that clock the register
 file's configuration registers, the resets of the register file and the
-bridge's core half, and any scan enable net. ``stored_lock`` takes a leaf
-behind the estimator's stored-state clock gate (``u_estimator.u_stored_gate``),
-as ``stored_confidence`` does, and a tie-high reset, as the other stored-state
-registers have none. The stage traces each new flip-flop's clock, reset and
+bridge's core half, and any scan enable net. ``stored_lock`` takes the leaf
+behind the estimator's stored-state clock gate (``u_estimator.u_stored_gate``)
+that has room and whose registers stand nearest the buffer at state A's bit
+18 pin, stands among those registers, and reads the SRAM through that buffer;
+its reset is tied high, as the other stored-state registers have none. The stage traces each new flip-flop's clock, reset and
 scan enable back through buffers and clock gates, and stops unless they reach
 the same sources as ``cfg_window_min[0]`` (LOCK: ``core_clk`` with no clock
 gate, the core reset, ``scan_en``) or ``stored_period[0]`` (``core_clk``
@@ -846,17 +847,20 @@ flag's logic within about 100 um of ``write_lock`` near the estimator's
 SRAMs. The eight LOCK flip-flops hang on leaves of the register tree of band
 0's branch (``clknet_5_*__leaf_u_band0_region_clock_regs``) and are stitched
 into the chain of ``scan_in[16]`` ahead of ``cfg_tick_divider[6]``;
-``stored_lock`` hangs on ``clknet_3_1__leaf_u_estimator.stored_clock`` and is
-stitched into the chain of ``scan_in[18]`` ahead of ``stored_period[0]``.
+``stored_lock`` hangs on ``clknet_3_1__leaf_u_estimator.stored_clock``, about
+1.1 mm east of its SRAM pin, and is stitched into the chain of ``scan_in[18]``
+ahead of ``stored_period[1]``.
 The chains of ``scan_in[16]`` to ``scan_in[19]`` grow from 777, 777, 777 and
 94 flip-flops to 785, 777, 778 and 94.
 
 In release 1.1 the lock flag's path ends at ``write_lock`` with the confidence
 at its D pin about 8.8 ns after the edge at the slow corner, so the two
-comparators, the sweep term and the AND-OR have about 2 ns; the trial stage
-gave +1.87 ns at ``write_lock`` against +1.89 ns for the worst path of release
-1.1. The LOCK fields' long nets start at a register and end at the
-comparators or at ``held_read_data``, with over 1.6 ns to spare.
+comparators, the sweep term and the AND-OR have about 2 ns. In the release
+build (run 047) the flag's path has +2.09 ns at ``write_lock`` and
+``stored_lock``'s +2.82 ns at slow, and the design's worst path is still
+release 1.1's (+1.876 ns against +1.890 ns). The LOCK fields' long nets start
+at a register and end at the comparators or at ``held_read_data``, with over
+1.6 ns to spare.
 
 Checks
 ~~~~~~
