@@ -106,5 +106,16 @@ wire length                     1,516,877 um           1,555,889 um
 mutants, all / control          26/30, 17/20           27/30, 18/20
 ==============================  =====================  =====================
 
-TNS is 0 in every mode and corner. The release runs (run 048) follow in
-this checkout.
+TNS is 0 in every mode and corner.
+
+Release runs
+------------
+
+Run 048 is ``signoff run --release`` of both configurations in this checkout,
+with the specification's lock beside it, on run 047's build: ``aff_band``
+**SIGNOFF PASS** with 30 checks passed and ``aff_top_eco`` **SIGNOFF PASS**
+with 32 (lock, record, levels, goals and the extra DRC rules included). The
+top's release run started before run 047's sign-off had finished and ran
+beside it at four jobs, so it took 127 minutes. ``make handoff`` then gathered
+77 files from run 047 at commit cc8a9e3; the SHA-256 of ``SHA256SUMS`` is
+``4ca0abac6da2b7cf0a528138a55837f6c7fdc262b1371a957022acd58674f981``.

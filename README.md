@@ -26,7 +26,14 @@ partition and the ECO'd top give **SIGNOFF PASS**: `aff_band` with 29 checks
 passed and the ECO'd top (`signoff/aff_top_eco.toml`) with 31, the lock,
 levels, equivalence, frozen, goals and the kit's extra DRC rules included.
 On that build, with the lock beside it, `signoff run --release` gave
-RELEASE_RUNS. Every figure below comes from run 047 unless its row names
+**SIGNOFF PASS** for `aff_band` (30 checks passed, lock and record
+included) and **SIGNOFF PASS** for the ECO'd top (32 checks passed, lock,
+record, levels and the kit's extra DRC rules included; run 048). The hand-off, gathered
+by `make handoff` from run 047 at commit cc8a9e3, holds 77 files; the SHA-256
+of its `SHA256SUMS` is
+`4ca0abac6da2b7cf0a528138a55837f6c7fdc262b1371a957022acd58674f981`. Its
+partition GDS is the rebuilt one, equal to release 1.1's but for the GDS
+dates. Every figure below comes from run 047 unless its row names
 another; later commits change only records, documents, the recorded figures
 and the start check's GDS dates. Release 1.2's RTL is release 1.1's (frozen
 at 130b8b2) with the ECO's patch (`eco/rtl.patch`).
