@@ -114,7 +114,9 @@ Release runs
 Run 048 is ``signoff run --release`` of both configurations in this checkout,
 with the specification's lock beside it, on run 047's build: ``aff_band``
 **SIGNOFF PASS** with 30 checks passed and ``aff_top_eco`` **SIGNOFF PASS**
-with 32 (lock, record, levels, goals and the extra DRC rules included). The
+with 32 (lock, record, levels and goals included). Both release runs left
+out the kit's extra DRC rules ("a release of over 10,000 cells"), which run
+047's sign-off ran on the ECO'd top. The
 top's release run started before run 047's sign-off had finished and ran
 beside it at four jobs, so it took 127 minutes. ``make handoff`` then gathered
 77 files from run 047 at commit cc8a9e3; the SHA-256 of ``SHA256SUMS`` is

@@ -11,6 +11,9 @@ from pathlib import Path
 
 SCALE = 1.25
 LEVELS = ("aff_band", "aff_top")
+
+# Release 1.2's top is the ECO'd database in its own build folder
+BUILDS = {"aff_band": "build/aff_band", "aff_top": os.environ.get("HANDOFF_TOP_BUILD", "build/aff_top_eco")}
 RAILS = ("VDD", "VSS")
 SUM_LIMIT_PCT = 2.0
 STACK = ("Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
@@ -92,9 +95,12 @@ for level in LEVELS:
     for figure in ("power_mw", "macro_power_mw", "clock_power_mw", "workload_ns"):
         if figure not in figures:
             cannot_run(f"{folder / 'report.json'} has no figure {figure}")
-    database = next((digest for name, digest in report.get("inputs", {}).items() if name.endswith(".odb")), None)
-    if database is None:
-        cannot_run(f"{folder / 'report.json'} names no database among its inputs")
+    # Take the level's own database: an ECO's run also reads the database that it started from
+    databases = [digest for name, digest in report.get("inputs", {}).items()
+                 if name.endswith(".odb") and name.startswith(BUILDS[level] + "/")]
+    if len(databases) != 1:
+        cannot_run(f"{folder / 'report.json'} names {len(databases)} databases in {BUILDS[level]} among its inputs, not one")
+    database = databases[0]
 
     # Find the workload run that gave the activity
     total = match(r"^([\d.]+) mW on the run (\S+), mode (\S+), corner (\S+)$", item(report, "power", "total"),

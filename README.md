@@ -28,7 +28,9 @@ levels, equivalence, frozen, goals and the kit's extra DRC rules included.
 On that build, with the lock beside it, `signoff run --release` gave
 **SIGNOFF PASS** for `aff_band` (30 checks passed, lock and record
 included) and **SIGNOFF PASS** for the ECO'd top (32 checks passed, lock,
-record, levels and the kit's extra DRC rules included; run 048). The hand-off, gathered
+record and levels included; run 048). The release runs leave out the kit's
+extra DRC rules, as sign-off does for a release of over 10,000 cells; run
+047's sign-off of the ECO'd top ran them (862 rules, no marker). The hand-off, gathered
 by `make handoff` from run 047 at commit cc8a9e3, holds 77 files; the SHA-256
 of its `SHA256SUMS` is
 `4ca0abac6da2b7cf0a528138a55837f6c7fdc262b1371a957022acd58674f981`. Its
@@ -103,7 +105,8 @@ register boundary (`eco/lock_patch.sv`), mapped with the top's synthesis
 script, and placed in free sites of the strip with every start cell locked;
 sign-off proves the final netlist equivalent to the patched RTL's synthesis.
 `make eco-start-check` holds the rebuilt partition (GDS, abstract, timing
-views) and the rebuilt top's DEF and netlist to release 1.1's byte for byte.
+views) and the rebuilt top's DEF and netlist to release 1.1's byte for byte,
+the GDS with its dates zeroed.
 Runs 045 (the stage's trials), 046 (the first clean build, which failed one
 clock pin's slew) and 047 (the release build) are recorded in
 runs/045-eco-trials.rst, runs/046-release-1.2-first-build.rst and
@@ -195,7 +198,8 @@ runs/040-release-1.1.rst, runs/043-release-1.1.rst).
 On run 043's build in the same checkout, with the specification's lock
 beside it, `signoff run --release` gave **SIGNOFF PASS** at both levels:
 `aff_band` with 30 checks passed and `aff_top` with 31, the lock, levels,
-record and goals checks and the kit's extra DRC rules included. The
+record and goals checks included. Those release runs left out the kit's extra
+DRC rules (a release of over 10,000 cells), which run 043's sign-off ran. The
 hand-off, gathered by `make handoff` from run 043 at commit 316faaa (the
 recorded figures added), holds 77 files; the SHA-256 of its `SHA256SUMS` is
 `2a96b0dc43ac7b7b8d8cf35ec86be89d5cbe3fea0a161eee8548416f0d76bb3d`. Run 040's
