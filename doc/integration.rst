@@ -24,7 +24,8 @@ clock slew check. Make kept every stage whose inputs' content was unchanged,
 and ran the ECO stage and everything after it again. The release sign-off
 runs of both levels (run 048) read the same build in the same checkout, the
 top's beside run 047's own sign-off of the top, and ``make handoff`` ran there
-at commit cc8a9e3, which adds the recorded figures and the run records.
+at commit 4b698ad, which adds the recorded figures, the run records and a fix
+of the IR and EM report's database line.
 
 The partition is release 1.1's. Its abstract, timing views, netlist and
 constraints in the hand-off are release 1.1's byte for byte, and its GDS and
@@ -357,11 +358,11 @@ The hand-off of run 047 holds 77 files besides ``MANIFEST`` and
 each judged database and names both levels' sign-off runs as PASS. For the
 top, that is the ECO'd database (``build/aff_top_eco/6_1_eco.odb``) judged
 with the ECO's sign-off configuration. It also names the checkout it was
-gathered in, cc8a9e3, with no uncommitted change. After cc72855 the commits
-up to cc8a9e3 changed only the recorded figures, the run records, the
-README, the design review and the ECO's start check, none of which a sign-off
-run reads. The SHA-256 of its ``SHA256SUMS`` is
-4ca0abac6da2b7cf0a528138a55837f6c7fdc262b1371a957022acd58674f981. Check that
+gathered in, 4b698ad, with no uncommitted change. After cc72855 the commits
+up to 4b698ad changed only the recorded figures, the run records, the
+README, the design review, the ECO's start check and the IR and EM report's
+choice of database, none of which a sign-off run reads. The SHA-256 of its ``SHA256SUMS`` is
+77c5cd42c474f594fd755ccdc9ba98b5b7650c5c72214579cbfc8b47714e553d. Check that
 hash before you read any of its files, and run ``sha256sum -c SHA256SUMS`` in
 the hand-off's folder to check each file.
 

@@ -119,5 +119,5 @@ out the kit's extra DRC rules ("a release of over 10,000 cells"), which run
 047's sign-off ran on the ECO'd top. The
 top's release run started before run 047's sign-off had finished and ran
 beside it at four jobs, so it took 127 minutes. ``make handoff`` then gathered
-77 files from run 047 at commit cc8a9e3; the SHA-256 of ``SHA256SUMS`` is
-``4ca0abac6da2b7cf0a528138a55837f6c7fdc262b1371a957022acd58674f981``.
+77 files from run 047 at commit 4b698ad; the SHA-256 of ``SHA256SUMS`` is
+``77c5cd42c474f594fd755ccdc9ba98b5b7650c5c72214579cbfc8b47714e553d``.

@@ -38,4 +38,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct,notes
 045,2026-12-26,aff_top,eco,1.823,0.000,0.134,0,0,,,lock ECO stage trials a to i on run 043's top: flag logic held beside write_lock (-6.104 ns before); unchanged nets held in repair (2 start cells resized before); trunks rerouted (6 open when kept); fill placed anew with start names; stored_lock behind the SRAM pin's buffer; sign-off tries 1 and 2 (equiv pass)
 046,2026-12-26,aff_top,signoff,1.823,0.000,0.134,0,0,311583,,clean make signoff of 59dc790 (release 1.2 first build): aff_band SIGNOFF PASS 29; aff_top_eco SIGNOFF FAIL 30 passed, clocks failed on stored_lock/CLK slew 509 ps (limit 150); checks not run; 124 min
 047,2026-12-26,aff_top,signoff,1.876,0.000,0.134,0,0,311569,,release 1.2 build: run 046's checkout at cc72855 (ECO stage only); aff_band SIGNOFF PASS 29; aff_top_eco SIGNOFF PASS 31; added 156 removed 7 resized 0 moved 0 rerouted 382; power 92.70 mW; IR 0.217 %; EM 0.896; own checks pass (eco-start-check after zeroing GDS dates)
-048,2026-12-26,aff_top,release,1.876,0.000,0.134,0,0,311569,,signoff run --release on run 047's build beside the lock: aff_band SIGNOFF PASS with 30 passed; aff_top_eco SIGNOFF PASS with 32 passed; hand-off 77 files at cc8a9e3; SHA256SUMS 4ca0abac
+048,2026-12-26,aff_top,release,1.876,0.000,0.134,0,0,311569,,signoff run --release on run 047's build beside the lock: aff_band SIGNOFF PASS with 30 passed; aff_top_eco SIGNOFF PASS with 32 passed; hand-off 77 files at 4b698ad; SHA256SUMS 77c5cd42

@@ -31,9 +31,9 @@ included) and **SIGNOFF PASS** for the ECO'd top (32 checks passed, lock,
 record and levels included; run 048). The release runs leave out the kit's
 extra DRC rules, as sign-off does for a release of over 10,000 cells; run
 047's sign-off of the ECO'd top ran them (862 rules, no marker). The hand-off, gathered
-by `make handoff` from run 047 at commit cc8a9e3, holds 77 files; the SHA-256
+by `make handoff` from run 047 at commit 4b698ad, holds 77 files; the SHA-256
 of its `SHA256SUMS` is
-`4ca0abac6da2b7cf0a528138a55837f6c7fdc262b1371a957022acd58674f981`. Its
+`77c5cd42c474f594fd755ccdc9ba98b5b7650c5c72214579cbfc8b47714e553d`. Its
 partition GDS is the rebuilt one, equal to release 1.1's but for the GDS
 dates. Every figure below comes from run 047 unless its row names
 another; later commits change only records, documents, the recorded figures
