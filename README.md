@@ -69,7 +69,7 @@ top's port registers on `core_clk` lie within 0.454 ns of the mean at slow,
 strip's west end (349, 2007 um) on a leaf of band 0's register tree, whose
 trunk reaches its delay gate 0.25 ns ahead of band 2's (two `sg13g2_buf_16`
 and one `sg13g2_buf_8` against three `sg13g2_buf_4`), while most port
-registers hang on the other branches; the ECO's new sinks did not move it.
+registers hang on the other branches; with the ECO's new sinks it moved 2 ps away from the limit.
 Release 1.1's own top ECO (rebuilt in every build) spends about 14 minutes
 with no output in its first detailed route: the third iteration's last worker
 clears 31 violations alone (cpu time 14:33 for 14:31 elapsed); the lock ECO's
@@ -88,8 +88,8 @@ unlocked on its first inconsistent (noise) observation. The new LOCK register
 (0x018: `lock_at` [3:0], `unlock_at` [7:4], reset value 0x0000_0044) sets the
 confidence at which a region locks and the one down to which it stays locked,
 and the estimator keeps each region's flag in bit 18 of state A, cleared by
-the clear sweep. With the reset value the block behaves exactly as release
-1.1; with LOCK = 0x14 a region that has just locked stays locked through
+the clear sweep. With the reset value the block filters exactly as release
+1.1 (only a read of 0x018 tells them apart); with LOCK = 0x14 a region that has just locked stays locked through
 three inconsistent observations and unlocks on the fourth (`+test=hysteresis`,
 checked against the model). The specification's Estimator, Register port and
 Release 1.2 ECO sections and the interface description give the law, every
