@@ -36,8 +36,9 @@ of its `SHA256SUMS` is
 `77c5cd42c474f594fd755ccdc9ba98b5b7650c5c72214579cbfc8b47714e553d`. Its
 partition GDS is the rebuilt one, equal to release 1.1's but for the GDS
 dates. Every figure below comes from run 047 unless its row names
-another; later commits change only records, documents, the recorded figures
-and the start check's GDS dates. Release 1.2's RTL is release 1.1's (frozen
+another; later commits change only records, documents, the recorded figures,
+the start check (GDS dates zeroed) and the database that the IR and EM report
+names (the ECO'd one, not its start), which no build stage reads. Release 1.2's RTL is release 1.1's (frozen
 at 130b8b2) with the ECO's patch (`eco/rtl.patch`).
 
 Closed: every sign-off check of both levels, timing in func, bist and shift
