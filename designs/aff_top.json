@@ -67,7 +67,7 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,stall",
       "+test=flicker",
       "+test=hazards",
       "+test=aging",
@@ -75,9 +75,9 @@
       "+test=resets",
       "+test=mbist_pass",
       "+test=mbist_fault +mbist_fault=10020",
-      "+test=errors",
+      "+test=errors,saturation",
       "+test=table",
-      "+test=stall"
+      "+test=hysteresis"
     ]
   },
   "spec": "doc/spec.rst",

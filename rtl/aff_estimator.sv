@@ -9,6 +9,10 @@ module aff_estimator
   input  logic                       mbist_en,
   input  logic                       mbist_active,
 
+  // Lock thresholds from the LOCK register
+  input  logic [3:0]                 lock_at,
+  input  logic [3:0]                 unlock_at,
+
   // Observation from the ingress register, held for two cycles at least
   input  logic                       obs_valid,
   input  logic [1:0]                 obs_band,
@@ -57,6 +61,7 @@ module aff_estimator
 
   // State read at the SRAM pins
   logic                         stored_clock;
+  logic                         stored_lock;
   logic [CONFIDENCE_BITS-1:0]   stored_confidence;
   logic [PERIOD_BITS-1:0]       stored_period;
   logic [TIME_BITS-1:0]         stored_edge;
@@ -65,6 +70,7 @@ module aff_estimator
   logic [CONFIDENCE_BITS-1:0]   current_confidence;
   logic [PERIOD_BITS-1:0]       current_period;
   logic [TIME_BITS-1:0]         current_edge;
+  logic                         current_lock;
   logic [PERIOD_BITS-1:0]       observed_period;
   logic [PERIOD_BITS+1:0]       low_margin;
   logic [PERIOD_BITS+1:0]       high_margin;
@@ -77,6 +83,7 @@ module aff_estimator
   logic [CONFIDENCE_BITS-1:0]   final_confidence;
   logic [PERIOD_BITS-1:0]       final_period;
   logic [TIME_BITS-1:0]         final_edge;
+  logic                         final_lock;
 
   // Write register at the SRAM pins, also the broadcast bus
   logic                         write_load;
@@ -121,7 +128,7 @@ module aff_estimator
     .read_data          (read_data_a),
     .write              (write_strobe),
     .write_address      (write_address),
-    .write_data         ({(EST_DATA_BITS - PERIOD_BITS - CONFIDENCE_BITS)'(0), write_period, write_confidence}),
+    .write_data         ({(EST_DATA_BITS - LOCK_STATE_BIT - 1)'(0), write_lock, write_period, write_confidence}),
     .bist_enable        (bist_enable),
     .bist_read          (bist_read),
     .bist_read_address  (bist_read_address),
@@ -189,12 +196,14 @@ module aff_estimator
     stored_confidence <= read_data_a[CONFIDENCE_BITS-1:0];
     stored_period <= read_data_a[CONFIDENCE_BITS +: PERIOD_BITS];
     stored_edge <= read_data_b[TIME_BITS-1:0];
+    stored_lock <= read_data_a[LOCK_STATE_BIT];
   end
 
   // Select the newest state of the region
   assign current_confidence = fetched_hit ? write_confidence : stored_confidence;
   assign current_period = fetched_hit ? write_period : stored_period;
   assign current_edge = fetched_hit ? write_edge : stored_edge;
+  assign current_lock = fetched_hit ? write_lock : stored_lock;
 
   // Form each bound and the blend as one three-input sum.
   // The blend P + ((p - P) >>> 3) is taken as (p + 7P) >> 3, which is the same value.
@@ -231,6 +240,11 @@ module aff_estimator
     end
   end
 
+  // Lock with hysteresis: a region locks at lock_at and, once locked, stays locked
+  // down to unlock_at. With both at LOCK_CONFIDENCE (LOCK's reset value) the flag is
+  // final_confidence >= LOCK_CONFIDENCE, as without the register.
+  assign final_lock = (final_confidence >= lock_at) || (current_lock && (final_confidence >= unlock_at));
+
   // Write register
   assign write_load = fetched_valid || sweeping;
 
@@ -243,13 +257,14 @@ module aff_estimator
 
   always_ff @(posedge write_clock) begin
     write_region <= fetched_region;
-    write_lock <= final_confidence >= CONFIDENCE_BITS'(LOCK_CONFIDENCE);
     if (sweeping) begin
+      write_lock <= 1'b0;
       write_address <= sweep_address;
       write_confidence <= '0;
       write_period <= '0;
       write_edge <= '0;
     end else begin
+      write_lock <= final_lock;
       write_address <= fetched_address;
       write_confidence <= final_confidence;
       write_period <= final_period;

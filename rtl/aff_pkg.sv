@@ -41,6 +41,7 @@ package aff_pkg;
   localparam int PERIOD_BITS = 14;
   localparam int CONFIDENCE_BITS = 4;
   localparam int LOCK_CONFIDENCE = 4;
+  localparam int LOCK_STATE_BIT = CONFIDENCE_BITS + PERIOD_BITS;
   localparam int EST_ADDR_BITS = 8;
   localparam int EST_DATA_BITS = 32;
 
@@ -64,5 +65,7 @@ package aff_pkg;
   localparam logic [7:0] TICK_DIVIDER_RESET = 8'd100;
   localparam logic [7:0] WINDOW_MIN_RESET = 8'd32;
   localparam logic [3:0] NEIGHBOR_MIN_RESET = 4'd2;
+  localparam logic [3:0] LOCK_AT_RESET = 4'(LOCK_CONFIDENCE);
+  localparam logic [3:0] UNLOCK_AT_RESET = 4'(LOCK_CONFIDENCE);
 
 endpackage

@@ -18,6 +18,8 @@ module aff_register_file
   output logic [7:0]       cfg_window_min,
   output logic [3:0]       cfg_neighbor_min,
   output logic [7:0]       cfg_tick_divider,
+  output logic [3:0]       cfg_lock_at,
+  output logic [3:0]       cfg_unlock_at,
   input  logic [BANDS-1:0] stat_accepted,
   input  logic [BANDS-1:0] stat_suppressed,
   input  logic [BANDS-1:0] stat_invalid,
@@ -36,6 +38,7 @@ module aff_register_file
   localparam logic [9:0] WINDOW_ADDRESS = 10'h003;
   localparam logic [9:0] TICK_ADDRESS = 10'h004;
   localparam logic [9:0] MBIST_FAIL_ADDRESS = 10'h005;
+  localparam logic [9:0] LOCK_ADDRESS = 10'h006;
   localparam logic [5:0] COUNTER_BLOCK = 6'h04;
 
   localparam int COUNTER_KINDS = 4;
@@ -55,6 +58,8 @@ module aff_register_file
       cfg_window_min <= WINDOW_MIN_RESET;
       cfg_neighbor_min <= NEIGHBOR_MIN_RESET;
       cfg_tick_divider <= TICK_DIVIDER_RESET;
+      cfg_lock_at <= LOCK_AT_RESET;
+      cfg_unlock_at <= UNLOCK_AT_RESET;
     end else if (write_strobe) begin
       if (register_address == CONTROL_ADDRESS) begin
         cfg_filter_enable <= register_write_data[0];
@@ -65,6 +70,10 @@ module aff_register_file
       end
       if (register_address == TICK_ADDRESS) begin
         cfg_tick_divider <= register_write_data[7:0];
+      end
+      if (register_address == LOCK_ADDRESS) begin
+        cfg_lock_at <= register_write_data[3:0];
+        cfg_unlock_at <= register_write_data[7:4];
       end
     end
   end
@@ -163,6 +172,10 @@ module aff_register_file
       end
       MBIST_FAIL_ADDRESS: begin
         register_read_data[17:0] = mbist_fail_flags;
+      end
+      LOCK_ADDRESS: begin
+        register_read_data[3:0] = cfg_lock_at;
+        register_read_data[7:4] = cfg_unlock_at;
       end
       default: begin
       end

@@ -50,6 +50,8 @@ module aff_top
   logic [7:0]                    cfg_window_min;
   logic [3:0]                    cfg_neighbor_min;
   logic [7:0]                    cfg_tick_divider;
+  logic [3:0]                    cfg_lock_at;
+  logic [3:0]                    cfg_unlock_at;
   logic                          band_bypass;
   logic [7:0]                    band_window_min;
   logic [3:0]                    band_neighbor_min;
@@ -146,6 +148,8 @@ module aff_top
     .cfg_window_min    (cfg_window_min),
     .cfg_neighbor_min  (cfg_neighbor_min),
     .cfg_tick_divider  (cfg_tick_divider),
+    .cfg_lock_at       (cfg_lock_at),
+    .cfg_unlock_at     (cfg_unlock_at),
     .stat_accepted     (stat_accepted),
     .stat_suppressed   (stat_suppressed),
     .stat_invalid      (stat_invalid),
@@ -263,6 +267,8 @@ module aff_top
     .scan_en            (scan_en),
     .mbist_en           (mbist_en),
     .mbist_active       (bist_active),
+    .lock_at            (cfg_lock_at),
+    .unlock_at          (cfg_unlock_at),
     .obs_valid          (issue_valid),
     .obs_band           (issue_band),
     .obs_region         (issue_region),
