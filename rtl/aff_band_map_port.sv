@@ -66,16 +66,24 @@ module aff_band_map_port
     end
   end
 
+  // Clear BIST_EN on the first edge in reset, not with the reset itself. The reset clears
+  // the memory enable at once, so the bank is idle in the cycle before BIST_EN falls.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      bist_enabled <= 1'b0;
+    end else begin
+      bist_enabled <= bist_sram_enable;
+    end
+  end
+
   // Register the BIST bus at the pins
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      bist_enabled <= 1'b0;
       bist_memory_enable_pin <= 1'b0;
       bist_write_pin <= 1'b0;
       bist_read_pin <= 1'b0;
       bist_check_pin <= 1'b0;
     end else begin
-      bist_enabled <= bist_sram_enable;
       bist_memory_enable_pin <= bist_memory_enable;
       bist_write_pin <= bist_write;
       bist_read_pin <= bist_read;

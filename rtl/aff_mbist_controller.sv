@@ -104,7 +104,6 @@ module aff_mbist_controller import aff_pkg::*; (
       state <= IDLE;
       wait_count <= '0;
       mbist_active <= 1'b0;
-      mbist_sram_enable <= 1'b0;
       mbist_done <= 1'b0;
     end else begin
       wait_count <= wait_over ? '0 : wait_count + 4'd1;
@@ -119,7 +118,6 @@ module aff_mbist_controller import aff_pkg::*; (
         SETTLE: begin
           if (wait_over) begin
             state <= ENTRY;
-            mbist_sram_enable <= 1'b1;
           end
         end
         ENTRY: begin
@@ -136,7 +134,6 @@ module aff_mbist_controller import aff_pkg::*; (
         EXIT: begin
           if (wait_over) begin
             state <= RELEASE;
-            mbist_sram_enable <= 1'b0;
           end
         end
         RELEASE: begin
@@ -155,6 +152,19 @@ module aff_mbist_controller import aff_pkg::*; (
           wait_count <= '0;
         end
       endcase
+    end
+  end
+
+  // Switch BIST_EN with the guard states, and clear it on the first edge in reset rather
+  // than with the reset. The reset stops the march at once, so the SRAMs are idle in the
+  // cycle before BIST_EN falls.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      mbist_sram_enable <= 1'b0;
+    end else if (state == SETTLE && wait_over) begin
+      mbist_sram_enable <= 1'b1;
+    end else if (state == EXIT && wait_over) begin
+      mbist_sram_enable <= 1'b0;
     end
   end
 
