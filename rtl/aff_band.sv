@@ -101,6 +101,7 @@ module aff_band
   logic [3:0]                event_banks;
   logic [TIME_BITS-1:0]      local_time;
   logic [TIME_BITS-1:0]      event_time;
+  logic [TIME_BITS-1:0]      scrub_time;
   logic [5:0]                time_advance;
 
   // Scrubber
@@ -338,6 +339,7 @@ module aff_band
     .timestamp    (s0_event[TIMESTAMP_BITS-1:0]),
     .local_time   (local_time),
     .event_time   (event_time),
+    .scrub_time   (scrub_time),
     .advance      (time_advance)
   );
 
@@ -446,7 +448,7 @@ module aff_band
     s2_read_banks <= s1_read_banks;
     s2_own_address <= s1_address[s1_bank];
     for (int b = 0; b < 4; b++) begin
-      s2_step[b] <= scrub_access[b] ? local_time[TIME_BITS-1:3] : s1_time[TIME_BITS-1:3];
+      s2_step[b] <= scrub_access[b] ? scrub_time[TIME_BITS-1:3] : s1_time[TIME_BITS-1:3];
     end
   end
 
