@@ -65,24 +65,31 @@ module aff_estimator
   logic [CONFIDENCE_BITS-1:0]   stored_confidence;
   logic [PERIOD_BITS-1:0]       stored_period;
   logic [TIME_BITS-1:0]         stored_edge;
+  logic [TIME_BITS-1:0]         stored_vote;
 
   // Forwarded state and the update's sums
   logic [CONFIDENCE_BITS-1:0]   current_confidence;
   logic [PERIOD_BITS-1:0]       current_period;
   logic [TIME_BITS-1:0]         current_edge;
+  logic [TIME_BITS-1:0]         current_vote;
   logic                         current_lock;
   logic [PERIOD_BITS-1:0]       observed_period;
   logic [PERIOD_BITS+1:0]       low_margin;
   logic [PERIOD_BITS+1:0]       high_margin;
   logic [PERIOD_BITS-1:0]       blend;
   logic [TIME_BITS+1:0]         phase_margin;
+  logic [TIME_BITS+1:0]         vote_margin;
   logic                         consistent;
   logic                         new_flash;
+  logic                         vote_due;
+  logic                         vote_restored;
+  logic [CONFIDENCE_BITS:0]     confidence_sum;
 
   // Update result
   logic [CONFIDENCE_BITS-1:0]   final_confidence;
   logic [PERIOD_BITS-1:0]       final_period;
   logic [TIME_BITS-1:0]         final_edge;
+  logic [TIME_BITS-1:0]         final_vote;
   logic                         final_lock;
 
   // Write register at the SRAM pins, also the broadcast bus
@@ -93,6 +100,7 @@ module aff_estimator
   logic [CONFIDENCE_BITS-1:0]   write_confidence;
   logic [PERIOD_BITS-1:0]       write_period;
   logic [TIME_BITS-1:0]         write_edge;
+  logic [TIME_BITS-1:0]         write_vote;
   logic [REGION_BITS-1:0]       write_region;
   logic                         write_lock;
 
@@ -144,7 +152,7 @@ module aff_estimator
     .read_data          (read_data_b),
     .write              (write_strobe),
     .write_address      (write_address),
-    .write_data         ({(EST_DATA_BITS - TIME_BITS)'(0), write_edge}),
+    .write_data         ({write_vote, write_edge}),
     .bist_enable        (bist_enable),
     .bist_read          (bist_read),
     .bist_read_address  (bist_read_address),
@@ -196,6 +204,7 @@ module aff_estimator
     stored_confidence <= read_data_a[CONFIDENCE_BITS-1:0];
     stored_period <= read_data_a[CONFIDENCE_BITS +: PERIOD_BITS];
     stored_edge <= read_data_b[TIME_BITS-1:0];
+    stored_vote <= read_data_b[TIME_BITS +: TIME_BITS];
     stored_lock <= read_data_a[LOCK_STATE_BIT];
   end
 
@@ -203,6 +212,7 @@ module aff_estimator
   assign current_confidence = fetched_hit ? write_confidence : stored_confidence;
   assign current_period = fetched_hit ? write_period : stored_period;
   assign current_edge = fetched_hit ? write_edge : stored_edge;
+  assign current_vote = fetched_hit ? write_vote : stored_vote;
   assign current_lock = fetched_hit ? write_lock : stored_lock;
 
   // Form each bound and the blend as one three-input sum.
@@ -218,25 +228,35 @@ module aff_estimator
   assign phase_margin = (TIME_BITS + 2)'(fetched_time) - (TIME_BITS + 2)'(current_edge) - (TIME_BITS + 2)'(current_period[PERIOD_BITS-1:1]);
   assign new_flash = (fetched_time >= current_edge) ? !phase_margin[TIME_BITS+1] : phase_margin[TIME_BITS];
 
+  // Allow one vote down per half period, counted from the region's last vote
+  assign vote_margin = (TIME_BITS + 2)'(fetched_time) - (TIME_BITS + 2)'(current_vote) - (TIME_BITS + 2)'(current_period[PERIOD_BITS-1:1]);
+  assign vote_due = (fetched_time >= current_vote) ? !vote_margin[TIME_BITS+1] : vote_margin[TIME_BITS];
+
+  // A new flash within half a period of a vote down takes that vote back
+  assign vote_restored = (current_vote != current_edge) && !vote_due;
+  assign confidence_sum = (CONFIDENCE_BITS + 1)'(current_confidence) + (CONFIDENCE_BITS + 1)'(1) + (CONFIDENCE_BITS + 1)'(vote_restored);
+
   // Update law
   always_comb begin
     final_confidence = current_confidence;
     final_period = current_period;
     final_edge = current_edge;
+    final_vote = current_vote;
     if (current_confidence == '0) begin
       final_confidence = CONFIDENCE_BITS'(1);
       final_period = observed_period;
       final_edge = fetched_time;
+      final_vote = fetched_time;
     end else if (consistent) begin
       final_period = blend;
       if (new_flash) begin
         final_edge = fetched_time;
-        if (current_confidence != CONFIDENCE_MAX) begin
-          final_confidence = current_confidence + 1'b1;
-        end
+        final_vote = fetched_time;
+        final_confidence = confidence_sum[CONFIDENCE_BITS] ? CONFIDENCE_MAX : confidence_sum[CONFIDENCE_BITS-1:0];
       end
-    end else begin
+    end else if (vote_due) begin
       final_confidence = current_confidence - 1'b1;
+      final_vote = fetched_time;
     end
   end
 
@@ -263,12 +283,14 @@ module aff_estimator
       write_confidence <= '0;
       write_period <= '0;
       write_edge <= '0;
+      write_vote <= '0;
     end else begin
       write_lock <= final_lock;
       write_address <= fetched_address;
       write_confidence <= final_confidence;
       write_period <= final_period;
       write_edge <= final_edge;
+      write_vote <= final_vote;
     end
   end
 
