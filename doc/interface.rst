@@ -63,7 +63,7 @@ withdraw an event that has not been taken. ``ev_ready`` is low:
 * while ``core_rst_n`` is low, and in the clear sweep that follows its release
   (about 960 cycles);
 * during the memory BIST and the clear sweep after it;
-* for one slot when the scrubber takes it (at most one slot in 2300 at the
+* for one slot when the scrubber takes it (at most one slot in 1900 at the
   reset divider);
 * while eight events of the band are in its pipeline and output FIFO
   together, which is how ``out_ready`` back-pressure reaches the input (the
@@ -184,9 +184,10 @@ lock_at = 1 to 15, unlock_at = 0                  A region locks at ``lock_at`` 
 ================================================  ====================================================================
 
 With ``LOCK`` = 0x14, for example, a region that has just locked at
-confidence 4 stays locked through three inconsistent observations
-(confidence 3, 2 and 1) and unlocks on the fourth (confidence 0). At the
-reset value it unlocks on the first.
+confidence 4 stays locked through three votes down (confidence 3, 2 and 1)
+and unlocks on the fourth (confidence 0). At the reset value it unlocks on
+the first. A vote down is an inconsistent observation at least half a period
+after the region's last vote (specification, section Estimator).
 
 A write changes no region's flag by itself. Each region keeps its flag until
 its next update, which judges it with the new thresholds and the flag it
@@ -251,12 +252,15 @@ back to back or on neighbouring   outcome is that of the events taken one at a t
 rows
 scrub and event on one map word   The event's write stands. A scrub write that would land after an event
                                   write it did not see is cancelled. A scrub only clears entries that have
-                                  already expired, so nothing changes at the ports.
+                                  expired for every later event taken in time order whose timestamp the
+                                  reload accepts, up to 8192 us behind the local time, so for such events
+                                  nothing changes at the ports.
 broadcast and table read of one   The read returns the entry before the broadcast. Later events see the
 entry in one cycle                broadcast.
 edge advance and broadcast on     The broadcast wins and the advance is dropped.
 one entry
-two observations of one region    The second update uses the result of the first, lock flag included.
+two observations of one region    The second update uses the result of the first, lock flag and vote time
+                                  included.
                                   Observations of one band enter the estimator in their order, bands in
                                   round-robin order. A full 4-entry FIFO drops the new observation and
                                   counts it, unless an entry leaves in the same cycle.
@@ -270,7 +274,9 @@ update                            writes ``LOCK`` uses the new thresholds, and o
                                   the write's OKAY is judged with the new thresholds.
 BIST entry and exit               BIST starts only at a core reset release with ``mbist_en`` high, so no
                                   event is in flight. No event is taken until the sweep after the BIST
-                                  has ended. Register accesses are served throughout.
+                                  has ended. Register accesses are served throughout. A core reset
+                                  during the march stops it, and every SRAM is idle for a cycle before
+                                  and after its BIST_EN falls.
 two events of one band in one     Never. A beat holds at most one event of each band. The first lane takes
 beat                              the first waiting band at or after the round-robin pointer, the second
                                   lane the next one.

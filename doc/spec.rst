@@ -92,7 +92,8 @@ Reading a pixel's age
 
 A stored pixel time holds only 11 bits, so it aliases every 16.384 ms. The
 word epoch restores the upper bits. Every write to a word leaves only pixels
-that were written at most 12.0 ms before it, so a valid pixel was written in
+that were written at most 12.0 ms before the write's time (the event time, or
+the scrub time of section Scrubber), so a valid pixel was written in
 the window from 1536 steps before the start of the epoch's 512-step bucket to
 its end. That window is 2047 steps wide, so the pixel's full step time is
 
@@ -104,8 +105,9 @@ and its age is ``age = (n - p13) mod 8192`` steps. The pixel counts as valid
 only when its valid bit is set and ``age <= 1500`` (12.0 ms). A pixel stored
 later than the event's own time (an event out of time order) gets an age
 above 1500 and counts as invalid. The age is exact
-as long as the word was written less than 53.5 ms ago; the scrubber keeps every
-word within 44.2 ms (see below).
+as long as the write's time lies less than 53.5 ms before the event time. The
+scrubber keeps every word within 52.9 ms of any event time that the reload
+accepts (section Scrubber).
 
 Map update
 ~~~~~~~~~~
@@ -163,18 +165,18 @@ event k+1 reads, so no older write needs forwarding.
 Scrubber
 ~~~~~~~~
 
-Every word must be rewritten at least every 49 ms so that its epoch stays
-meaningful. The scrubber does this with one pointer per bank (0 to 959) and
+Every word must be rewritten often enough that its epoch stays meaningful
+(section Reading a pixel's age). The scrubber does this with one pointer per bank (0 to 959) and
 one wait count per bank.
 
 * In each slot, a bank that the slot's event does not read, and that has not
   been scrubbed for at least 32 slots, is scrubbed: read at the slot's read
   edge and written at the slot's write edge, like an event on that bank. Its
   new word clears every pixel that is invalid or older than 1500 steps against
-  the local time, and takes the local time's epoch. The pointer then advances.
+  the scrub time (below), and takes the scrub time's epoch. The pointer then
+  advances.
 * The scrub read passes no forwarding, and scrub writes are not forwarded to
-  events, because an event's own rewrite applies the same clearing. The scrub
-  word is formed against the local time and takes its epoch.
+  events, because an event's own rewrite applies the same clearing.
 * A scrub's write is cancelled when the write in flight during its S3 is to
   the same bank and word. The pointer still advances, because that event
   write has already cleared the word and renewed its epoch. Holding the
@@ -182,18 +184,32 @@ one wait count per bank.
   scrub for good.
 * A bank's wait counts the forward movement of the local time since its last
   scrub: divider ticks and forward jumps at a reload, saturating, while a step
-  back counts as zero. A bank that has waited 46 us is urgent. It is scrubbed
+  back counts as zero. A bank that has waited 38 us is urgent. It is scrubbed
   in the first slot in which it is free, whatever its 32-slot spacing, and
   when it is not free the partition holds ``ev_ready`` low for one slot. In
   that empty slot every bank that is due is scrubbed.
 * The banks of a missing row (above row 239 or below row 0), and all banks in
   the slot of an invalid event, count as free.
 
+The scrub time ``S`` follows the events, not the local time, because a
+readout that holds its events through an output stall delivers them with
+timestamps behind the local time. Each valid event sets ``S`` to its event
+time ``t``. ``S`` then holds while the local time runs on, until the local
+time is 8192 us ahead of it, and from then on it follows the local time 8192
+us behind. The reload reads a timestamp up to 8192 us behind the local time,
+so every later event taken in time order has ``t >= S``, and a pixel older
+than 1500 steps against ``S`` is invalid for each of them. No pixel in the map
+was written after the last event time, so none lies after ``S``, and a scrub
+word fits ``S``'s epoch as an event's word fits its own.
+
 Worst case: with every event on rows of one residue mod 4, three banks are
-read in every slot. Each is then scrubbed once per 46 us, so a full pass takes
-960 x 46 us = 44.2 ms, within the 53.5 ms that the epoch allows. The slots
-taken cost at most one in 2300 at a divider of 100, so a band still accepts
-49.98 Mevents/s and four bands 199.91 Mevents/s.
+read in every slot. Each is then scrubbed once per 38 us, so a full pass takes
+960 x 38 us = 36.5 ms. A scrub's time is at most 8.2 ms behind the local time
+and an accepted event at most 8.2 ms ahead of it, so an event reads a word at
+most 36.5 + 2 x 8.2 = 52.9 ms after the word's write time, within the 53.5 ms
+that the epoch allows. The slots taken cost at most one in 1900 at a divider
+of 100, so in that pattern a band still accepts 49.97 Mevents/s and four bands
+199.89 Mevents/s.
 
 Clear sweep
 ~~~~~~~~~~~
@@ -291,10 +307,11 @@ state A    3:0   confidence    0 to 15
 state A    17:4  period        microseconds
 state A    18    lock          flag with hysteresis, see LOCK
 state B    15:0  edge          local time of the last flash start
+state B    31:16 vote          time of the last vote, see below
 =========  ====  ============  ==============================
 
 The unused bits are written as zero. The clear sweep writes zero to every
-region, lock flag included, so every region starts unlocked after reset and
+region, lock flag and vote time included, so every region starts unlocked after reset and
 after BIST.
 
 Each band's observations enter a 4-entry FIFO at the top. A full FIFO drops
@@ -305,12 +322,29 @@ most one every two cycles. While the estimator's clear sweep runs, the FIFOs
 hold their observations.
 For an observation with period ``p = 8a`` and time ``t``:
 
-* confidence 0: ``P = p``, ``E = t``, confidence 1;
+* confidence 0: ``P = p``, ``E = t``, ``V = t``, confidence 1;
 * otherwise, when ``|p - P| <= P >> 3`` (consistent): ``P = P + ((p - P) >>> 3)``;
   and when ``(t - E) mod 2^16 >= P >> 1`` (using the old ``P``) the
-  observation starts a new flash: ``E = t`` and the confidence rises by one,
-  up to 15;
-* otherwise (inconsistent) the confidence falls by one.
+  observation starts a new flash: ``E = t``, ``V = t``, and the confidence
+  rises by one, up to 15. It rises by two, up to 15, when the region holds a
+  vote down that the new flash answers: ``V != E`` and
+  ``(t - V) mod 2^16 < P >> 1``;
+* otherwise (inconsistent), when ``(t - V) mod 2^16 >= P >> 1``, the
+  observation votes down: the confidence falls by one and ``V = t``. An
+  inconsistent observation within half a period of the region's last vote
+  changes nothing.
+
+A region's confidence therefore moves at most once per flash. Each pixel of a
+flickering source sends an observation at every flash in which it fires, and
+a pixel that missed the flash before reports about ``2P``, as a noise event
+reports any period. Only the first inconsistent observation in a half period
+counts, and a consistent one of the same flash takes it back, so a flash that
+brings at least one pixel that also fired at the flash before raises the
+confidence by one, whatever else it brings. A half period with inconsistent
+observations and no new flash lowers it by one. A source whose flashes mostly
+bring such a pixel locks and stays locked. A source that changes its period
+lowers the confidence by one per half period of the old one, so a region at
+full confidence unlocks after about six of its old periods.
 
 The update then sets the region's lock flag from the new confidence ``C``,
 the region's flag before the update (``lock_old``) and the two thresholds of
@@ -327,7 +361,8 @@ estimator stored. A stale count of 15 (section Prediction table) unlocks only
 the partition's table entry and leaves that flag as it is.
 
 Updates of one region back to back are forwarded, so the second uses the
-first's result, and its ``lock_old`` is the first's new flag. The blend is
+first's result, vote time included, and its ``lock_old`` is the first's new
+flag. The blend is
 computed as ``(p + 7P) >> 3``, which equals ``P + ((p - P) >>> 3)``. After
 each update the estimator broadcasts
 ``{region[5:0], lock, P[13:0], E[15:0]}`` (37 bits) to the region's band.
@@ -521,7 +556,11 @@ parallel after the core reset is released, through their BIST ports:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with all-0
 and all-1 words. The 256-word SRAMs take the same address sequence and are
 idle for addresses of 256 and above. Each SRAM is idle for one cycle before
-and after its BIST_EN changes. A partition compares its banks' read data and
+and after its BIST_EN changes. A core reset stops the march at once: it
+clears the memory enables as it is asserted, and each BIST_EN register clears
+at the first ``core_clk`` edge that samples the synchronized reset low, so
+an SRAM accessed in the cycle before the reset is idle for a cycle before its
+BIST_EN falls and in every cycle after. A partition compares its banks' read data and
 keeps a sticky fail per bank; the top does the same for its two SRAMs. The
 whole run takes 10,271 core cycles from the release of the core reset to
 ``mbist_done``, 10,240 of them the march itself. When
@@ -667,10 +706,11 @@ RTL freeze
 Release 1.0 was built from the RTL frozen at commit d347680. Release 1.1
 froze it again at the commit that gives the register file its early decode
 (0d5f8ae, run 040), and a third time for its power goal (130b8b2, below);
-the release's layouts, sign-off runs and hand-off views are built from that
-last RTL. A later change to ``rtl/`` needs a reason from a
-sign-off report, a row of the review table or a failing test, and is made as
-an ECO.
+release 1.1's layouts were built from that RTL. Release 1.3 freezes it a
+fourth time, at commit 312b30d, with release 1.2's lock change folded in
+(section Release 1.2) and three faults mended (below), and both levels are
+laid out anew from it. A later change to ``rtl/`` needs a reason from a
+sign-off report, a row of the review table or a failing test.
 
 The register file's change has a written reason. Release 1.0's worst top
 path (+0.425 ns at slow) ran from the bridge's ``register_access`` register
@@ -713,8 +753,7 @@ mutants are drawn per instance of the generate loop, and the two survivors
 sit in SUPPRESSED_1 (``counter_full`` stuck at 0) and INVALID_2
 (``!counter_full`` stuck at 1), which that run leaves at 0xC3A5_xxxx. Release
 1.2's testbench adds a saturation run that brings all 16 counters to
-0xFFFF_FFFF and holds them there, and it catches both (section Release 1.2
-ECO). No equivalence proof against the
+0xFFFF_FFFF and holds them there, and it catches both. No equivalence proof against the
 earlier RTL was run: the read data register differs from release 1.0's in the
 cycles after no read, which no output of the testbench's runs shows.
 
@@ -726,163 +765,11 @@ reproduce the limit of seven that an earlier run record reported, so the RTL
 was not changed. The same run fails on copies of the RTL that hold seven
 events, which ``tests/cases/bench`` keeps as patches.
 
-Release 1.2 ECO
----------------
+Release 1.2
+-----------
 
-Release 1.2 adds the LOCK register and the estimator's stored lock flag as a
-functional ECO on the routed release 1.1 top. The partitions and the top's
-release 1.1 RTL, testbench, scripts and database stay as they are, and make
-rebuilds them. The RTL and testbench change is a patch (``eco/``) that make
-applies to a copy under ``build/``, and the ECO is a scripted stage
-(``make eco-layout``) on the top database that release 1.1's flow writes
-(``build/aff_top/6_1_eco.odb``). Before the stage runs, the rebuilt partition
-(layout, abstract and timing views) and the rebuilt top's DEF and netlist are
-compared byte for byte with release 1.1's (``make eco-start-check``). The ECO
-has its own sign-off configuration, which includes the same limits and
-compares the result with that database.
-
-Method
-~~~~~~
-
-No tool computes a functional patch, and a fresh synthesis of the patched
-RTL differs from the frozen netlist almost everywhere (11,149 cells against
-11,368, from ABC's restructuring). The change is therefore written once more
-at the frozen netlist's register boundary, as a small patch module
-(``eco/lock_patch.sv``). Its inputs are nets that the frozen netlist already
-has, each found by a register pin or a macro pin:
-
-* the D pins of the four ``write_confidence`` registers, which carry the new
-  confidence except during the clear sweep,
-* the Q pins of ``sweep_pending`` (stored inverted, as ``ready``),
-  ``bist_seen``, ``mbist_active``, ``fetched_hit`` and ``write_lock``, and
-  the output of the ``mbist_en`` input buffer, from which the module
-  recomputes the sweep term,
-* the Q pins of the bridge's ``register_access``, ``register_write``,
-  ``register_address`` and ``register_write_data[7:0]`` registers,
-* state A's read data bit 18 and the D pins of ``held_read_data[7:0]``.
-
-Its outputs take over the D pins of ``write_lock`` and ``held_read_data[7:0]``
-(the old read data becomes an input of a 2:1 selection). State A's write data
-bit 18, tied low in release 1.1, is joined to ``write_lock``. Every output is
-the patched RTL's function of the frozen netlist's state, and sign-off's
-equivalence check proves the final netlist against the patched RTL's
-synthesis register by register, next-state function against next-state
-function. A wrong sweep term, a misread boundary net or a register whose
-next state the patch should have changed and did not fails that proof.
-
-The top's synthesis script, library and cell limits map the module (86
-cells). LOCK's reset value sets bits 2 and 6, which the mapping stores
-inverted behind a reset flip-flop, as it does for WINDOW and TICK. The stage
-creates the cells in the routed database with the register names of the
-patched RTL's synthesis (scan flip-flops in place of plain ones, as the
-flow's scan replacement gives), connects them, and then removes the gates
-that the reconnection leaves without a load, back to registers and shared
-nets (the tie cell of bit 18 keeps its other loads). Each new cell starts at
-the middle of the placed pins that it reaches: the lock flag's logic, the
-fan-in of ``write_lock``'s new D that feeds nothing else, is held beside
-``write_lock``, and LOCK with its read path beside the bridge. The placer
-legalises the new cells alone, every start cell locked.
-
-Each new flip-flop joins the nearest net of its kind that has room below the
-kit's fan-out limit of 8. LOCK takes the leaves that clock the register
-file's configuration registers, the resets of the register file and the
-bridge's core half, and any scan enable net. ``stored_lock`` takes the leaf
-behind the estimator's stored-state clock gate (``u_estimator.u_stored_gate``)
-that has room and whose registers stand nearest the buffer at state A's bit
-18 pin, stands among those registers, and reads the SRAM through that buffer;
-its reset is tied high, as the other stored-state registers have none. The stage traces each new flip-flop's clock, reset and
-scan enable back through buffers and clock gates, and stops unless they reach
-the same sources as ``cfg_window_min[0]`` (LOCK: ``core_clk`` with no clock
-gate, the core reset, ``scan_en``) or ``stored_period[0]`` (``core_clk``
-through ``u_estimator.u_stored_gate``, ``scan_en``). No clock buffer is
-added. The new flip-flops are stitched into the chain of the nearest start
-flip-flop of their kind, ahead of it.
-
-Repair then buffers the new and changed nets alone (the unchanged nets are
-held). The fill is placed again, and each filler that lands where a start
-filler stood keeps that filler's name, so that only the fill under the new
-cells is new. Every net whose pins change is routed again, and so is every
-clock trunk: the router reworks the trunks that it passes, and a trial that
-kept their wires left six trunk nets open (run 045). Antennas on the
-rerouted nets are repaired, and the stage writes the database, DEF, netlist
-and parasitics. It repeats exactly at a fixed thread count (8 in the
-release build).
-
-Plan
-~~~~
-
-The counts are the ECO's targets, and the sign-off configuration bounds each
-by sign-off's own count, which leaves fill aside. The stage's report lists
-every cell added, removed and resized.
-
-==========================  ========================================================  ===========
-Change                      Cells                                                     Count
-==========================  ========================================================  ===========
-added: patch module         LOCK's 8 scan flip-flops with their write enable and
-                            hold selection; the address decode and a 2:1 selection
-                            in front of each of ``held_read_data[7:0]``;
-                            ``stored_lock``, its tie-high, two 4-bit comparators,
-                            the sweep term, the forwarding selection and the final
-                            AND-OR                                                    86
-added: repair buffers       mostly LOCK's eight fields, about 2.7 mm across the
-                            strip from the bridge to the estimator, at the flow's
-                            0.75 ns slew limit (about 9 a field)                      at most 100
-added: antenna diodes       on rerouted nets                                          at most 20
-added in all                                                                          at most 206
-removed: logic              the seven gates of ``write_lock``'s old D (its
-                            ``final_confidence >= 4``, which nothing else reads):
-                            four nand2, two nand3, one a21oi                          7
-removed: fill               the start's fill under the new cells                      not bounded
-resized, moved              none                                                      0
-nets rerouted               the patch's nets, the start nets that gain or lose a
-                            pin (boundary nets, leaves, resets, scan enables,
-                            chain links, bit 18's tie net) and the 15 clock trunks,
-                            about 245, and the neighbours whose wires the router
-                            reworks on the way (sign-off's count)                     at most 400
-==========================  ========================================================  ===========
-
-The new cells stand in free sites of the top's strip: LOCK and its read path
-in the west end, within about 60 um of the bridge's registers, and the lock
-flag's logic within about 100 um of ``write_lock`` near the estimator's
-SRAMs. The eight LOCK flip-flops hang on leaves of the register tree of band
-0's branch (``clknet_5_*__leaf_u_band0_region_clock_regs``) and are stitched
-into the chain of ``scan_in[16]`` ahead of ``cfg_tick_divider[6]``;
-``stored_lock`` hangs on ``clknet_3_1__leaf_u_estimator.stored_clock``, about
-1.1 mm east of its SRAM pin, and is stitched into the chain of ``scan_in[18]``
-ahead of ``stored_period[1]``.
-The chains of ``scan_in[16]`` to ``scan_in[19]`` grow from 777, 777, 777 and
-94 flip-flops to 785, 777, 778 and 94.
-
-In release 1.1 the lock flag's path ends at ``write_lock`` with the confidence
-at its D pin about 8.8 ns after the edge at the slow corner, so the two
-comparators, the sweep term and the AND-OR have about 2 ns. In the release
-build (run 047) the flag's path has +2.09 ns at ``write_lock`` and
-``stored_lock``'s +2.82 ns at slow, and the design's worst path is still
-release 1.1's (+1.876 ns against +1.890 ns). The LOCK fields' long nets start
-at a register and end at the comparators or at ``held_read_data``, with over
-1.6 ns to spare.
-
-Checks
-~~~~~~
-
-Besides sign-off (equivalence against the patched RTL's synthesis, the
-[frozen] comparison, timing in every mode, clocks and port skew, DRC with the
-extra rules, LVS, antennas, IR, EM and power), the ECO'd top goes through the
-project's own checks: flat timing, scan shift through every chain with the
-new lengths, the four-state reset run, EM, correlation, buffer chains and the
-BIST of both final netlists together.
-
-Sign-off allows twelve testbench runs, and release 1.1 uses all twelve, so the
-patched testbench takes a list of tests in one run, each from power-up:
-``+test=latency,stall`` and ``+test=errors,saturation`` join two pairs, and
-``+test=hysteresis`` is the twelfth run. The hysteresis test steps one region
-through consistent and inconsistent observations and checks its lock against
-the model after each, with LOCK at 0x44, 0x14, 0x40, 0x04 and 0x62, back to
-back updates of one region, a reset with regions locked, and a LOCK write
-while a region is locked. The saturation test preloads all 16 counters just
-below 0xFFFF_FFFF, drives events of each kind in each band past saturation,
-and checks that each holds 0xFFFF_FFFF and that a write still loads it. The
-regs test reads LOCK's reset value and write-back, and probes 0x01C where
-release 1.1 probed 0x018 as unmapped. Release 1.1's testbench fails on the
-patched RTL at that probe alone (``register unmapped (018) reads 000000ef``),
-and then, with LOCK left at 0xEF, on events that its model suppresses.
+Release 1.2 added the LOCK register and the estimator's stored lock flag as a
+functional ECO on the routed release 1.1 top. The ECO's patches, scripts and
+sign-off configuration stay in ``eco/``, outside the build and CI, and run at
+commit c50531e, where ``make signoff`` builds release 1.2. From release 1.3
+the change is part of ``rtl/`` and ``tb/``, and both levels are laid out anew.
