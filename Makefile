@@ -13,9 +13,7 @@ help:
 	@echo "make ci         the checks that CI runs (lock, design, bench, mutants, band flow to global placement, early sign-off)"
 	@echo "make bench      the testbench on the RTL through signoff"
 	@echo "make model      the Murphi models of the map pipeline and the register bridge"
-	@echo "make signoff    every level from a clean checkout to GDS, the lock ECO on the top, then signoff run and the"
-	@echo "                project's own checks on the partition and the ECO'd top"
-	@echo "make signoff-top-1.1  release 1.1's top, without the ECO, through its own sign-off"
+	@echo "make signoff    both levels from a clean checkout to GDS, then signoff run and the project's own checks"
 	@echo "make handoff    the hand-off of both levels from the last sign-off run: GDS, LEF, Liberty, netlist, SPEF,"
 	@echo "                SDC, BIST runs, IR and EM at 1.25 times, port timing and a manifest"
 
@@ -29,14 +27,10 @@ ci:
 # Every level from the RTL to GDS, then the whole sign-off run of each and the
 # project's own checks. The partition's sign-off runs beside the top's layout,
 # and the top's after it, since its levels check reads the partition's report.
-# Release 1.2's top is release 1.1's routed top with the lock ECO, signed off
-# by the ECO's configuration into build/signoff/aff_top, where the checks and
-# the hand-off read the top's run.
 signoff:
 	$(MAKE) band-gds band-views
-	$(MAKE) -j2 signoff-band top-eco
-	$(MAKE) eco-synth eco-layout eco-gds eco-views
-	signoff run signoff/aff_top_eco.toml --record --out build/signoff/aff_top
+	$(MAKE) -j2 signoff-band top-layout
+	signoff run signoff/aff_top.toml --record --out build/signoff/aff_top
 	$(MAKE) -k checks power-reports bist-summary
 
 signoff-band:
@@ -44,10 +38,6 @@ signoff-band:
 
 top-layout:
 	$(MAKE) top-eco top-gds top-views
-
-# Release 1.1's own top, signed off as it was released
-signoff-top-1.1: top-layout
-	signoff run signoff/aff_top.toml --out build/signoff/aff_top_1.1
 
 # Hand-off of both levels from the sign-off run of each (SIGNOFF_OUT) alone. The
 # layouts, abstracts and Liberty views are taken only where their hashes tie them
@@ -78,6 +68,5 @@ handoff-selftest:
 -include flow/top.mk
 -include model/model.mk
 -include scripts/checks.mk
--include eco/eco.mk
 
-.PHONY: help bench ci signoff signoff-band signoff-top-1.1 top-layout handoff port-timing handoff-selftest
+.PHONY: help bench ci signoff signoff-band top-layout handoff port-timing handoff-selftest

@@ -6,13 +6,12 @@ TOP_FINAL ?= $(SIGNOFF_OUT)/aff_top/layout/final.v
 BAND_FINAL ?= $(SIGNOFF_OUT)/aff_band/layout/final.v
 CHECKS_OPENROAD = openroad -exit -no_init -threads 1
 
-# Release 1.2's top is the ECO'd database, judged by the ECO's sign-off run in
-# $(SIGNOFF_OUT)/aff_top, against the patched RTL and bench
-CHECKED_TOP_BUILD ?= $(ECO_BUILD)
-export DESIGN_FILE ?= designs/aff_top_eco.json
+# Top build and its design description
+CHECKED_TOP_BUILD ?= $(TOP_BUILD)
+export DESIGN_FILE ?= designs/aff_top.json
 
 # Check that no control output is unknown after reset, on the RTL and the final netlists
-four-state: eco-src
+four-state:
 	scripts/four_state.sh
 	scripts/four_state.sh $(TOP_FINAL) $(BAND_FINAL)
 
@@ -73,7 +72,7 @@ buffer-chains: correlation
 	scripts/buffer_chains.py $(CHECKS_BUILD)/correlation/aff_band/signoff.paths.rpt --level aff_band
 	scripts/buffer_chains.py $(CHECKS_BUILD)/correlation/aff_top/signoff.paths.rpt --level aff_top
 
-checks: four-state scan-shift em flat-timing floorplan correlation buffer-chains
+checks: four-state scan-shift em flat-timing floorplan correlation buffer-chains bist-final
 
 # Write IR drop and supply EM of both levels at 1.25 times the workload
 REPORTS ?= build/reports
@@ -89,10 +88,8 @@ bist-summary:
 	scripts/bist_summary.py $(SIGNOFF_OUT) $(REPORTS)/bist_summary.txt
 
 # Run the memory BIST on both final netlists together
-bist-final: eco-src
+bist-final:
 	BIST_FINAL_BUILD=$(CHECKS_BUILD)/bist_final scripts/bist_final.sh $(TOP_FINAL) $(BAND_FINAL)
-
-checks: bist-final
 
 # Run each check on a bad input, where it must fail on the fault put in
 SELFTEST := $(CHECKS_BUILD)/selftest
@@ -128,5 +125,4 @@ checks-selftest:
 	sed -f tests/cases/bist_final/band_fail_flag_open.sed $(BAND_FINAL) > $(SELFTEST)/bist_final/band.v
 	$(call expect_failure,bist_final,BIST_FINAL_BUILD=$(SELFTEST)/bist_final/run scripts/bist_final.sh $(TOP_FINAL) $(SELFTEST)/bist_final/band.v,register MBIST_FAIL \(014\) reads 00010000)
 
-.PHONY: four-state scan-shift em flat-timing floorplan correlation buffer-chains checks power-reports bist-summary checks-selftest
-.PHONY: bist-final
+.PHONY: four-state scan-shift em flat-timing floorplan correlation buffer-chains bist-final checks power-reports bist-summary checks-selftest

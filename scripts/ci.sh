@@ -43,10 +43,6 @@ signoff_step() {
 # Sources: lock, design, bench, mutants and coverage of the whole block
 signoff_step top_function signoff run signoff/aff_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.top.function
 
-# The same groups on release 1.2's patched copy of the RTL and bench
-step eco_src make eco-src
-signoff_step eco_function signoff run signoff/aff_top_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci.eco.function
-
 # Partition flow to global placement, with the floorplan and scan check
 step band_flow make band-ci THREADS=8
 
@@ -54,8 +50,6 @@ step band_flow make band-ci THREADS=8
 signoff_step band_early signoff run signoff/aff_band.toml --early build/aff_band/4_1_gplace.odb --out build/signoff/ci.band.early
 step top_synth make top-synth THREADS=4
 signoff_step top_early signoff run signoff/aff_top.toml --early build/aff_top/1_synth.v --out build/signoff/ci.top.early
-step eco_synth make eco-synth
-signoff_step eco_early signoff run signoff/aff_top_eco.toml --early build/aff_top_eco/1_synth.v --out build/signoff/ci.eco.early
 
 echo "CI: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -105,8 +105,8 @@ def run_input(level, pattern):
         fail(f"the {level} sign-off run lists {len(found)} inputs like {pattern}, not one")
     return found[0]
 
-# Release 1.2's top is the ECO'd database in its own build folder
-BUILDS = {"aff_band": "build/aff_band", "aff_top": os.environ.get("HANDOFF_TOP_BUILD", "build/aff_top_eco")}
+# Build folder of each level
+BUILDS = {"aff_band": "build/aff_band", "aff_top": os.environ.get("HANDOFF_TOP_BUILD", "build/aff_top")}
 
 levels = {}
 for level in LEVELS:

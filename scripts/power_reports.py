@@ -12,8 +12,8 @@ from pathlib import Path
 SCALE = 1.25
 LEVELS = ("aff_band", "aff_top")
 
-# Release 1.2's top is the ECO'd database in its own build folder
-BUILDS = {"aff_band": "build/aff_band", "aff_top": os.environ.get("HANDOFF_TOP_BUILD", "build/aff_top_eco")}
+# Build folder of each level
+BUILDS = {"aff_band": "build/aff_band", "aff_top": os.environ.get("HANDOFF_TOP_BUILD", "build/aff_top")}
 RAILS = ("VDD", "VSS")
 SUM_LIMIT_PCT = 2.0
 STACK = ("Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
