@@ -2,7 +2,7 @@
 # the routed release 1.1 top with the ECO's cells, judged against the patched RTL
 
 include = "signoff/aff_top.limits.toml"
-design = "designs/aff_top_eco.json"
+design = "eco/aff_top_eco.json"
 patience = 6
 
 [files]

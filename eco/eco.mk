@@ -1,3 +1,4 @@
+# Release 1.2's lock ECO scripts, run from commit c50531e and not part of the build
 # Release 1.2: the lock hysteresis as a functional ECO on the routed release 1.1 top.
 # The patched sources are laid under build/, never in rtl/ or tb/.
 
