@@ -56,17 +56,17 @@
     "instance": "dut.u_band0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,stall",
       "+test=flicker",
       "+test=hazards",
       "+test=aging",
-      "+test=regs",
+      "+test=regs,missed_flashes",
       "+test=resets",
-      "+test=mbist_pass",
+      "+test=mbist_pass,bist_reset",
       "+test=mbist_fault +mbist_fault=10020",
-      "+test=errors",
-      "+test=table",
-      "+test=stall"
+      "+test=errors,saturation",
+      "+test=table,late_events",
+      "+test=hysteresis"
     ]
   },
   "spec": "doc/spec.rst",

@@ -71,12 +71,12 @@
       "+test=flicker",
       "+test=hazards",
       "+test=aging",
-      "+test=regs",
+      "+test=regs,missed_flashes",
       "+test=resets",
-      "+test=mbist_pass",
+      "+test=mbist_pass,bist_reset",
       "+test=mbist_fault +mbist_fault=10020",
       "+test=errors,saturation",
-      "+test=table",
+      "+test=table,late_events",
       "+test=hysteresis"
     ]
   },
