@@ -44,6 +44,7 @@ module aff_band_map_port
   logic                      bist_check_pin;
   logic [1:0]                expect_check;
   logic [1:0]                expect_data;
+  logic                      reset_delayed_n;
 
   // Hold the write until the next one
   aff_clock_gate u_write_gate (
@@ -66,13 +67,15 @@ module aff_band_map_port
     end
   end
 
-  // Clear BIST_EN on the first edge in reset, not with the reset itself. The reset clears
-  // the memory enable at once, so the bank is idle in the cycle before BIST_EN falls.
+  // Clear BIST_EN at the second edge in reset, not with the reset itself. The reset clears
+  // the memory enable as it is asserted, but that clear and this register's input race to
+  // the first edge, so only the second edge is sure to follow an idle cycle.
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      bist_enabled <= 1'b0;
-    end else begin
+    reset_delayed_n <= reset_n;
+    if (reset_n) begin
       bist_enabled <= bist_sram_enable;
+    end else if (!reset_delayed_n) begin
+      bist_enabled <= 1'b0;
     end
   end
 

@@ -14,14 +14,13 @@ module aff_band_time
   output logic [5:0]                 advance
 );
 
-  localparam int LAG_BITS = TIMESTAMP_BITS;
-
   logic [7:0]                 count;
   logic [7:0]                 count_limit;
   logic [TIMESTAMP_BITS:0]    offset;
   logic [1:0]                 wrap_step;
   logic                       tick;
-  logic [LAG_BITS-1:0]        lag;
+  logic [TIME_BITS-1:0]       event_lead;
+  logic [TIME_BITS-1:0]       scrub_lag;
 
   // Extend the timestamp to the nearest local time
   assign offset = {1'b0, timestamp} - {1'b0, local_time[TIMESTAMP_BITS-1:0]};
@@ -50,22 +49,21 @@ module aff_band_time
     end
   end
 
-  // Hold the scrub time at the last event time until the local time is 8192 us ahead of it.
-  // The reload accepts a timestamp up to 8192 us behind the local time, so no later event
-  // in time order can be older than this.
+  // Keep the scrub time at the latest event time until the local time is 8192 us ahead of
+  // it, then 8192 us behind the local time. The reload accepts a timestamp up to 8192 us
+  // behind the local time, so no later event in time order is older than the scrub time.
+  assign event_lead = event_time - scrub_time;
+  assign scrub_lag = local_time - scrub_time;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       scrub_time <= '0;
-      lag <= '0;
     end else if (reload) begin
-      scrub_time <= event_time;
-      lag <= '0;
-    end else if (tick) begin
-      if (lag[LAG_BITS-1]) begin
-        scrub_time <= scrub_time + TIME_BITS'(1);
-      end else begin
-        lag <= lag + LAG_BITS'(1);
+      if (!event_lead[TIME_BITS-1]) begin
+        scrub_time <= event_time;
       end
+    end else if (tick && !scrub_lag[TIME_BITS-1] && (scrub_lag[TIME_BITS-2:TIMESTAMP_BITS-1] != '0)) begin
+      scrub_time <= scrub_time + TIME_BITS'(1);
     end
   end
 

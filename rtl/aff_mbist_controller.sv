@@ -51,6 +51,7 @@ module aff_mbist_controller import aff_pkg::*; (
   } bist_state_t;
 
   bist_state_t state;
+  logic reset_delayed_n;
   logic [3:0] wait_count;
   logic wait_over;
 
@@ -155,12 +156,15 @@ module aff_mbist_controller import aff_pkg::*; (
     end
   end
 
-  // Switch BIST_EN with the guard states, and clear it on the first edge in reset rather
-  // than with the reset. The reset stops the march at once, so the SRAMs are idle in the
-  // cycle before BIST_EN falls.
+  // Switch BIST_EN with the guard states, and clear it at the second edge in reset rather
+  // than with the reset. The reset stops the march as it is asserted, but that and this
+  // register's input race to the first edge, so only the second is sure to follow an idle cycle.
   always_ff @(posedge core_clk) begin
+    reset_delayed_n <= core_rst_n;
     if (!core_rst_n) begin
-      mbist_sram_enable <= 1'b0;
+      if (!reset_delayed_n) begin
+        mbist_sram_enable <= 1'b0;
+      end
     end else if (state == SETTLE && wait_over) begin
       mbist_sram_enable <= 1'b1;
     end else if (state == EXIT && wait_over) begin
