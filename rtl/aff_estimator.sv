@@ -57,7 +57,7 @@ module aff_estimator
   logic [EST_ADDR_BITS-1:0]     fetched_address;
   logic [MAP_TIME_BITS-1:0]     fetched_age;
   logic [TIME_BITS-1:0]         fetched_time;
-  logic                         fetched_hit;
+  logic                         lookup_hit;
 
   // State read at the SRAM pins
   logic                         stored_clock;
@@ -82,8 +82,13 @@ module aff_estimator
   logic                         consistent;
   logic                         new_flash;
   logic                         vote_due;
-  logic                         vote_restored;
-  logic [CONFIDENCE_BITS:0]     confidence_sum;
+  logic [PERIOD_BITS-4:0]       period_eighth;
+  logic [PERIOD_BITS+1:0]       double_period;
+  logic [2:0][TIME_BITS-1:0]    window_start;
+  logic [2:0]                   on_edge;
+  logic                         in_phase;
+  logic [CONFIDENCE_BITS-1:0]   confidence_up;
+  logic [CONFIDENCE_BITS-1:0]   confidence_down;
 
   // Update result
   logic [CONFIDENCE_BITS-1:0]   final_confidence;
@@ -172,10 +177,7 @@ module aff_estimator
     end
   end
 
-  // Fetched stage.
-  // The previous observation's write lands with or after this read, so a matching region
-  // takes the write register instead. The sweep also passes through that register, so it
-  // never holds a value older than the SRAM's.
+  // Fetched stage
   aff_clock_gate u_fetched_gate (
     .clock       (clock),
     .enable      (lookup_valid),
@@ -189,10 +191,15 @@ module aff_estimator
     fetched_address <= obs_address;
     fetched_age <= obs_age;
     fetched_time <= obs_time;
-    fetched_hit <= obs_address == write_address;
   end
 
-  // Register the read data at the SRAM pins
+  // Register the region's state at the SRAM pins.
+  // The previous observation's write lands with or after this read, so a matching region
+  // takes the write register instead. The sweep also passes through that register, so it
+  // never holds a value older than the SRAM's. Selecting here, ahead of the register,
+  // keeps the select's fan-out off the update's path.
+  assign lookup_hit = obs_address == write_address;
+
   aff_clock_gate u_stored_gate (
     .clock       (clock),
     .enable      (lookup_valid),
@@ -201,19 +208,26 @@ module aff_estimator
   );
 
   always_ff @(posedge stored_clock) begin
-    stored_confidence <= read_data_a[CONFIDENCE_BITS-1:0];
-    stored_period <= read_data_a[CONFIDENCE_BITS +: PERIOD_BITS];
-    stored_edge <= read_data_b[TIME_BITS-1:0];
-    stored_vote <= read_data_b[TIME_BITS +: TIME_BITS];
-    stored_lock <= read_data_a[LOCK_STATE_BIT];
+    if (lookup_hit) begin
+      stored_confidence <= write_confidence;
+      stored_period <= write_period;
+      stored_edge <= write_edge;
+      stored_vote <= write_vote;
+      stored_lock <= write_lock;
+    end else begin
+      stored_confidence <= read_data_a[CONFIDENCE_BITS-1:0];
+      stored_period <= read_data_a[CONFIDENCE_BITS +: PERIOD_BITS];
+      stored_edge <= read_data_b[TIME_BITS-1:0];
+      stored_vote <= read_data_b[TIME_BITS +: TIME_BITS];
+      stored_lock <= read_data_a[LOCK_STATE_BIT];
+    end
   end
 
-  // Select the newest state of the region
-  assign current_confidence = fetched_hit ? write_confidence : stored_confidence;
-  assign current_period = fetched_hit ? write_period : stored_period;
-  assign current_edge = fetched_hit ? write_edge : stored_edge;
-  assign current_vote = fetched_hit ? write_vote : stored_vote;
-  assign current_lock = fetched_hit ? write_lock : stored_lock;
+  assign current_confidence = stored_confidence;
+  assign current_period = stored_period;
+  assign current_edge = stored_edge;
+  assign current_vote = stored_vote;
+  assign current_lock = stored_lock;
 
   // Form each bound and the blend as one three-input sum.
   // The blend P + ((p - P) >>> 3) is taken as (p + 7P) >> 3, which is the same value.
@@ -232,9 +246,30 @@ module aff_estimator
   assign vote_margin = (TIME_BITS + 2)'(fetched_time) - (TIME_BITS + 2)'(current_vote) - (TIME_BITS + 2)'(current_period[PERIOD_BITS-1:1]);
   assign vote_due = (fetched_time >= current_vote) ? !vote_margin[TIME_BITS+1] : vote_margin[TIME_BITS];
 
-  // A new flash within half a period of a vote down takes that vote back
-  assign vote_restored = (current_vote != current_edge) && !vote_due;
-  assign confidence_sum = (CONFIDENCE_BITS + 1)'(current_confidence) + (CONFIDENCE_BITS + 1)'(1) + (CONFIDENCE_BITS + 1)'(vote_restored);
+  // Count a new flash only on one of the next three predicted edges, within P/8.
+  // d lies in [kP - P/8, kP + P/8] exactly when (d - kP + P/8) mod 2^16 <= 2 (P/8), as the
+  // window ends below 2^16, so each test is one modular sum and one compare.
+  assign period_eighth = current_period[PERIOD_BITS-1:3];
+  assign double_period = {1'b0, current_period, 1'b0};
+  assign window_start[0] = fetched_time - current_edge - TIME_BITS'(current_period) + TIME_BITS'(period_eighth);
+  assign window_start[1] = fetched_time - current_edge - TIME_BITS'(double_period) + TIME_BITS'(period_eighth);
+  assign window_start[2] = fetched_time - current_edge - TIME_BITS'(current_period) - TIME_BITS'(double_period) + TIME_BITS'(period_eighth);
+  for (genvar k = 0; k < 3; k++) begin : g_edge
+    assign on_edge[k] = window_start[k] <= TIME_BITS'({period_eighth, 1'b0});
+  end
+  assign in_phase = on_edge != '0;
+
+  // Lock with hysteresis: a region locks at lock_at and, once locked, stays locked
+  // down to unlock_at. With both at LOCK_CONFIDENCE (LOCK's reset value) the flag is
+  // confidence >= LOCK_CONFIDENCE, as without the register.
+  function automatic logic lock_after(input logic [CONFIDENCE_BITS-1:0] confidence);
+    return (confidence >= lock_at) || (current_lock && (confidence >= unlock_at));
+  endfunction
+
+  // Judge the flag for each confidence that the update can leave, so that the law's
+  // decision only selects one and the thresholds stay off its path
+  assign confidence_up = (current_confidence == CONFIDENCE_MAX) ? CONFIDENCE_MAX : current_confidence + 1'b1;
+  assign confidence_down = current_confidence - 1'b1;
 
   // Update law
   always_comb begin
@@ -242,28 +277,30 @@ module aff_estimator
     final_period = current_period;
     final_edge = current_edge;
     final_vote = current_vote;
+    final_lock = lock_after(current_confidence);
     if (current_confidence == '0) begin
       final_confidence = CONFIDENCE_BITS'(1);
       final_period = observed_period;
       final_edge = fetched_time;
       final_vote = fetched_time;
-    end else if (consistent) begin
-      final_period = blend;
-      if (new_flash) begin
+      final_lock = lock_after(CONFIDENCE_BITS'(1));
+    end else begin
+      if (consistent) begin
+        final_period = blend;
+      end
+      if (consistent && new_flash && in_phase) begin
         final_edge = fetched_time;
         final_vote = fetched_time;
-        final_confidence = confidence_sum[CONFIDENCE_BITS] ? CONFIDENCE_MAX : confidence_sum[CONFIDENCE_BITS-1:0];
+        final_confidence = confidence_up;
+        final_lock = lock_after(confidence_up);
+      end else if ((!consistent || new_flash) && vote_due) begin
+        final_confidence = confidence_down;
+        final_vote = fetched_time;
+        final_lock = lock_after(confidence_down);
       end
-    end else if (vote_due) begin
-      final_confidence = current_confidence - 1'b1;
-      final_vote = fetched_time;
     end
   end
 
-  // Lock with hysteresis: a region locks at lock_at and, once locked, stays locked
-  // down to unlock_at. With both at LOCK_CONFIDENCE (LOCK's reset value) the flag is
-  // final_confidence >= LOCK_CONFIDENCE, as without the register.
-  assign final_lock = (final_confidence >= lock_at) || (current_lock && (final_confidence >= unlock_at));
 
   // Write register
   assign write_load = fetched_valid || sweeping;
