@@ -193,21 +193,28 @@ one wait count per bank.
 
 The scrub time ``S`` follows the events, not the local time, because a
 readout that holds its events through an output stall delivers them with
-timestamps behind the local time. Each valid event sets ``S`` to its event
-time ``t``. ``S`` then holds while the local time runs on, until the local
-time is 8192 us ahead of it, and from then on it follows the local time 8192
-us behind. The reload reads a timestamp up to 8192 us behind the local time,
-so every later event taken in time order has ``t >= S``, and a pixel older
-than 1500 steps against ``S`` is invalid for each of them. No pixel in the map
-was written after the last event time, so none lies after ``S``, and a scrub
-word fits ``S``'s epoch as an event's word fits its own.
+timestamps behind the local time. Each valid event whose time ``t`` is not
+behind ``S`` (``t - S`` as a signed 16-bit number is at least 0) sets ``S`` to
+``t``, so ``S`` is the latest event time. ``S`` then holds while the local
+time runs on, until the local time is 8192 us ahead of it, and from then on
+it follows the local time 8192 us behind. The reload reads a timestamp up to
+8192 us behind the local time, so every later event taken in time order has
+``t >= S``, and a pixel older than 1500 steps against ``S`` is invalid for
+each of them. No pixel in the map was written after the latest event time,
+so none lies after ``S``, and a scrub word fits ``S``'s epoch as an event's
+word fits its own.
 
 Worst case: with every event on rows of one residue mod 4, three banks are
 read in every slot. Each is then scrubbed once per 38 us, so a full pass takes
 960 x 38 us = 36.5 ms. A scrub's time is at most 8.2 ms behind the local time
 and an accepted event at most 8.2 ms ahead of it, so an event reads a word at
 most 36.5 + 2 x 8.2 = 52.9 ms after the word's write time, within the 53.5 ms
-that the epoch allows. The slots taken cost at most one in 1900 at a divider
+that the epoch allows. The bound holds at a divider of 6 or more, where the
+slot that an urgent bank waits for adds under 0.7 us to each 38 us, and for
+events whose times advance with the local time. It does not hold for a stream
+whose timestamps run ahead of the local time at every event: each reload is
+then a forward jump that the wait counts, a bank can be urgent at every
+event, and a pass of 960 scrubs can span more than 53.5 ms of event time. The slots taken cost at most one in 1900 at a divider
 of 100, so in that pattern a band still accepts 49.97 Mevents/s and four bands
 199.89 Mevents/s.
 
@@ -323,28 +330,35 @@ hold their observations.
 For an observation with period ``p = 8a`` and time ``t``:
 
 * confidence 0: ``P = p``, ``E = t``, ``V = t``, confidence 1;
-* otherwise, when ``|p - P| <= P >> 3`` (consistent): ``P = P + ((p - P) >>> 3)``;
-  and when ``(t - E) mod 2^16 >= P >> 1`` (using the old ``P``) the
-  observation starts a new flash: ``E = t``, ``V = t``, and the confidence
-  rises by one, up to 15. It rises by two, up to 15, when the region holds a
-  vote down that the new flash answers: ``V != E`` and
-  ``(t - V) mod 2^16 < P >> 1``;
-* otherwise (inconsistent), when ``(t - V) mod 2^16 >= P >> 1``, the
-  observation votes down: the confidence falls by one and ``V = t``. An
-  inconsistent observation within half a period of the region's last vote
-  changes nothing.
+* otherwise, with ``d = (t - E) mod 2^16`` and the old ``P``:
 
-A region's confidence therefore moves at most once per flash. Each pixel of a
-flickering source sends an observation at every flash in which it fires, and
-a pixel that missed the flash before reports about ``2P``, as a noise event
-reports any period. Only the first inconsistent observation in a half period
-counts, and a consistent one of the same flash takes it back, so a flash that
-brings at least one pixel that also fired at the flash before raises the
-confidence by one, whatever else it brings. A half period with inconsistent
-observations and no new flash lowers it by one. A source whose flashes mostly
-bring such a pixel locks and stays locked. A source that changes its period
-lowers the confidence by one per half period of the old one, so a region at
-full confidence unlocks after about six of its old periods.
+  * when ``|p - P| <= P >> 3`` (consistent), ``P = P + ((p - P) >>> 3)``;
+  * when the observation is consistent and ``d`` lies within ``P >> 3`` of
+    ``P``, ``2P`` or ``3P``, it starts a new flash on a predicted edge:
+    ``E = t``, ``V = t``, and the confidence rises by one, up to 15;
+  * when it is inconsistent, or consistent with ``d >= P >> 1`` but on no
+    predicted edge, and ``(t - V) mod 2^16 >= P >> 1``, it votes down: the
+    confidence falls by one and ``V = t``;
+  * a consistent observation with ``d < P >> 1`` belongs to the flash that
+    set ``E`` and changes nothing else, and so does an observation that would
+    vote down within half a period of the region's last vote.
+
+Each pixel of a flickering source sends an observation at every flash in
+which it fires. A pixel that missed the flash before reports about ``2P``,
+and a noise event reports any period at any phase. Only the first such
+observation in a half period counts, so a flash that brings at least one pixel
+that also fired at the flash before raises the confidence by one and, when
+that pixel comes first, nothing else of the flash lowers it. A flash whose
+first observation votes down and whose later ones raise the confidence leaves
+it where it was. Up to two flashes that bring no observation at all leave the
+next one on a predicted edge. A source whose flashes mostly bring a pixel
+that also fired at the flash before therefore locks and stays locked, while
+noise alone raises a confidence only when its observation is consistent and
+falls within ``P >> 3`` of a predicted edge. A source that stops leaves the
+region to the partition's stale count (section Prediction table). A source
+that changes its period votes down at most once per half period of the old
+period and once per flash of its own, so a region at full confidence unlocks
+after 12 votes, about ``12 x max(P_old / 2, P_new)``.
 
 The update then sets the region's lock flag from the new confidence ``C``,
 the region's flag before the update (``lock_old``) and the two thresholds of
@@ -556,11 +570,17 @@ parallel after the core reset is released, through their BIST ports:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with all-0
 and all-1 words. The 256-word SRAMs take the same address sequence and are
 idle for addresses of 256 and above. Each SRAM is idle for one cycle before
-and after its BIST_EN changes. A core reset stops the march at once: it
-clears the memory enables as it is asserted, and each BIST_EN register clears
-at the first ``core_clk`` edge that samples the synchronized reset low, so
-an SRAM accessed in the cycle before the reset is idle for a cycle before its
-BIST_EN falls and in every cycle after. A partition compares its banks' read data and
+and after its BIST_EN changes. After the core reset's release a partition
+starts its clear sweep, and stops it when it sees ``mbist_active``, up to
+three registers after the controller raises it. BIST_EN rises eight cycles
+after ``mbist_active``, so the sweep has stopped by then. A core reset stops
+the march at once: it clears the memory enables as it is asserted. Each
+BIST_EN register clears at the second ``core_clk`` edge that samples the
+synchronized reset low, because the reset's assertion and the first edge are
+not timed against each other, and the synchronizer holds the reset low for at
+least two edges. An SRAM accessed in the cycle before the reset is therefore
+idle for at least a cycle before its BIST_EN falls and in every cycle
+after. A partition compares its banks' read data and
 keeps a sticky fail per bank; the top does the same for its two SRAMs. The
 whole run takes 10,271 core cycles from the release of the core reset to
 ``mbist_done``, 10,240 of them the march itself. When
@@ -707,7 +727,7 @@ Release 1.0 was built from the RTL frozen at commit d347680. Release 1.1
 froze it again at the commit that gives the register file its early decode
 (0d5f8ae, run 040), and a third time for its power goal (130b8b2, below);
 release 1.1's layouts were built from that RTL. Release 1.3 freezes it a
-fourth time, at commit 312b30d, with release 1.2's lock change folded in
+fourth time, at commit 93e61bb, with release 1.2's lock change folded in
 (section Release 1.2) and three faults mended (below), and both levels are
 laid out anew from it. A later change to ``rtl/`` needs a reason from a
 sign-off report, a row of the review table or a failing test.
