@@ -27,12 +27,15 @@ if ! grep -q "^  VARIANT: $variant;" "$out/$name.m"; then
   echo "model: $model has no VARIANT constant to set"
   exit 1
 fi
+# Keep the states unpacked and size the state set for the map pipeline's 27
+# million states from the start, which trades about 2 GB of memory for speed.
 echo "model: $name: generating the verifier"
-rumur --threads "$threads" --value-type int16_t --output "$out/$name.c" "$out/$name.m"
+rumur --threads "$threads" --value-type int16_t --pack-state off --set-capacity 1073741824 \
+  --output "$out/$name.c" "$out/$name.m"
 
 # Compile it
 echo "model: $name: compiling"
-cc -std=gnu11 -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
+cc -std=gnu11 -O3 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 
 # Run it with a time limit
 echo "model: $name: checking (limit ${limit} s, $threads threads)"

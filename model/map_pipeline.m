@@ -15,9 +15,15 @@ const
   MAX_AGE: 3;
   MIN_AGE: 1;
 
-  -- scrubber spacing in slots and wait in ticks of local time
+  -- Scrubber spacing in slots and wait in ticks of local time. A bank is urgent
+  -- after three ticks, because the scrub time's lag and an event's lead take
+  -- up the fourth within the range that the epoch can tell apart.
   SCRUB_SPACING: 2;
-  SCRUB_TAKE: 4;
+  SCRUB_TAKE: 3;
+
+  -- scaled 8192 us, the most that the scrub time lags the local time and an
+  -- event lags the sensor's time
+  LAG: 1;
 
   -- variants broken on purpose for the self-test (0 is the design)
   VARIANT: 0;
@@ -27,6 +33,11 @@ const
   CANCEL_HOLDS_POINTER: 4;
   NO_TAKEN_SLOT: 5;
   SWEEP_SHORT: 6;
+  SCRUB_LOCAL_TIME: 7;
+  URGENT_LATE: 8;
+
+  -- wait of an urgent bank
+  URGENT_WAIT: SCRUB_TAKE + (VARIANT = URGENT_LATE ? 1 : 0);
 
 type
   RowIndex: 0..ROWS-1;
@@ -37,6 +48,7 @@ type
   PixelTime: 0..PIXEL_STEPS-1;
   Epoch: 0..EPOCHS-1;
   Garbage: 0..1;
+  RowKind: enum { WATCHED_ROW, OTHER_ROW, WATCHED_NEIGHBOUR, OTHER_NEIGHBOUR, AWAY };
 
   Pixel: record
     valid: boolean;
@@ -78,6 +90,7 @@ type
     phase: ScrubPhase;
     word: WordIndex;
     watched: boolean;
+    time: StepTime;
     data: Word;
   end;
 
@@ -88,11 +101,15 @@ var
   memory: Word;
   ideal: array[PixelIndex] of IdealPixel;
 
-  -- slot control and local time
+  -- slot control, scrub time and the local time's lead over it
   odd_edge_next: boolean;
   ev_ready: boolean;
   closed_slots: 0..1;
-  local_time: StepTime;
+  scrub_time: StepTime;
+  lag: 0..LAG;
+
+  -- the sensor's time runs with the ticks, at most LAG ahead of the local time
+  lead: 0..LAG;
 
   -- S0 or S1, then S2, then the write register
   front: Event;
@@ -103,7 +120,7 @@ var
   scrub: Scrub;
   pointer: WordIndex;
   spacing: 0..SCRUB_SPACING;
-  waited: 0..SCRUB_TAKE;
+  waited: 0..URGENT_WAIT;
   sweeping: boolean;
   sweep_word: WordIndex;
 
@@ -112,6 +129,28 @@ var
 function age(now: StepTime; then_time: StepTime): StepTime;
 begin
   return (now + TIME_STEPS - then_time) % TIME_STEPS;
+end;
+
+function local_time(): StepTime;
+begin
+  return (scrub_time + lag) % TIME_STEPS;
+end;
+
+function lag_after(tick: boolean): 0..LAG;
+begin
+  if tick & lag < LAG then
+    return lag + 1;
+  end;
+  return lag;
+end;
+
+-- how far a time still to be checked lies behind the scrub time, zero if ahead
+function behind(then_time: StepTime): StepTime;
+begin
+  if age(scrub_time, then_time) < TIME_STEPS / 2 then
+    return age(scrub_time, then_time);
+  end;
+  return 0;
 end;
 
 function full_time(w: Word; i: PixelIndex): StepTime;
@@ -217,7 +256,7 @@ end;
 
 procedure shift_time();
 begin
-  local_time := local_time - EPOCH_STEPS;
+  scrub_time := scrub_time - EPOCH_STEPS;
   shift_word(memory);
   shift_event(front);
   shift_event(middle);
@@ -226,6 +265,9 @@ begin
   end;
   if !isundefined(scrub.data.epoch) then
     shift_word(scrub.data);
+  end;
+  if !isundefined(scrub.time) then
+    scrub.time := (scrub.time + TIME_STEPS - EPOCH_STEPS) % TIME_STEPS;
   end;
   for i: PixelIndex do
     if ideal[i].valid then
@@ -254,6 +296,28 @@ begin
   end;
 end;
 
+-- Drop an ideal pixel once no check still to come can count it valid. Every later
+-- event and scrub takes a time at or after the scrub time, so only the event in S2
+-- and the scrub in S2 can be judged at an older time.
+procedure forget_expired();
+var
+  oldest: StepTime;
+begin
+  oldest := 0;
+  if middle.valid & !isundefined(middle.time) & behind(middle.time) > oldest then
+    oldest := behind(middle.time);
+  end;
+  if scrub.phase = SCRUB_DATA & !isundefined(scrub.time) & behind(scrub.time) > oldest then
+    oldest := behind(scrub.time);
+  end;
+  for i: PixelIndex do
+    if ideal[i].valid & age(scrub_time, ideal[i].time) > MAX_AGE + oldest then
+      ideal[i].valid := false;
+      undefine ideal[i].time;
+    end;
+  end;
+end;
+
 -- Address decode
 
 function watched_row(): RowIndex;
@@ -261,19 +325,38 @@ begin
   return watched_word * BANKS + watched_bank;
 end;
 
-function reads_watched(e: Event): boolean;
+function reads_watched(row: RowIndex): boolean;
 begin
-  return e.row + 1 >= watched_row() & e.row <= watched_row() + 1;
+  return row + 1 >= watched_row() & row <= watched_row() + 1;
 end;
 
 function reads_row_bank(row: RowIndex; b: BankIndex): boolean;
 begin
-  for r: RowIndex do
-    if r + 1 >= row & r <= row + 1 & r % BANKS = b then
-      return true;
-    end;
+  return row % BANKS = b | row > 0 & (row - 1) % BANKS = b | row < ROWS - 1 & (row + 1) % BANKS = b;
+end;
+
+-- An event's row matters to the watched bank only through its kind, so one
+-- row of each kind is offered: the watched row, the bank's other row, a
+-- neighbour of either, and a row that does not read the bank.
+function other_row(): RowIndex;
+begin
+  return (WORDS - 1 - watched_word) * BANKS + watched_bank;
+end;
+
+function kind_row(kind: RowKind): RowIndex;
+begin
+  switch kind
+  case WATCHED_ROW:
+    return watched_row();
+  case OTHER_ROW:
+    return other_row();
+  case WATCHED_NEIGHBOUR:
+    return watched_row() > 0 ? watched_row() - 1 : watched_row() + 1;
+  case OTHER_NEIGHBOUR:
+    return other_row() > 0 ? other_row() - 1 : other_row() + 1;
+  else
+    return (watched_bank + 2) % BANKS;
   end;
-  return false;
 end;
 
 -- Clock edges
@@ -289,7 +372,9 @@ begin
   end;
   ev_ready := false;
   closed_slots := 0;
-  local_time := 0;
+  scrub_time := 0;
+  lag := 0;
+  lead := LAG;
   undefine front;
   front.valid := false;
   undefine middle;
@@ -321,7 +406,10 @@ begin
   end;
 end;
 
-procedure even_edge(tick: boolean; accept: boolean; row: RowIndex; pixel: PixelIndex; on: boolean);
+procedure even_edge(tick: boolean; accept: boolean; row: RowIndex; pixel: PixelIndex; on: boolean;
+                     offset: 0..2*LAG);
+var
+  event_time: StepTime;
 begin
   -- land the writes loaded at the last odd edge
   assert !(write_register.valid & scrub.phase = SCRUB_WRITE) "two writes to one bank in one cycle";
@@ -336,24 +424,24 @@ begin
     scrub.phase := SCRUB_IDLE;
   elsif scrub.phase = SCRUB_READ then
     scrub.phase := SCRUB_DATA;
-  end;
-
-  -- advance local time
-  if tick then
-    local_time := (local_time + 1) % TIME_STEPS;
-    if waited < SCRUB_TAKE then
-      waited := waited + 1;
-    end;
-    for i: PixelIndex do
-      if ideal[i].valid then
-        if age(local_time, ideal[i].time) > MAX_AGE + 1 then
-          ideal[i].valid := false;
-          undefine ideal[i].time;
-        end;
+    if scrub.watched then
+      if VARIANT = SCRUB_LOCAL_TIME then
+        scrub.time := local_time();
+      else
+        scrub.time := scrub_time;
       end;
     end;
-    if local_time = EPOCH_STEPS then
-      shift_time();
+  end;
+
+  -- advance local time, and the scrub time once it is LAG behind
+  if tick then
+    if lag < LAG then
+      lag := lag + 1;
+    else
+      scrub_time := scrub_time + 1;
+    end;
+    if waited < URGENT_WAIT then
+      waited := waited + 1;
     end;
   end;
 
@@ -365,19 +453,45 @@ begin
     assert ev_ready "event accepted while ev_ready is low";
   end;
 
+  -- Reload both times from the event, counting a step forward as waiting time.
+  -- An event further than LAG behind the sensor's time stands for a sensor
+  -- running late, so the sensor's lead stays within LAG.
+  if accept then
+    event_time := scrub_time + offset;
+    if offset > lag then
+      lead := lead - (offset - lag);
+      if waited + offset - lag >= URGENT_WAIT then
+        waited := URGENT_WAIT;
+      else
+        waited := waited + offset - lag;
+      end;
+    elsif lead + lag - offset >= LAG then
+      lead := LAG;
+    else
+      lead := lead + lag - offset;
+    end;
+    scrub_time := event_time;
+    lag := 0;
+  end;
+
   -- keep only the events that touch the watched bank
   if accept & reads_row_bank(row, watched_bank) then
     front.valid := true;
     front.row := row;
     front.on := on;
-    if row = watched_row() then
+    if on & row = watched_row() then
       front.pixel := pixel;
     end;
-    if reads_watched(front) then
-      front.time := local_time;
+    if reads_watched(row) then
+      front.time := event_time;
     end;
   end;
   ev_ready := false;
+
+  while scrub_time >= EPOCH_STEPS do
+    shift_time();
+  end;
+  forget_expired();
 
   sweep_step();
   odd_edge_next := true;
@@ -394,7 +508,7 @@ begin
 
   -- S1: the banks of rows r-1, r and r+1 sample the read
   if front.valid then
-    front.watched_read := reads_watched(front);
+    front.watched_read := reads_watched(front.row);
     if front.watched_read then
       front.data := memory;
     end;
@@ -437,8 +551,9 @@ begin
       scrub.phase := SCRUB_IDLE;
     else
       if scrub.watched then
-        scrub.data := refreshed_word(scrub.data, local_time);
-        check_word(scrub.data, local_time);
+        scrub.data := refreshed_word(scrub.data, scrub.time);
+        check_word(scrub.data, scrub.time);
+        undefine scrub.time;
       end;
       scrub.phase := SCRUB_WRITE;
     end;
@@ -451,7 +566,7 @@ begin
   if spacing < SCRUB_SPACING then
     spacing := spacing + 1;
   end;
-  if !sweeping & (spacing = SCRUB_SPACING | waited = SCRUB_TAKE) & scrub.phase = SCRUB_IDLE then
+  if !sweeping & (spacing = SCRUB_SPACING | waited = URGENT_WAIT) & scrub.phase = SCRUB_IDLE then
     if !front.valid | !reads_row_bank(front.row, watched_bank) then
       scrub.phase := SCRUB_READ;
       scrub.word := pointer;
@@ -476,7 +591,7 @@ begin
   end;
 
   -- open the next slot unless the bank has waited too long
-  open := !sweeping & (waited < SCRUB_TAKE | VARIANT = NO_TAKEN_SLOT);
+  open := !sweeping & (waited < URGENT_WAIT | VARIANT = NO_TAKEN_SLOT);
   ev_ready := open;
   if open | sweeping then
     closed_slots := 0;
@@ -504,12 +619,16 @@ end;
 
 -- Rules
 
-ruleset tick: boolean; row: RowIndex; pixel: PixelIndex; on: boolean do
+-- An event's time lies from the scrub time to the sensor's time. A polarity is
+-- offered only in a row of the watched bank, and a pixel only to an ON event in
+-- the watched row.
+ruleset tick: boolean; kind: RowKind; pixel: PixelIndex; on: boolean; offset: 0..2*LAG do
   rule "even edge with an event"
-    !odd_edge_next & ev_ready
+    !odd_edge_next & ev_ready & offset <= lag_after(tick) + lead
+    & (!on | kind = WATCHED_ROW | kind = OTHER_ROW) & (pixel = 0 | on & kind = WATCHED_ROW)
   ==>
   begin
-    even_edge(tick, true, row, pixel, on);
+    even_edge(tick, true, kind_row(kind), pixel, on, offset);
   end;
 end;
 
@@ -518,7 +637,7 @@ ruleset tick: boolean do
     !odd_edge_next
   ==>
   begin
-    even_edge(tick, false, 0, 0, false);
+    even_edge(tick, false, 0, 0, false, 0);
   end;
 end;
 
@@ -551,7 +670,10 @@ cover "a scrub of the word in flight"
   & write_register.bank = watched_bank & write_register.word = scrub.word;
 
 cover "a slot taken by the scrubber"
-  !odd_edge_next & !ev_ready & !sweeping & waited = SCRUB_TAKE;
+  !odd_edge_next & !ev_ready & !sweeping & waited = URGENT_WAIT;
 
 cover "a stale pixel in the watched word"
-  memory.pixel[0].valid & !pixel_valid(memory, 0, local_time);
+  memory.pixel[0].valid & !pixel_valid(memory, 0, local_time());
+
+cover "a scrub of the watched word behind the local time"
+  scrub.phase = SCRUB_DATA & scrub.watched & scrub.time != local_time();
