@@ -59,14 +59,14 @@
       "+test=latency,stall",
       "+test=flicker",
       "+test=hazards",
-      "+test=aging",
+      "+test=aging,scrub_order",
       "+test=regs,missed_flashes",
       "+test=resets",
       "+test=mbist_pass,bist_reset",
       "+test=mbist_fault +mbist_fault=10020",
       "+test=errors,saturation",
       "+test=table,late_events",
-      "+test=hysteresis"
+      "+test=hysteresis,noise_lock,period_change"
     ]
   },
   "spec": "doc/spec.rst",
