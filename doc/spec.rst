@@ -685,7 +685,8 @@ by cycle at the smallest size at which requests collide. ``make model`` runs
 both with rumur on four threads, each within five minutes, and fails when
 either finds an error. ``make model-selftest`` runs variants with a known
 fault (no forwarding, forwarding on the bank alone, no scrub cancel, a
-cancelled scrub that holds its pointer, no taken slot, a short clear sweep, an
+cancelled scrub that holds its pointer, no taken slot, a short clear sweep, a
+scrub against the local time, an urgent wait one step longer, an
 acknowledge synchronizer without reset, no drain after ``hresetn``, a core
 reset without an hclk edge, an acknowledge that never falls), and each must
 fail.
@@ -693,10 +694,12 @@ fail.
 =================  ===============================================  ================================================
 Model              Size                                             Leaves out
 =================  ===============================================  ================================================
-map pipeline       8 rows in four banks of two words, two pixels    the other three banks' scrubbers, the timestamp
-                   a word, 4-bit step time, 3-bit pixel time,       reload (an event's time is the local time),
-                   2-bit epoch, ages valid to 3 steps, scrub        invalid events (they act as empty slots),
-                   spacing 2 slots, urgent after 4 steps            suppression, prediction and output back-pressure
+map pipeline       8 rows in four banks of two words, two pixels    the other three banks' scrubbers, events out of
+                   a word, 4-bit step time, 3-bit pixel time,       time order, timestamps that run faster than the
+                   2-bit epoch, ages valid to 3 steps, scrub        ticks, two ticks in one slot (a divider of 1),
+                   spacing 2 slots, urgent after 3 steps, scrub     invalid events (they act as empty slots),
+                   time and event times up to 1 step (8192 us)      suppression, prediction and output
+                   from the local time                              back-pressure
 register bridge    two registers of three values, both clocks at    AHB pipelining, the two-cycle ERROR, size
                    any ratio, synchronizers whose first stage may   checks, counter increments, a clock stopped
                    settle one edge late, up to three reset          during a reset
@@ -704,11 +707,18 @@ register bridge    two registers of three values, both clocks at    AHB pipelini
 =================  ===============================================  ================================================
 
 The pipeline model watches one word, chosen at the start, so every word is
-checked in some run. It checks that every forwarded read of that word, and
-every event and scrub write to it, equals an ideal map at the event's time or
-the scrub's local time, that a bank never takes two writes in one cycle, that
+checked in some run. Its events come in time order, each between the scrub
+time and a sensor time that runs with the ticks and lies at most one step
+(8192 us) ahead of the local time, so an event can be one step late or early
+against the local time. It checks that every forwarded read of that word, and
+every event and scrub write to it, equals an ideal map at the event's own time
+or the scrub time, that a bank never takes two writes in one cycle, that
 ``ev_ready`` stays low during the sweep, and that the scrubber closes the
-input for at most one slot at a time. Order is checked through the ideal map,
+input for at most one slot at a time. A late event is judged at its own time,
+so a scrub against the local time would clear pixels that the ideal map still
+counts as valid. With the lag and the lead, the scaled epoch holds while a
+bank is urgent after 3 steps, and a word outlives its epoch after 4. Order is
+checked through the ideal map,
 which takes the events in acceptance order. The other banks' scrubbers write
 other words, and the slots that they take are among the gaps that the model's
 input can leave anyway.
