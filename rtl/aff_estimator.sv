@@ -84,7 +84,8 @@ module aff_estimator
   logic                         vote_due;
   logic [PERIOD_BITS-4:0]       period_eighth;
   logic [PERIOD_BITS+1:0]       double_period;
-  logic [2:0][TIME_BITS-1:0]    window_start;
+  logic [2:0][TIME_BITS+1:0]    after_start;
+  logic [2:0][TIME_BITS+1:0]    before_end;
   logic [2:0]                   on_edge;
   logic                         in_phase;
   logic [CONFIDENCE_BITS-1:0]   confidence_up;
@@ -246,16 +247,21 @@ module aff_estimator
   assign vote_margin = (TIME_BITS + 2)'(fetched_time) - (TIME_BITS + 2)'(current_vote) - (TIME_BITS + 2)'(current_period[PERIOD_BITS-1:1]);
   assign vote_due = (fetched_time >= current_vote) ? !vote_margin[TIME_BITS+1] : vote_margin[TIME_BITS];
 
-  // Count a new flash only on one of the next three predicted edges, within P/8.
-  // d lies in [kP - P/8, kP + P/8] exactly when (d - kP + P/8) mod 2^16 <= 2 (P/8), as the
-  // window ends below 2^16, so each test is one modular sum and one compare.
+  // Count a new flash only on one of the next three predicted edges, within P/8. Each
+  // bound is one sum and a sign, as for new_flash: below the edge the wrapped difference
+  // is 2^16 larger, so the sum's bit 16 decides there.
   assign period_eighth = current_period[PERIOD_BITS-1:3];
   assign double_period = {1'b0, current_period, 1'b0};
-  assign window_start[0] = fetched_time - current_edge - TIME_BITS'(current_period) + TIME_BITS'(period_eighth);
-  assign window_start[1] = fetched_time - current_edge - TIME_BITS'(double_period) + TIME_BITS'(period_eighth);
-  assign window_start[2] = fetched_time - current_edge - TIME_BITS'(current_period) - TIME_BITS'(double_period) + TIME_BITS'(period_eighth);
+  assign after_start[0] = (TIME_BITS + 2)'(fetched_time) - (TIME_BITS + 2)'(current_edge) - (TIME_BITS + 2)'(current_period) + (TIME_BITS + 2)'(period_eighth);
+  assign after_start[1] = (TIME_BITS + 2)'(fetched_time) - (TIME_BITS + 2)'(current_edge) - (TIME_BITS + 2)'(double_period) + (TIME_BITS + 2)'(period_eighth);
+  assign after_start[2] = (TIME_BITS + 2)'(fetched_time) - (TIME_BITS + 2)'(current_edge) - (TIME_BITS + 2)'(current_period) - (TIME_BITS + 2)'(double_period) + (TIME_BITS + 2)'(period_eighth);
+  assign before_end[0] = (TIME_BITS + 2)'(current_edge) - (TIME_BITS + 2)'(fetched_time) + (TIME_BITS + 2)'(current_period) + (TIME_BITS + 2)'(period_eighth);
+  assign before_end[1] = (TIME_BITS + 2)'(current_edge) - (TIME_BITS + 2)'(fetched_time) + (TIME_BITS + 2)'(double_period) + (TIME_BITS + 2)'(period_eighth);
+  assign before_end[2] = (TIME_BITS + 2)'(current_edge) - (TIME_BITS + 2)'(fetched_time) + (TIME_BITS + 2)'(current_period) + (TIME_BITS + 2)'(double_period) + (TIME_BITS + 2)'(period_eighth);
   for (genvar k = 0; k < 3; k++) begin : g_edge
-    assign on_edge[k] = window_start[k] <= TIME_BITS'({period_eighth, 1'b0});
+    assign on_edge[k] = (fetched_time >= current_edge)
+        ? (!after_start[k][TIME_BITS+1] && !before_end[k][TIME_BITS+1])
+        : (after_start[k][TIME_BITS+1] && after_start[k][TIME_BITS] && before_end[k][TIME_BITS]);
   end
   assign in_phase = on_edge != '0;
 
