@@ -737,7 +737,7 @@ Release 1.0 was built from the RTL frozen at commit d347680. Release 1.1
 froze it again at the commit that gives the register file its early decode
 (0d5f8ae, run 040), and a third time for its power goal (130b8b2, below);
 release 1.1's layouts were built from that RTL. Release 1.3 freezes it a
-fourth time, at commit 93e61bb, with release 1.2's lock change folded in
+fourth time, at commit 3d6a1d5, with release 1.2's lock change folded in
 (section Release 1.2) and three faults mended (below), and both levels are
 laid out anew from it. A later change to ``rtl/`` needs a reason from a
 sign-off report, a row of the review table or a failing test.
