@@ -10,8 +10,11 @@ the fixed plan added Cases 1 to 3, and the models and the flow added the rows
 M-1, M-2 and P-1 to P-4. The review of the revised partition floorplan
 added FR-1 to FR-3, and a review of the first full pass R-1 to R-7. The
 review of release 1.1's smaller outline added OR-1 to OR-6, and the review of
-release 1.2's ECO plan EC-1 to EC-15. That review was made on the
-requirements and the plan alone, by a reviewer with no part in the plan.
+release 1.2's ECO plan EC-1 to EC-15. Release 1.3 mends three faults that
+failing tests showed (FX-1 to FX-3), and the review of the mended plan added
+MR-1 to MR-9. The reviews of the ECO plan and of the mended plan were made on
+the requirements and the plan alone, by a reviewer with no part in the plan.
+MR-3 is the one finding that is not fixed; its row gives the reason.
 
 Each row names the bench run (by its plusargs), the model or the flow run
 that covers it. A row stays open until that run exists and passes. The status
@@ -545,7 +548,133 @@ results table.
      - ECO sign-off power and IR; EM check (run 047)
      - closed
 
-The runs ``+test=workload``, ``+test=regs``, ``+test=errors``,
-``+test=mbist_pass`` and ``+test=mbist_fault`` cover no finding here. They
-check the throughput, the register map, the invalid-event and saturation
-rules, and the BIST results.
+   * - FX-1
+     - A core reset asserted between two ``core_clk`` edges during the March
+       C- (9,259 cycles after the release) cleared each SRAM's memory enable
+       and its BIST_EN register together, right after an access, and all 18
+       SRAM models reported an access within one cycle of a BIST_EN change.
+     - serious
+     - BIST_EN registers clear on a clock edge in the reset, not with it
+       (section Memory BIST; the edge is the second, after MR-7).
+     - ``+test=mbist_pass,bist_reset`` (fails on release 1.2's RTL)
+     - closed
+   * - FX-2
+     - 10 x 10 pixels of one region flashing at 1 kHz, each pixel firing on
+       97% of the flashes: every pixel that missed the flash before reported
+       about 2P and lowered the confidence by one, against one rise per
+       flash, so none of the sources' events after the sixth flash was
+       suppressed.
+     - serious
+     - A region votes down at most once per half period from its last vote,
+       and only a consistent observation on a predicted edge raises it
+       (section Estimator, with MR-1 and MR-2).
+     - ``+test=regs,missed_flashes`` (release 1.2: 0 of 3,092 suppressed
+       from the ninth flash on)
+     - closed
+   * - FX-3
+     - Events held back by an output stall arrived 1,600 us (partition) or
+       7,500 us (block) behind the local time, and the scrubber had already
+       cleared their pixels against the local time, so no observation came
+       and none of 24 late flash events was suppressed.
+     - serious
+     - The scrubber judges against a scrub time that holds at the latest
+       event time until the local time is 8192 us ahead, and a bank is urgent
+       at 38 us so the epoch bound still holds (section Scrubber).
+     - ``+test=table,late_events`` (release 1.2: 0 of 24 suppressed); map
+       pipeline model with late events
+     - closed
+   * - MR-1
+     - Noise alone locked a region under the first mended law: a vote down
+       followed within half a period by any consistent observation was a
+       net rise of one (the take-back of a vote gave two), so observations
+       (4000, 0), (4000, 2000), (9000, 4000), (4000, 4010), (800, 6010),
+       (4000, 6020) us locked a region with no source.
+     - serious
+     - No take-back. A new flash counts only within P/8 of P, 2P or 3P
+       after the last one, and a consistent observation elsewhere votes down.
+     - ``+test=hysteresis,noise_lock,period_change`` (fails on the first
+       mended law)
+     - closed
+   * - MR-2
+     - A source locked at 1,000 us that changes to 500 us, its pixels on 90%
+       of the flashes, never unlocked: pixels that missed a flash reported
+       1,000 us and counted as new flashes.
+     - medium
+     - As MR-1: those reports fall half a period off the predicted edge and
+       vote down.
+     - ``+test=hysteresis,noise_lock,period_change`` (unlock after 18
+       flashes)
+     - closed
+   * - MR-3
+     - A source stops; the partition unlocks its entry by the stale count,
+       but a later noise observation is broadcast with the estimator's
+       stored lock and its old edge. 40 ms on, the partition's signed
+       ``L - E`` is below ``P/2``, so maintenance never advances the edge,
+       and about 65.5 ms after the source stopped the old grid suppresses
+       events with two window neighbours again.
+     - medium
+     - Not fixed: the broadcast and the table's maintenance are as in
+       release 1.2, and the mends change neither. Listed in the integration
+       notes' known weaknesses.
+     - none
+     - open
+   * - MR-4
+     - A stream whose timestamps run ahead of the local time at every event
+       makes each reload a forward jump; each bank becomes urgent at every
+       event and a pass of 960 scrubs spans 57.6 ms of event time, beyond
+       the epoch's 53.5 ms.
+     - medium
+     - The bound is stated for events whose times advance with the local
+       time (section Scrubber), as the model's sensor time assumes.
+     - map pipeline model (events at most one step ahead)
+     - closed
+   * - MR-5
+     - At a divider below 6 the slot that an urgent bank waits for adds up
+       to 2 us of local time to each 38 us, and the bound of 52.9 ms is no
+       longer met.
+     - minor
+     - The bound is stated for dividers of 6 and more (section Scrubber);
+       lower dividers serve tests that compress time.
+     - specification text
+     - closed
+   * - MR-6
+     - An OFF event stamped 1 us behind the previous event set the scrub
+       time back, and a scrub of the first event's word then cleared the
+       pixel that the first event had just written.
+     - medium
+     - The scrub time moves only forward.
+     - ``+test=aging,scrub_order``
+     - closed
+   * - MR-7
+     - The core reset's assertion is not timed against ``core_clk``: with
+       BIST_EN cleared at the first edge that samples the reset, that edge
+       can see the reset at the BIST_EN register while the memory enable's
+       clear reaches the SRAM after it.
+     - medium
+     - BIST_EN clears at the second edge; the synchronizer holds the reset
+       low for at least two.
+     - design argument; ``+test=mbist_pass,bist_reset`` (a zero-delay run
+       cannot show the race)
+     - closed
+   * - MR-8
+     - The plan did not say how a partition's clear sweep after the reset
+       ends before BIST_EN rises with ``mbist_en`` high.
+     - minor
+     - The sweep stops when the partition sees ``mbist_active``, and BIST_EN
+       rises eight cycles after it (section Memory BIST); the RTL did so
+       already.
+     - ``+test=mbist_pass,bist_reset`` (the SRAM models' check)
+     - closed
+   * - MR-9
+     - The unlock time after a period change, given as six old periods,
+       holds only for a new period of at most half the old one.
+     - minor
+     - Given as about ``12 x max(P_old / 2, P_new)``.
+     - specification text
+     - closed
+
+The runs ``+test=workload``, ``+test=errors,saturation`` and
+``+test=mbist_fault`` cover no finding here. They check the throughput, the
+invalid-event and saturation rules, and the BIST's fault result. The rows of
+release 1.2's ECO plan (EC-1 to EC-15) were closed by its ECO runs (045 to
+047); release 1.3 is laid out anew and does not repeat them.
