@@ -307,15 +307,15 @@ The top keeps each of the 192 regions' state in two two-port 256 x 32 SRAMs
 (``RM_IHPSG13_2P_256x32_c2_bm_bist``), read on port A and written on port B,
 at address ``48 * band + region``.
 
-=========  ====  ============  ==============================
-SRAM       Bits  Field         Notes
-=========  ====  ============  ==============================
-state A    3:0   confidence    0 to 15
-state A    17:4  period        microseconds
-state A    18    lock          flag with hysteresis, see LOCK
-state B    15:0  edge          local time of the last flash start
-state B    31:16 vote          time of the last vote, see below
-=========  ====  ============  ==============================
+=========  =====  ============  ==============================
+SRAM       Bits   Field         Notes
+=========  =====  ============  ==============================
+state A    3:0    confidence    0 to 15
+state A    17:4   period        microseconds
+state A    18     lock          flag with hysteresis, see LOCK
+state B    15:0   edge          local time of the last flash start
+state B    31:16  vote          time of the last vote, see below
+=========  =====  ============  ==============================
 
 The unused bits are written as zero. The clear sweep writes zero to every
 region, lock flag and vote time included, so every region starts unlocked after reset and
