@@ -76,8 +76,10 @@ results table.
        and an entry aged past 16.384 ms read as 616 us old.
      - moderate
      - Per-bank scrub pointers, any bank that the slot's event leaves free,
-       and a taken input slot once a bank has waited 46 us. A full pass takes
-       at most 44.2 ms against the 53.5 ms that the word epoch allows.
+       and a taken input slot once a bank has waited 38 us (46 us before
+       FX-3). A full pass takes at most 36.5 ms, which with the scrub time's
+       lag and an early event stays within the 53.5 ms that the word epoch
+       allows.
      - map pipeline model; ``+test=aging``
      - closed
    * - DR-6
@@ -163,7 +165,7 @@ results table.
      - serious
      - A word epoch extends every stored time to 16 bits, so a word need only
        be rewritten within 53.5 ms, and per-bank scrub pointers bring a full
-       pass under 44.2 ms (sections Pixel map and Scrubber).
+       pass under 36.5 ms (sections Pixel map and Scrubber).
      - map pipeline model; ``+test=aging``
      - closed
    * - Case 3
