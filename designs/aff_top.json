@@ -77,7 +77,7 @@
       "+test=mbist_fault +mbist_fault=10020",
       "+test=errors,saturation",
       "+test=table,late_events",
-      "+test=hysteresis,noise_lock,period_change"
+      "+test=hysteresis,noise_lock,period_change,predicted_edges"
     ]
   },
   "spec": "doc/spec.rst",
