@@ -386,18 +386,41 @@ one extraction, with capacitance scaled by 1.12 at slow and 0.88 at fast.
 Known weaknesses
 ----------------
 
-* With ``LOCK`` at its reset value, a few noise ON events with their own
-  pixel history can still unlock a locked region, as in release 1.1. Each
-  inconsistent observation lowers the region's confidence by one, and the
-  region unlocks as soon as its confidence falls below 4. An ``unlock_at``
-  below ``lock_at`` (section Register port) mitigates this: a region that
-  has just locked then rides out ``lock_at - unlock_at`` inconsistent
-  observations (three with ``LOCK`` = 0x14), and more once its confidence
-  has risen. The same margin delays the unlock when the flicker source
-  really changes its period.
+* A region's confidence moves at most once per flash, so noise events and
+  pixels that missed a flash no longer hold a flickering region down, but a
+  flash whose first observation votes down and whose later ones raise the
+  confidence leaves it where it was. A flash that brings only pixels that
+  missed the flash before votes down, so a source of very few pixels that
+  each fire on under about half the flashes does not lock. A source that
+  changes its period unlocks after 12 votes down, about
+  ``12 x max(P_old / 2, P_new)``, and ``unlock_at`` below ``lock_at`` adds
+  ``lock_at - unlock_at`` votes to that.
+* After a source stops, the partition unlocks its table entry by the stale
+  count, but a later noise observation is broadcast with the estimator's
+  stored lock flag and the old edge. About 65.5 ms after the source stopped,
+  the partition's maintenance, which compares ``L - E`` as a signed 16-bit
+  number, no longer advances that edge, and the old grid can suppress ON
+  events with two window neighbours for another 15 periods (review row
+  MR-3). Release 1.3 does not change the broadcast or the maintenance.
+* The scrubber's epoch bound holds at a divider of 6 or more and for events
+  whose times advance with the local time; a stream whose timestamps run
+  ahead of the local time at every event can outrun it. With every event on
+  rows of one residue mod 4 the scrubber takes one slot in 1,900 at the reset
+  divider, so four bands then take 199.89 Mevents/s.
+* A scrub never clears a pixel that a later event counts as valid only for
+  events taken in time order. An event behind the latest event time is
+  judged against pixels that the scrub time may already have cleared.
 * The testbench's hysteresis run sees a region's lock only through the
   events that it suppresses, never writes ``LOCK`` while observations are in
-  flight, and no run resets ``hclk`` alone with ``LOCK`` set.
+  flight, and no run resets ``hclk`` alone with ``LOCK`` set. The
+  missed-flash run uses 12 flashes and flashes the four bands 50 us apart so
+  that no observation FIFO overflows. A single event 1,600 us behind the
+  local time at the reset divider has no run of its own; the late-event run
+  sends a whole flash 7,500 us late, at dividers of 1 and 32 rather than 10,
+  to keep the run short. The BIST
+  reset run is a zero-delay simulation, which cannot show the race between
+  the reset's assertion and a clock edge that the second-edge clear of
+  BIST_EN avoids.
 * Three mutants of the partition cannot be caught from the ports under the
   specified reset lengths: the statistics pulse (``stat_accepted``) and the
   broadcast flag are never reset, and the BIST read enable is stuck at 1.

@@ -358,7 +358,9 @@ falls within ``P >> 3`` of a predicted edge. A source that stops leaves the
 region to the partition's stale count (section Prediction table). A source
 that changes its period votes down at most once per half period of the old
 period and once per flash of its own, so a region at full confidence unlocks
-after 12 votes, about ``12 x max(P_old / 2, P_new)``.
+no sooner than about ``12 x max(P_old / 2, P_new)``, and later when pixels
+of the new source that missed a flash report the old period on a predicted
+edge and raise the confidence in between.
 
 The update then sets the region's lock flag from the new confidence ``C``,
 the region's flag before the update (``lock_old``) and the two thresholds of
