@@ -106,10 +106,11 @@ if {$edits ne ""} {
 }
 repair_design -max_wire_length 800
 
-# Repair setup with 50 ps kept for this ECO's own rerouting. The flow's timing of
-# the routed top equals sign-off's within 1 ps once each corner's parasitics are
-# scaled, so no margin stands for extraction.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Repair setup with 150 ps kept for this ECO's own rerouting, which took 56 ps from
+# the estimator's update paths in run 049. The flow's timing of the routed top equals
+# sign-off's within 1 ps once each corner's parasitics are scaled, so no margin
+# stands for extraction.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 
 # Repair hold with a wider margin than before routing. The repairs are timed on estimates
 # for the nets that they change, and a margin of 0.05 ns left the SRAM inputs 0.11 ns
