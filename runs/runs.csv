@@ -39,3 +39,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct,notes
 046,2026-12-26,aff_top,signoff,1.823,0.000,0.134,0,0,311583,,clean make signoff of 59dc790 (release 1.2 first build): aff_band SIGNOFF PASS 29; aff_top_eco SIGNOFF FAIL 30 passed, clocks failed on stored_lock/CLK slew 509 ps (limit 150); checks not run; 124 min
 047,2026-12-26,aff_top,signoff,1.876,0.000,0.134,0,0,311569,,release 1.2 build: run 046's checkout at cc72855 (ECO stage only); aff_band SIGNOFF PASS 29; aff_top_eco SIGNOFF PASS 31; added 156 removed 7 resized 0 moved 0 rerouted 382; power 92.70 mW; IR 0.217 %; EM 0.896; own checks pass (eco-start-check after zeroing GDS dates)
 048,2026-12-26,aff_top,release,1.876,0.000,0.134,0,0,311569,,signoff run --release on run 047's build beside the lock: aff_band SIGNOFF PASS with 30 passed; aff_top_eco SIGNOFF PASS with 32 passed; hand-off 77 files at 4b698ad; SHA256SUMS 77c5cd42
+049,2026-12-27,aff_band,eco,1.226,0.000,0.050,0,,422233,57.0,release 1.3 partition trial: make band-gds band-views on a fresh clone of 312b30d (first mended RTL); 3665 flops; 17592 cells at synthesis
+049,2026-12-27,aff_top,eco,0.011,0.000,0.132,0,,,,release 1.3 top trials 2 to 6 at global route (-0.010 -0.075 +0.003 +0.006 -0.020); trial 6 routed -0.073 and after its ECO +0.011 with 4 electrical violations; not signed off
