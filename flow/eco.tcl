@@ -30,6 +30,28 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Drive a bank's clock pins from a sg13g2_buf_16 where they show over 0.5 ns of
+# slew at slow on this stage's extraction. A bank clocked from the clock pin's
+# own net hangs on a buffer beside that pin, far from the bank, and the antenna
+# diodes that routing put on that long net took bank 0's pins to 0.692 ns at
+# sign-off against the SRAM's 0.595 ns (run 050); sg13g2_buf_16 gave 0.555 ns.
+set bank_clocks 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *_u_sram_clock_buffer $name]} continue
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm X] getNet] getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > 0.5} {
+    replace_cell $name sg13g2_buf_16
+    incr bank_clocks
+    puts [format "ECO: %s drove its bank's clock pins at %.3f ns of slew; now sg13g2_buf_16" $name $worst]
+  }
+}
+puts "ECO: $bank_clocks bank clock buffers upsized"
+
 # Buffer the bank input pins of a net, in each bank, when one of them lies
 # over 100 um from the net's driver or shows over 0.35 ns of slew on this
 # stage's extracted wires. The read addresses run from the S0
