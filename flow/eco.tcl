@@ -30,27 +30,49 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Drive a bank's clock pins from a sg13g2_buf_16 where they show over 0.5 ns of
-# slew at slow on this stage's extraction. A bank clocked from the clock pin's
-# own net hangs on a buffer beside that pin, far from the bank, and the antenna
-# diodes that routing put on that long net took bank 0's pins to 0.692 ns at
-# sign-off against the SRAM's 0.595 ns (run 050); sg13g2_buf_16 gave 0.555 ns.
+# Drive a bank's clock pins from a buffer beside them where they show over
+# 0.5 ns of slew at slow on this stage's extraction, and upsize the net's own
+# driver to sg13g2_buf_16. A bank clocked from the clock pin's own net hangs on a
+# buffer beside that pin, far from the bank, and the antenna diodes that routing
+# put on that long net took bank 0's pins to 0.692 ns at sign-off against the
+# SRAM's 0.595 ns (run 050). The upsized driver alone gave 0.557 ns at slow but
+# 0.388 ns at fast against 0.38, as the long wire dominates there.
 set bank_clocks 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match *_u_sram_clock_buffer $name]} continue
+  set net [[$inst findITerm X] getNet]
   set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm X] getNet] getName]]] {
-    if {[get_property $pin direction] ne "input"} continue
+  set bank_pins {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set worst [expr {max($worst, [get_property $pin slew_max])}]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend bank_pins $pin
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + [ord::dbu_to_microns $pin_x]}]
+      set y [expr {$y + [ord::dbu_to_microns $pin_y]}]
+      set bank [$iterm getInst]
+      set bank_iterm $iterm
+    }
   }
-  if {$worst > 0.5} {
-    replace_cell $name sg13g2_buf_16
-    incr bank_clocks
-    puts [format "ECO: %s drove its bank's clock pins at %.3f ns of slew; now sg13g2_buf_16" $name $worst]
-  }
+  if {$worst <= 0.5} continue
+  replace_cell $name sg13g2_buf_16
+  set x [expr {$x / [llength $bank_pins]}]
+  set y [expr {$y / [llength $bank_pins]}]
+  set centre_x [ord::dbu_to_microns [expr {([[$bank getBBox] xMin] + [[$bank getBBox] xMax]) / 2}]]
+  set offset [expr {$x > $centre_x ? 3.0 : -3.0}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $bank_pins \
+    -location [list [expr {$x + $offset}] $y] \
+    -buffer_name bank_clock_buffer_$bank_clocks -net_name bank_clock_net_$bank_clocks
+  [$bank_iterm getNet] setSigType CLOCK
+  incr bank_clocks
+  puts [format "ECO: %s drove its bank's clock pins at %.3f ns of slew; now sg13g2_buf_16 with a sg13g2_buf_8 beside the pins" $name $worst]
 }
-puts "ECO: $bank_clocks bank clock buffers upsized"
+puts "ECO: $bank_clocks bank clock nets buffered at their pins"
 
 # Buffer the bank input pins of a net, in each bank, when one of them lies
 # over 100 um from the net's driver or shows over 0.35 ns of slew on this
