@@ -38,6 +38,7 @@ global_route -start_incremental
 # SRAM's 0.595 ns (run 050). The upsized driver alone gave 0.557 ns at slow but
 # 0.388 ns at fast against 0.38, as the long wire dominates there.
 set bank_clocks 0
+set rebuffered_clock_pins {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match *_u_sram_clock_buffer $name]} continue
@@ -69,10 +70,19 @@ foreach inst [$block getInsts] {
     -location [list [expr {$x + $offset}] $y] \
     -buffer_name bank_clock_buffer_$bank_clocks -net_name bank_clock_net_$bank_clocks
   [$bank_iterm getNet] setSigType CLOCK
+  lappend rebuffered_clock_pins {*}$bank_pins
   incr bank_clocks
   puts [format "ECO: %s drove its bank's clock pins at %.3f ns of slew; now sg13g2_buf_16 with a sg13g2_buf_8 beside the pins" $name $worst]
 }
 puts "ECO: $bank_clocks bank clock nets buffered at their pins"
+
+# Repair hold at those banks' inputs with 0.2 ns more. Their new clock nets are
+# timed here on estimates, which put the bank's clock early against sign-off's
+# extraction at fast: repaired to 0.05 ns here, eight write data pins of bank 0
+# missed hold at sign-off by up to 0.047 ns (run 050).
+if {[llength $rebuffered_clock_pins]} {
+  set_clock_uncertainty -hold 0.25 $rebuffered_clock_pins
+}
 
 # Buffer the bank input pins of a net, in each bank, when one of them lies
 # over 100 um from the net's driver or shows over 0.35 ns of slew on this
@@ -160,6 +170,9 @@ puts "ECO: $clock_splits clock groups split off"
 # The setup margin is the clock tree stage's, for the partition's paths inside the top
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
+if {[llength $rebuffered_clock_pins]} {
+  unset_clock_uncertainty -hold $rebuffered_clock_pins
+}
 
 # Every port keeps its buffer
 require_port_buffers
