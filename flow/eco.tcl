@@ -76,12 +76,12 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $bank_clocks bank clock nets buffered at their pins"
 
-# Repair hold at those banks' inputs with 0.2 ns more. Their new clock nets are
-# timed here on estimates, which put the bank's clock early against sign-off's
-# extraction at fast: repaired to 0.05 ns here, eight write data pins of bank 0
-# missed hold at sign-off by up to 0.047 ns (run 050).
+# Repair hold at those banks' inputs with 0.4 ns more. Their clock nets changed
+# here, and are timed on estimates that put the bank's clock early against
+# sign-off's extraction at fast: a write data pin of bank 0 read +0.285 ns here
+# and -0.047 ns at sign-off (run 050).
 if {[llength $rebuffered_clock_pins]} {
-  set_clock_uncertainty -hold 0.25 $rebuffered_clock_pins
+  set_clock_uncertainty -hold 0.45 $rebuffered_clock_pins
 }
 
 # Buffer the bank input pins of a net, in each bank, when one of them lies
