@@ -426,12 +426,12 @@ REGION_SIZE  Cells           Without buffers  Flip-flops
 
 A region of 20 pixels brings the partition nearest the planned 17,000 cells,
 so ``REGION_SIZE`` stays 20 (48 regions per band, 192 in all). With the RTL
-of release 1.1 (run 043) the partition synthesizes to 17,481 cells, 16,186
-without buffers, with 3,635 flip-flops. The top's own logic synthesizes to
-12,184 cells, 11,368 once the 816 buffers that ABC adds are removed, with
-2,425 flip-flops, against the planned 12,500 (release 1.0: 11,764 and 2,393,
-before the register file's early decode; run 040: 12,125, before the
-counters' clock gates took their load multiplexers).
+of release 1.3 (run 050) the partition synthesizes to 17,715 cells, 16,389
+without buffers, with 3,655 flip-flops (release 1.1: 17,481, 16,186 and
+3,635). The top's own logic synthesizes to 13,485 cells, 12,611 once the 874
+buffers that ABC adds are removed, with 2,466 flip-flops, against the planned
+12,500 (release 1.1: 12,184, 11,368 and 2,425; the estimator's edge windows
+and vote time take most of the difference).
 
 Floorplan
 ---------
@@ -463,8 +463,9 @@ column width                    275.56 um, so that a VDD strap of the
                                 on the west banks
 core                            948.48 x 1,893.78 um (1,976 sites, 501 rows)
 core less the banks             740,428 um2
-cells at 56%                    414,640 um2 (419,836 um2 final,
-                                56.7%, run 043)
+cells at 56%                    414,640 um2 (426,280 um2 final and
+                                57.6% in run 050, over the target;
+                                419,836 um2 and 56.7% in run 043)
 die                             961.92 x 1,908.90 um, 1,836,209 um2,
                                 aspect 1.98 (goal: at most 1,850,000 um2)
 north band                      72 rows (the table's 52 and 20); 54 rows
