@@ -18,164 +18,80 @@ in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-Release 1.2 is built by run 047: `make signoff THREADS=8` in the checkout of
-run 046 (a fresh clone of commit 59dc790 beside the specification's lock,
-with an empty build folder) brought to commit cc72855, which changes only the
-ECO stage; the stages whose inputs' content was unchanged were kept. The
-partition and the ECO'd top give **SIGNOFF PASS**: `aff_band` with 29 checks
-passed and the ECO'd top (`signoff/aff_top_eco.toml`) with 31, the lock,
-levels, equivalence, frozen, goals and the kit's extra DRC rules included.
-On that build, with the lock beside it, `signoff run --release` gave
-**SIGNOFF PASS** for `aff_band` (30 checks passed, lock and record
-included) and **SIGNOFF PASS** for the ECO'd top (32 checks passed, lock,
-record and levels included; run 048). The release runs leave out the kit's
-extra DRC rules, as sign-off does for a release of over 10,000 cells; run
-047's sign-off of the ECO'd top ran them (862 rules, no marker). The hand-off, gathered
-by `make handoff` from run 047 at commit 4b698ad, holds 77 files; the SHA-256
-of its `SHA256SUMS` is
-`77c5cd42c474f594fd755ccdc9ba98b5b7650c5c72214579cbfc8b47714e553d`. Its
-partition GDS is the rebuilt one, equal to release 1.1's but for the GDS
-dates. Every figure below comes from run 047 unless its row names
-another; later commits change only records, documents, the recorded figures,
-the start check (GDS dates zeroed) and the database that the IR and EM report
-names (the ECO'd one, not its start), which no build stage reads. Release 1.2's RTL is release 1.1's (frozen
-at 130b8b2) with the ECO's patch (`eco/rtl.patch`).
+Release 1.3 mends three faults of release 1.2 in the RTL (BIST_EN switched
+next to an SRAM access at a core reset, flicker with missed flashes never
+locked, pixels scrubbed against a local time that runs ahead of late events)
+and lays both levels out anew. It is built by run 050: a fresh clone of
+commit 98dd812 (RTL frozen at 3d6a1d5) with an empty build folder, brought
+forward by `git pull` as the build found faults in the partition's and the
+top's ECO stages (runs/050-release-1.3.rst).
 
-Closed: every sign-off check of both levels, timing in func, bist and shift
-at the slow, typical and fast corners and flat across the hierarchy, the
-kit's main and extra DRC rules, LVS, IR drop, the ECO's frozen figures and
-goals, equivalence of the ECO'd netlist with the patched RTL's synthesis, and
-the project's own checks: four-state reset, scan shift, EM, flat timing, the
-floorplan, the flow's correlation with sign-off, weak buffers in series, the
-BIST of both final netlists together and the start check of the partition and
-the release 1.1 top against release 1.1's. The block draws 92.70 mW at the
-workload. The pending list is empty.
+**Not signed off.** The partition gives **SIGNOFF OPEN** (28 checks passed):
+every check passes but its utilization goal, 57.57% of the free core in
+standard cells against 55 to 57%. Sign-off's levels check leaves the top
+open while its partition is. The top's sign-off of run 050 is being rerun
+after its ECO stage was corrected for a clock-slew failure; until it is
+recorded here, no figure of the top below is release 1.3's.
 
-Open: nothing in `signoff/pending`.
+Closed in the partition (run 050): timing in func, bist and shift at the
+slow, typical and fast corners (setup +1.358 ns, hold +0.054 ns, TNS 0),
+electrical, clocks (clock-pin slew 79 ps at typical, port skew 0.149 ns),
+DRC with the kit's main and extra rules (862 rules, no marker), LVS, IR drop
+(0.125% VDD, 0.055% VSS), equivalence, crossings, gate-level runs from four
+starts, coverage (100% lines, 99.4% branches) and mutants (28 of 30, 19 of
+20). Power 21.07 mW at the workload.
 
-Known weaknesses: with LOCK at its reset value a few noise ON events with
-their own pixel history unlock a locked region, as in release 1.1; software
-holds it with a lower `unlock_at`. Five of the top's fifty sampled mutants
-survive, all in partition logic (the output FIFO's count bit 3, which the
-FIFO of seven never sets, two of the prediction table's maintenance terms,
-which delay an edge advance by one visit, the scrubber's reset constant and
-the time divider's unreset count); no test was added for them. The hysteresis
-run sees a region's lock only through suppressed probe events, never writes
-LOCK while observations are in flight, and no run resets `hclk` alone to show
-that LOCK keeps its value. The IR solver joins each cell's supply pin shapes
-to one node, so a single Metal1 finger segment reads high in the EM check.
-The partition's south banks are clocked ahead of the registers' mean. The
-top's port registers on `core_clk` lie within 0.454 ns of the mean at slow,
-46 ps inside the 0.5 ns limit: `u_mbist.mbist_done`'s register stands at the
-strip's west end (349, 2007 um) on a leaf of band 0's register tree, whose
-trunk reaches its delay gate 0.25 ns ahead of band 2's (two `sg13g2_buf_16`
-and one `sg13g2_buf_8` against three `sg13g2_buf_4`), while most port
-registers hang on the other branches; with the ECO's new sinks it moved 2 ps away from the limit.
-Release 1.1's own top ECO (rebuilt in every build) spends about 14 minutes
-with no output in its first detailed route: the third iteration's last worker
-clears 31 violations alone (cpu time 14:33 for 14:31 elapsed); the lock ECO's
-route shows no such pause. The ECO stage's path report is appended to, not
-rewritten, when the stage runs twice in one build folder. A stricter copy of
-the kit's antenna deck finds eight gates in release 1.1's strip at ratios of
-200.6 to 212.0 against 200 (runs/043-release-1.1.rst); it was not run on the
-ECO'd top.
+Open: `signoff/pending` lists the partition's utilization goal, the top's
+levels check that it leaves open, and the floorplan check's utilization row.
+The outline that would meet the goal (the partition three rows taller, the
+top's strip three rows shorter, both die goals kept) was not built.
+
+## Release 1.3
+
+Release 1.3 mends three faults of release 1.2, each shown by a testbench run
+that fails on release 1.2's RTL and passes on release 1.3's, and lays both
+levels out anew from the mended RTL, with release 1.2's lock change folded
+into `rtl/` and `tb/`.
+
+| Fault | Failing input (run) | Mend |
+| --- | --- | --- |
+| BIST_EN switched next to an SRAM access at a core reset | core reset 9,259 cycles into the March C-: all 18 SRAM models report an access within one cycle of BIST_EN falling (`+test=mbist_pass,bist_reset`) | BIST_EN's registers clear at the second `core_clk` edge in the reset, not with it |
+| Flicker whose pixels miss flashes never locked | 10 x 10 pixels per band at 1 kHz, each on 97% of the flashes: 0 of 3,092 events suppressed from the ninth flash on (`+test=regs,missed_flashes`) | a region votes down at most once per half period, and only a consistent observation on one of the next three predicted edges raises it (3,089 of 3,092 suppressed) |
+| Pixels scrubbed against a local time that runs ahead of late events | a flash delivered 7,500 us late: 0 of 24 suppressed (`+test=table,late_events`) | the scrubber judges against a scrub time that holds at the latest event time until the local time is 8192 us ahead; a bank is urgent at 38 us (24 of 24 suppressed) |
+
+The mended plan was reviewed once more on the requirements and the plan
+alone (review rows MR-1 to MR-9). The review's failing cases became runs
+(`noise_lock`, `period_change`, `predicted_edges` and `scrub_order`) and
+changed the first mends: noise alone could lock a region, a source at half
+the learned period never unlocked, the scrub time stepped back after an
+event 1 us behind the last, and BIST_EN's clear raced the reset's assertion
+to the first clock edge. MR-3, an old edge broadcast after a source stops,
+is left open (integration notes, Known weaknesses). The map pipeline's
+Murphi model now takes late and early events and scrubs against the scrub
+time, and fails on a scrubber that judges against the local time. The
+testbench compiles in under a minute (28 minutes before, one 13 MB C++ file
+of inlined test tasks).
 
 ## Release 1.2
 
-Release 1.2 adds a programmable lock hysteresis to the estimator, as a
-functional ECO on the routed, signed-off release 1.1 top. In release 1.1 a
-region's lock flag was `confidence >= 4`, so a region that had just locked
-unlocked on its first inconsistent (noise) observation. The new LOCK register
-(0x018: `lock_at` [3:0], `unlock_at` [7:4], reset value 0x0000_0044) sets the
-confidence at which a region locks and the one down to which it stays locked,
-and the estimator keeps each region's flag in bit 18 of state A, cleared by
-the clear sweep. With the reset value the block filters exactly as release
-1.1 (only a read of 0x018 tells them apart); with LOCK = 0x14 a region that has just locked stays locked through
-three inconsistent observations and unlocks on the fourth (`+test=hysteresis`,
-checked against the model). The specification's Estimator, Register port and
-Release 1.2 ECO sections and the interface description give the law, every
-field value's outcome and the ECO plan, which was reviewed once on the
-requirements alone (review rows EC-1 to EC-15).
+Release 1.2 added the LOCK register (0x018: `lock_at` [3:0], `unlock_at`
+[7:4], reset value 0x0000_0044) and the estimator's stored lock flag with
+hysteresis, as a functional ECO on the routed, signed-off release 1.1 top
+(runs 045 to 048, runs/045-eco-trials.rst, runs/046-release-1.2-first-build.rst
+and runs/047-release-1.2.rst). Run 047's build gave **SIGNOFF PASS** for
+`aff_band` (29 checks) and for the ECO'd top (31 checks, equivalence with the
+patched RTL's synthesis and the ECO's frozen comparison included), and the
+release runs (048) **SIGNOFF PASS** with 30 and 32 checks. Its hand-off,
+gathered at commit 4b698ad, holds 77 files; the SHA-256 of its `SHA256SUMS`
+is `77c5cd42c474f594fd755ccdc9ba98b5b7650c5c72214579cbfc8b47714e553d`. The
+ECO added 156 cells, removed 7, resized and moved none, and rerouted 382
+nets; the block drew 92.70 mW at the workload, and the worst setup slack was
++1.876 ns at slow.
 
-The partitions and the top's release 1.1 RTL, testbench, scripts and
-database are unchanged, and make rebuilds them: the RTL and testbench change
-is a patch in `eco/` that `make eco-src` applies to a copy under `build/`,
-and `make eco-layout` runs the ECO on the top database that release 1.1's
-flow writes. The change is written once more at the frozen netlist's
-register boundary (`eco/lock_patch.sv`), mapped with the top's synthesis
-script, and placed in free sites of the strip with every start cell locked;
-sign-off proves the final netlist equivalent to the patched RTL's synthesis.
-`make eco-start-check` holds the rebuilt partition (GDS, abstract, timing
-views) and the rebuilt top's DEF and netlist to release 1.1's byte for byte,
-the GDS with its dates zeroed.
-Runs 045 (the stage's trials), 046 (the first clean build, which failed one
-clock pin's slew) and 047 (the release build) are recorded in
-runs/045-eco-trials.rst, runs/046-release-1.2-first-build.rst and
-runs/047-release-1.2.rst.
-
-Run 047, `make signoff THREADS=8` in the checkout of run 046 brought to
-commit cc72855 (the stage's fix), kept every stage whose inputs' content was
-unchanged (both levels of release 1.1 and the patched RTL's synthesis) and
-ran the ECO stage and everything after it: **SIGNOFF PASS** for `aff_band`
-(29 checks passed) and for the ECO'd top (`signoff/aff_top_eco.toml`, 31
-checks passed, equivalence, frozen, goals, levels and the kit's extra DRC
-rules included). The figures below are run 047's unless a row names another.
-
-| Frozen figure (sign-off's count, fill aside) | Plan | Run 047 |
-| --- | --- | --- |
-| Cells added | at most 206 | 156: the patch's 86 and 70 repair buffers (the stage also added 11 antenna diodes, which sign-off counts with fill) |
-| Cells removed | at most 7 | 7 (the gates of `write_lock`'s old `>= 4` term) |
-| Cells resized | 0 | 0 |
-| Start cells moved | 0 | 0 |
-| Nets rerouted | at most 400 | 382 (240 taken off by the stage, trunks included) |
-| Ports, pins, pin order, outline | unchanged | unchanged; die 8,893,809 um2 |
-| Partitions | release 1.1's by hash | equal to the release 1.1 hand-off's GDS, abstract and Liberty |
-| Equivalence with the patched RTL's synthesis | proved | 2,434 of 2,434 registers, 107 outputs, 1,104 macro inputs |
-
-| Setup / hold slack, ns | Release 1.1 (run 043) | Release 1.2 (run 047) |
-| --- | --- | --- |
-| func (= bist), slow | +1.890 / +0.267 | +1.876 / +0.266 |
-| func (= bist), typ | +3.021 / +0.191 | +3.015 / +0.191 |
-| func (= bist), fast | +3.661 / +0.134 | +3.657 / +0.134 |
-| shift, slow | +6.860 / +0.267 | +6.910 / +0.266 |
-| shift, typ | +8.127 / +0.191 | +8.154 / +0.191 |
-| shift, fast | +8.826 / +0.134 | +8.841 / +0.134 |
-
-TNS is 0 in every mode and corner before and after. The worst setup path is
-release 1.1's (`out_ready` to the merge's spare clock gate); the lock flag's
-path ends at `write_lock` with +2.09 ns and `stored_lock`'s at +2.82 ns
-(the stage's timing at slow).
-
-| Power at the workload, mW (typical) | Release 1.1 (run 043) | Release 1.2 (run 047) |
-| --- | --- | --- |
-| Top's clock tree | 3.79 | 3.82 |
-| Top's registers | 3.74 | 3.77 |
-| Top's SRAMs | 0.56 | 0.56 |
-| Top's combinational logic | 0.26 | 0.26 |
-| Top's repair buffers | 1.05 | 1.06 |
-| Four partitions | 83.23 | 83.23 |
-| Block | 92.63 | 92.70 (goal 95.0) |
-
-Every own check ran on the ECO'd block: four-state reset (RTL and final
-netlists), scan shift through all 20 chains (16,974 flops; the top's chains
-785, 777, 778 and 94), supply EM at 1.25 times (top 0.896 of the bar, Metal1),
-flat timing (setup +1.097 ns at slow and +3.740 ns at fast, hold +0.049 ns at
-fast, the partition's paths as in release 1.1), the floorplan, the flow's
-correlation with sign-off (top -0.1 ps), weak buffers in series (none) and
-the BIST of both final netlists together. All passed in run 047 except
-`eco-start-check`, which then compared the partition GDS byte for byte and
-failed on its dates: the rebuilt GDS differs from release 1.1's in 1,224
-bytes, all of them the BGNLIB and BGNSTR dates that the stream writes. The
-check now zeroes those dates (commit 8538a78), and `make -k checks` on run
-047's build then passed, that check included; the abstract, the Liberty views
-and the rebuilt top's DEF and netlist are equal byte for byte. IR drop at 1.0
-times: top 0.217 % VDD and 0.217 % VSS; both levels at 1.25 times 0.333 % VDD
-and 0.394 % VSS. Port skew on `core_clk` is 0.454 ns at slow (0.456 ns in
-release 1.1), and the worst clock-pin slew 88.6 ps.
-
-Release 1.1's top stays one make target away (`make signoff-top-1.1`), and
-release 1.1 and 1.0 are built by `make signoff` on their own commits (85ad7ae
-and 2ecf69d).
+The ECO's patches, scripts, sign-off configuration and design file stay in
+`eco/`, outside the build and CI. They run at commit c50531e, where `make
+signoff` rebuilds release 1.1's levels, applies the ECO and signs it off.
+From release 1.3 the lock change is part of `rtl/` and `tb/`.
 
 ## Release 1.1
 
@@ -312,12 +228,9 @@ also needs Debian's `rumur`, which it installs.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command that CI runs: sign-off's lock, design, bench, mutants and coverage groups on release 1.1's top and on release 1.2's patched copy, the partition flow to global placement with the floorplan check, and early sign-off of both levels and of the ECO's configuration |
-| `make signoff` | Both levels of release 1.1 from a clean checkout to GDS, ECOs included, the partition's `signoff run`, the lock ECO on the top and the ECO'd top's `signoff run` (`signoff/aff_top_eco.toml`, into `build/signoff/aff_top`), each with `--record`, the project's own checks on the partition and the ECO'd top, the IR and EM reports and the BIST summary; 124 minutes on 8 threads (run 046) |
-| `make signoff-top-1.1` | Release 1.1's top, without the ECO, through its own sign-off |
-| `make eco-src`, `make eco-layout` | The patched copy of the RTL and testbench under `build/aff_top_eco/src`; the ECO stage on the routed release 1.1 top (then `eco-gds`, `eco-views`) |
-| `make eco-start-check` | The rebuilt partition and release 1.1 top against release 1.1's, by hash |
-| `make handoff` | The hand-off of the partition and the ECO'd top from the last sign-off run, in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC as written and as each sign-off timing session resolved it, the BIST runs, IR and EM at 1.25 times, port timing and a manifest |
+| `make ci` | The test command that CI runs: sign-off's lock, design, bench, mutants and coverage groups on the top, the partition flow to global placement with the floorplan check, and early sign-off of both levels |
+| `make signoff` | Both levels from a clean checkout to GDS, each level's flow ECO included, the partition's `signoff run` beside the top's layout, then the top's, each with `--record`, the project's own checks, the IR and EM reports and the BIST summary |
+| `make handoff` | The hand-off of both levels from the last sign-off run, in `build/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC as written and as each sign-off timing session resolved it, the BIST runs, IR and EM at 1.25 times, port timing and a manifest |
 | `make checks` | The project's own checks on the last sign-off run: four-state, scan shift, EM, flat timing, the floorplan, the flow's correlation with sign-off, weak buffers in series on the worst paths, and the BIST of both final netlists together |
 | `make power-reports` | IR and EM at 1.25 times, and the power by group and the cells by class of each level, from the last sign-off run |
 | `make bench` | The testbench on the RTL through sign-off |
@@ -333,9 +246,9 @@ content and reruns only when that changes.
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog RTL of release 1.1, one module per file; `aff_pkg.sv` holds the parameters |
-| `tb/` | Self-checking top-level testbench, reference model and SRAM models with fault injection (release 1.1's, locked) |
-| `eco/` | Release 1.2's lock ECO: the RTL and testbench patches, the patch module at the frozen netlist's register boundary, the ECO stage, its make fragment and release 1.1's reference hashes |
+| `rtl/` | SystemVerilog RTL, one module per file; `aff_pkg.sv` holds the parameters |
+| `tb/` | Self-checking top-level testbench, reference model and SRAM models with fault injection |
+| `eco/` | Release 1.2's lock ECO on the release 1.1 top: the RTL and testbench patches, the patch module, the ECO stage, its make fragment, its sign-off configuration and design file, and release 1.1's reference hashes. Outside the build and CI; they run at commit c50531e |
 | `model/` | Murphi models |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make fragments |
