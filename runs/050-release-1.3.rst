@@ -64,5 +64,20 @@ rerouting 620 nets left -0.035 ns, with 13 electrical violations::
     round 1, after: setup -0.035 ns, hold 0.134 ns, electrical violations 13
 
 The top flow now runs two ECO rounds (commit bc0ad79), the second on the
-first round's extraction.
+first round's extraction. That gave +0.135 ns at slow in the flow
+(``round 2, after: setup 0.135 ns, hold 0.148 ns, electrical violations 3``),
+and sign-off passed slack (63 of 63) and electrical, but failed ``clocks``::
+
+    fail slew/func/typ_1p20V_25C: 401.06 ps (at most 150),
+      u_estimator.stored_confidence[1]_reg/CLK; 13 of 2466 pins over
+
+The tree builder had put nine of the estimator's stored-state registers,
+which stand at SRAM pins from x 1,285 to 2,821 um, on one leaf, with its
+buffer at x 2,531 um and two antenna diodes. The top's ECO now splits such a
+leaf: the registers are grouped by x within 300 um, and each group away from
+the leaf buffer gets a copy of that buffer beside it, on the same input net.
+A first version split every leaf spread over 600 um, which also split the
+write register's leaf and left -0.216 ns after the first round and -0.292 ns
+after the second; the stage now splits only a spread leaf whose registers
+see over 250 ps of clock slew at slow.
 
