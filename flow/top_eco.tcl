@@ -38,12 +38,10 @@ proc count_electrical {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   return [regexp -all {VIOLATED} [utl::teeStringEnd]]
 }
-# Leaf clock nets whose registers lie over 600 um apart and see over 150 ps of clock
-# slew at slow. The tree builder clustered the estimator's stored-state registers,
-# which stand at pins up to 1.5 mm apart along the two SRAMs, and that leaf reached
-# 401 ps at typical against sign-off's 150 ps (run 050). Splitting every leaf that
-# was merely spread also moved the write register's clock and cost the update path
-# 0.2 ns, so only leaves with slow edges are split.
+# Leaf clock nets whose registers lie over 600 um apart. The tree builder clustered
+# the estimator's stored-state registers, which stand at pins up to 1.5 mm apart
+# along the two SRAMs, and one such leaf reached 401 ps of clock slew at typical
+# against 150 ps at sign-off (run 050).
 proc spread_clock_nets {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
@@ -51,16 +49,12 @@ proc spread_clock_nets {} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
     set xs {}
-    set slew 0.0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [regexp {^sg13g2_(antennanp|buf_)} [[[$iterm getInst] getMaster] getName]]} continue
       lassign [$iterm getAvgXY] found_xy x y
       lappend xs $x
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
-    if {[llength $xs] > 1 && $slew > 0.15
-        && [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] > 600.0} {
+    if {[llength $xs] > 1 && [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] > 600.0} {
       lappend found $net
     }
   }
