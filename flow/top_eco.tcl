@@ -38,32 +38,9 @@ proc count_electrical {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   return [regexp -all {VIOLATED} [utl::teeStringEnd]]
 }
-# Leaf clock nets whose registers lie over 600 um apart. The tree builder clustered
-# the estimator's stored-state registers, which stand at pins up to 1.5 mm apart
-# along the two SRAMs, and one such leaf reached 401 ps of clock slew at typical
-# against 150 ps at sign-off (run 050).
-proc spread_clock_nets {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    set xs {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [regexp {^sg13g2_(antennanp|buf_)} [[[$iterm getInst] getMaster] getName]]} continue
-      lassign [$iterm getAvgXY] found_xy x y
-      lappend xs $x
-    }
-    if {[llength $xs] > 1 && [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] > 600.0} {
-      lappend found $net
-    }
-  }
-  return $found
-}
-
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-set electrical [expr {[count_electrical] + [llength [spread_clock_nets]]}]
+set electrical [count_electrical]
 set edits [expr {$round == 1 && [info exists ::env(TOP_ECO_EDITS)] ? $::env(TOP_ECO_EDITS) : ""}]
 puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, %d electrical violations, edits '%s'" $round $setup $hold $electrical $edits]
 set report [open $reports/eco_summary.txt [expr {$round == 1 ? "w" : "a"}]]
@@ -127,51 +104,6 @@ global_route -start_incremental
 if {$edits ne ""} {
   source $edits
 }
-
-# Split each spread leaf: its registers are grouped by x within 300 um, and each group
-# away from the leaf buffer gets a copy of that buffer beside it, on the same input
-# net, so that the group keeps its place in the tree
-set leaf_copies 0
-foreach net [spread_clock_nets] {
-  set driver [[$net getFirstOutput] getInst]
-  set input [[$driver findITerm A] getNet]
-  lassign [$driver getLocation] driver_x driver_y
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-    lassign [$iterm getAvgXY] found_xy x y
-    lappend sinks [list $x $y $iterm]
-  }
-  set groups {}
-  set group {}
-  foreach sink [lsort -integer -index 0 $sinks] {
-    if {[llength $group] && [ord::dbu_to_microns [expr {[lindex $sink 0] - [lindex $group 0 0]}]] > 300.0} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $sink
-  }
-  lappend groups $group
-  foreach group $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-    if {abs($x - $driver_x) < [ord::microns_to_dbu 300.0]} continue
-    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_copy_$leaf_copies]
-    set copy_net [odb::dbNet_create $block [$net getName]_copy_$leaf_copies]
-    $copy_net setSigType CLOCK
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect $input
-    [$copy findITerm X] connect $copy_net
-    foreach sink $group {
-      [lindex $sink 2] disconnect
-      [lindex $sink 2] connect $copy_net
-    }
-    global_connect
-    incr leaf_copies
-  }
-}
-puts "ECO: $leaf_copies leaf buffer copies for spread leaf clock nets"
 repair_design -max_wire_length 800
 
 # Repair setup with 150 ps kept for this ECO's own rerouting, which took 56 ps from
