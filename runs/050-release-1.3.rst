@@ -71,13 +71,14 @@ and sign-off passed slack (63 of 63) and electrical, but failed ``clocks``::
     fail slew/func/typ_1p20V_25C: 401.06 ps (at most 150),
       u_estimator.stored_confidence[1]_reg/CLK; 13 of 2466 pins over
 
-The tree builder had put nine of the estimator's stored-state registers,
-which stand at SRAM pins from x 1,285 to 2,821 um, on one leaf, with its
-buffer at x 2,531 um and two antenna diodes. The top's ECO now splits such a
-leaf: the registers are grouped by x within 300 um, and each group away from
-the leaf buffer gets a copy of that buffer beside it, on the same input net.
-A first version split every leaf spread over 600 um, which also split the
-write register's leaf and left -0.216 ns after the first round and -0.292 ns
-after the second; the stage now splits only a spread leaf whose registers
-see over 250 ps of clock slew at slow.
-
+The tree builder had put the estimator's stored-state registers, which stand
+at SRAM pins from x 1,285 to 2,821 um, on one leaf with its buffer at x
+2,531 um and two antenna diodes; a leaf of the write registers is spread
+the same way. A split of such leaves in the top's ECO (the registers grouped
+by x within 300 um, each group away from the leaf buffer given a copy of that
+buffer beside it, on the same input net) was tried twice. Split wherever a
+leaf spread over 600 um, and then wherever it also saw over 250 ps at slow,
+it split both leaves each time, and the update paths, which the write
+registers capture, fell to -0.216 ns after the first round and -0.292 ns
+after the second. The split was reverted, the top was built again with the
+two-round ECO, and the clock slew stands in the pending list.
