@@ -41,3 +41,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct,notes
 048,2026-12-26,aff_top,release,1.876,0.000,0.134,0,0,311569,,signoff run --release on run 047's build beside the lock: aff_band SIGNOFF PASS with 30 passed; aff_top_eco SIGNOFF PASS with 32 passed; hand-off 77 files at 4b698ad; SHA256SUMS 77c5cd42
 049,2026-12-27,aff_band,eco,1.226,0.000,0.050,0,,422233,57.0,release 1.3 partition trial: make band-gds band-views on a fresh clone of 312b30d (first mended RTL); 3665 flops; 17592 cells at synthesis
 049,2026-12-27,aff_top,eco,0.011,0.000,0.132,0,,,,release 1.3 top trials 2 to 6 at global route (-0.010 -0.075 +0.003 +0.006 -0.020); trial 6 routed -0.073 and after its ECO +0.011 with 4 electrical violations; not signed off
+050,2026-12-27,aff_band,signoff,1.358,0.000,0.054,0,0,426275,57.6,release 1.3 build: fresh clone of 98dd812 brought forward by git pull; partition ECO buffers bank 0's clock pins (0.692 ns slew before) and repairs their hold with 0.4 ns more; SIGNOFF OPEN with 28 passed (utilization goal 57.57 against 57); power 21.07 mW
+050,2026-12-27,aff_top,signoff,0.135,0.000,0.148,0,0,327151,,release 1.3 build: two top ECO rounds (-0.035 after the first); SIGNOFF OPEN with 28 passed (clock slew 401 ps on 13 estimator pins; levels open with the partition); power 94.32 mW; leaf split tried and reverted (-0.292); EM 1.080 on one Metal1 segment; flat timing +0.135/+0.054
