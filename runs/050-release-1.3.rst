@@ -82,3 +82,39 @@ it split both leaves each time, and the update paths, which the write
 registers capture, fell to -0.216 ns after the first round and -0.292 ns
 after the second. The split was reverted, the top was built again with the
 two-round ECO, and the clock slew stands in the pending list.
+
+Results
+-------
+
+.. image:: 050-top-route.png
+   :width: 480
+
+.. image:: 050-band-route.png
+   :width: 240
+
+Both levels give **SIGNOFF OPEN** with 28 checks passed each: the partition
+on its utilization goal (57.57% against 57), the top on the estimator's
+clock slew (401 ps at typical against 150 ps, 13 pins) and on its levels
+check, which stays open while the partition is.
+
+==========================  ==================  ==================
+Figure (sign-off, run 050)  aff_band            aff_top
+==========================  ==================  ==================
+setup, func, slow           +1.358 ns           +0.135 ns
+setup, func, typ / fast     +2.698 / +3.001     +3.188 / +3.759
+setup, shift, slow          +20.745 ns          +6.775 ns
+hold, slow / typ / fast     +0.175 / +0.109 /   +0.303 / +0.200 /
+                            +0.054              +0.148
+IR drop, VDD / VSS          0.125 / 0.055 %     0.225 / 0.224 %
+power at the workload       21.07 mW            94.32 mW (block)
+cell area                   426,275 um2         327,151 um2
+==========================  ==================  ==================
+
+The project's own checks (``make -k checks``) on this build: four-state
+reset, scan shift (3,655 flops in the partition, 17,086 in the block), flat
+timing (setup +0.135 ns at slow, hold +0.054 ns at fast), correlation
+(+1.5 ps and -0.3 ps), weak buffers in series and the floorplan passed, the
+floorplan's utilization item open. EM passed in the partition (0.611 of the
+bar) and failed in the top on one Metal1 finger segment (1.080 of the bar at
+(2035.7, 2011.7) um), now in the pending list. No release run and no
+hand-off were made from this build.
