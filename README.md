@@ -9,7 +9,7 @@ SRAMs) under a top level (`aff_top`) with the flicker estimator (two 256 x 32
 two-port SRAMs), the output merge, an AHB-Lite register port and a March C-
 memory BIST over all 18 SRAMs.
 
-<img src="runs/047-eco-top.png" alt="aff_top with the lock ECO, its new cells marked" width="480">
+<img src="runs/050-top-route.png" alt="aff_top of release 1.3 after routing: four partitions along the south, the strip with the estimator SRAMs to the north" width="480">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -24,27 +24,45 @@ locked, pixels scrubbed against a local time that runs ahead of late events)
 and lays both levels out anew. It is built by run 050: a fresh clone of
 commit 98dd812 (RTL frozen at 3d6a1d5) with an empty build folder, brought
 forward by `git pull` as the build found faults in the partition's and the
-top's ECO stages (runs/050-release-1.3.rst).
+top's ECO stages; the figures below come from the commit that the run's
+last sign-off read (a81973e for the top, 73e2e48 for the partition), and later commits change only documents and
+records (runs/050-release-1.3.rst).
 
-**Not signed off.** The partition gives **SIGNOFF OPEN** (28 checks passed):
-every check passes but its utilization goal, 57.57% of the free core in
-standard cells against 55 to 57%. Sign-off's levels check leaves the top
-open while its partition is. The top's sign-off of run 050 is being rerun
-after its ECO stage was corrected for a clock-slew failure; until it is
-recorded here, no figure of the top below is release 1.3's.
+**Not signed off.** Both levels give **SIGNOFF OPEN**: every check that
+sign-off runs passes at both levels except two, which stand in
+`signoff/pending`. The partition (28 checks passed) misses its utilization
+goal, 57.57% of the free core in standard cells against 55 to 57%. The top
+(28 checks passed) has 13 register clock pins of the estimator at up to
+401 ps of clock slew at typical against 150 ps, and its levels check stays
+open while the partition is. No `signoff run --release` was made, since a
+release run allows nothing open, and no hand-off was gathered from run 050.
 
-Closed in the partition (run 050): timing in func, bist and shift at the
-slow, typical and fast corners (setup +1.358 ns, hold +0.054 ns, TNS 0),
-electrical, clocks (clock-pin slew 79 ps at typical, port skew 0.149 ns),
-DRC with the kit's main and extra rules (862 rules, no marker), LVS, IR drop
-(0.125% VDD, 0.055% VSS), equivalence, crossings, gate-level runs from four
-starts, coverage (100% lines, 99.4% branches) and mutants (28 of 30, 19 of
-20). Power 21.07 mW at the workload.
+Closed at both levels (run 050): timing in func, bist and shift at the slow,
+typical and fast corners (partition setup +1.358 ns and hold +0.054 ns,
+top setup +0.135 ns and hold +0.148 ns, TNS 0), electrical, the clock tree
+but for the slew above, DRC with the kit's main and extra rules, LVS, IR
+drop (partition 0.125% VDD and 0.055% VSS, top 0.225% VDD and
+0.224% VSS at 1.0 times), equivalence, crossings, the gate-level runs,
+coverage and mutants. The block draws 94.32 mW at the workload (each
+partition 21.07 mW). The project's own checks: four-state reset on the RTL and both final netlists, scan shift through every chain (3,655 flops in each partition, 17,086 in the block), flat timing (setup +0.135 ns at slow, hold +0.054 ns at fast), the floorplan but for utilization, the flow's correlation with sign-off (+1.5 ps partition, -0.3 ps top) and weak buffers in series pass; supply EM passes in the partition (0.611 of the bar) and fails in the top on one Metal1 finger segment (1.080 of the bar, listed in `signoff/pending`); and the BIST of both final netlists together (all 18 SRAMs pass the march, and the fault run flags exactly its two faulty SRAMs) pass. IR drop of both levels at 1.25 times sums to 0.437% VDD and 0.349% VSS against 2%.
 
-Open: `signoff/pending` lists the partition's utilization goal, the top's
-levels check that it leaves open, and the floorplan check's utilization row.
-The outline that would meet the goal (the partition three rows taller, the
-top's strip three rows shorter, both die goals kept) was not built.
+The fixes that would close sign-off's two open items were not built: the
+partition three rows taller with the top's strip three rows shorter (both
+die goals kept), and the estimator's stored-state and write registers
+clustered by place in the top's clock tree stage. The top's EM miss is one
+Metal1 finger segment beside a cell whose supply pins the IR solver joins
+to one node; its true current was not computed.
+
+Known weaknesses, besides those three: the integration notes list them
+(section Known weaknesses), among them the old edge that the estimator
+broadcasts after a source stops (review row MR-3), the scrubber bound's
+conditions (a divider of 6 or more, event times that advance with the local
+time) and the test runs' deviations from the fault cases. The top's draw of
+mutants leaves two survivors in partition logic (the output FIFO's count
+bit 3 and a prediction table term), the partition's three (two registers
+that are never reset, the BIST read enable stuck at 1); no test was added
+for them. The twelve bench runs take about 35 s of sign-off's 40 s budget.
+The testbench repeats two ten-line blocks (`duplicates` against c50531e).
 
 ## Release 1.3
 
@@ -71,6 +89,17 @@ Murphi model now takes late and early events and scrubs against the scrub
 time, and fails on a scrubber that judges against the local time. The
 testbench compiles in under a minute (28 minutes before, one 13 MB C++ file
 of inlined test tasks).
+
+The release build (run 050) found faults in both levels' ECO stages. Two are fixed by a
+scripted stage: bank 0 of the partition, clocked from a buffer beside the
+clock pin, carried four antenna diodes on that long net and broke the SRAM's
+clock-pin slew limit, so the partition's ECO now buffers such a bank's clock
+pins and repairs their hold with more margin; the top's first ECO round left
+the estimator's update paths at -0.035 ns after rerouting, so the top now
+runs two rounds. The top's clock slew on the estimator's spread leaves was
+not fixed: a leaf split tried in its ECO cost 0.2 ns of setup and was
+reverted. Run 049 (runs/049-release-1.3-trials.rst) records the trials that
+shaped the estimator's RTL for timing.
 
 ## Release 1.2
 
@@ -188,35 +217,38 @@ extra DRC rules at the top, which sign-off leaves out of a release over
 
 ## Targets and results
 
-| Target | Specification | Measured (run 047) |
+| Target | Specification | Measured (run 050) |
 | --- | --- | --- |
 | Throughput, four bands | at least 199.9 Mevents/s | 200.0 Mevents/s |
 | Latency without contention | at most 10 cycles | 10 cycles |
-| Output FIFO under a long stall | eight events per band | eight in every band (`+test=stall`) |
-| Coverage | 90 % lines and branches | top 99.8 % / 99.4 % (patched copy); partition 100 % / 99.3 % |
-| Mutants | 85 % of 30, 70 % of 20 in control | top 27/30, 18/20 (patched copy); partition 28/30, 19/20 |
-| Partition cells at synthesis | about 17,000, ceiling 34,000 | 17,481 (16,186 without buffers) |
-| Top's own cells at synthesis | about 12,500, ceiling 25,000 | 11,368 without buffers (release 1.1's netlist, which the ECO keeps; the patched RTL alone gives 11,149) |
-| Partition setup / hold, 3 modes, 3 corners | slack at least 0 | worst +1.097 ns (func, slow) / +0.049 ns (fast), TNS 0 |
-| Top setup / hold, 3 modes, 3 corners | slack at least 0 | worst +1.876 ns (func, slow) / +0.134 ns (fast), TNS 0 |
-| Flat timing, both levels | slack at least 0 | setup +1.097 ns (func and bist, slow), hold +0.049 ns (fast) |
-| Clock-pin slew at typical | at most 150 ps | partition 71 ps; top 89 ps |
-| Port registers' clock skew | at most 0.5 ns from the mean | partition 0.224 ns; top 0.454 ns (func, slow; shift 0.535 ns against its 1.2 ns) |
-| Partition utilization | 56 % within one point | 56.7 % |
+| Output FIFO under a long stall | eight events per band | eight in every band (`+test=latency,stall`) |
+| Coverage | 90 % lines and branches | top 99.8 % / 99.4 %; partition 100 % / 99.4 % |
+| Mutants | 85 % of 30, 70 % of 20 in control | top 28/30, 18/20; partition 28/30, 19/20 |
+| Partition cells at synthesis | about 17,000, ceiling 34,000 | 17,715 (16,389 without buffers) |
+| Top's own cells at synthesis | about 12,500, ceiling 25,000 | 12,611 without ABC's buffers |
+| Partition setup / hold, 3 modes, 3 corners | slack at least 0 | worst +1.358 ns (func, slow) / +0.054 ns (fast), TNS 0 |
+| Top setup / hold, 3 modes, 3 corners | slack at least 0 | worst +0.135 ns (func, slow) / +0.148 ns, TNS 0 |
+| Flat timing, both levels | slack at least 0 | setup +0.135 ns (func and bist, slow), hold +0.054 ns (fast) |
+| Clock-pin slew at typical | at most 150 ps | partition 79 ps; top **401 ps** on 13 estimator pins (open) |
+| Port registers' clock skew | at most 0.5 ns from the mean | partition 0.149 ns; top 0.427 ns (func, slow) |
+| Partition utilization | 56 % within one point | **57.6 %** (open) |
 | Partition die area | at most 1,935,000 um2 (release 1.1: 1,850,000) | 1,836,209 um2 (961.92 x 1,908.90 um) |
 | Block die area | at most 9,480,000 um2 (release 1.1: 8,900,000) | 8,893,809 um2 (4,007.52 x 2,219.28 um) |
 | Channels between partitions | at most 40 um | 39.84 um |
 | Clock trunks | double width and spacing | trunk check passes |
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no violation |
-| Static IR drop per level, 1.0 times | at most 0.8 % | partition 0.050 % VDD, 0.098 % VSS; top 0.217 % VDD, 0.217 % VSS |
-| Static IR drop, both levels, 1.25 times | at most 2 % per rail | VDD 0.333 %, VSS 0.394 % |
-| Supply EM, 1.25 times the currents | under 42 % of the LEF DC limit | partition 0.564 of that bar; top 0.896 (both Metal1) |
-| DRC and LVS | no marker | 0 and pass, both levels (the ECO'd top with the kit's extra rules) |
-| Scan shift | every chain | 4 chains, 3,635 flops (partition); 20 chains, 16,974 flops (block) |
+| Static IR drop per level, 1.0 times | at most 0.8 % | partition 0.12525 % VDD, 0.055 % VSS; top 0.2245 % VDD, 0.22417 % VSS |
+| Static IR drop, both levels, 1.25 times | at most 2 % per rail | VDD 0.437 %, VSS 0.349 % |
+| Supply EM, 1.25 times the currents | under 42 % of the LEF DC limit | partition 0.611 of that bar; top **1.080** on one Metal1 finger segment (open) |
+| DRC and LVS | no marker | 0 and pass, both levels, with the kit's extra rules |
+| Scan shift | every chain | 4 chains, 3,655 flops (partition); 20 chains, 17,086 flops (block) |
 | Four-state after reset | no unknown control output | none, on RTL and final netlists |
 | Memory BIST on final netlists | all 18 SRAMs | pass and fault runs pass on each level's final netlist and on both together |
-| Power, workload | (release 1.1: block at most 95 mW) | partition 20.8 mW; block 92.7 mW |
-| Lock hysteresis (release 1.2) | LOCK = 0x14 holds a locked region through three inconsistent observations; 0x44 as release 1.1 | as specified (`+test=hysteresis`, bench and model) |
+| Power, workload | (release 1.1: block at most 95 mW) | partition 21.07 mW; block 94.32 mW |
+| BIST_EN at a core reset in the March C- | each SRAM idle a cycle before and after | as specified (`+test=mbist_pass,bist_reset`; release 1.2's RTL fails it in all 18 SRAMs) |
+| Flicker with missed flashes | suppressed once the region has seen a few flashes | 3,089 of 3,092 events suppressed from the ninth flash on (`+test=regs,missed_flashes`; release 1.2: 0) |
+| Late events after an output stall | judged at their own time | 24 of 24 suppressed after 7,500 us (`+test=table,late_events`; release 1.2: 0) |
+| Lock hysteresis (release 1.2) | LOCK = 0x14 holds a locked region through three votes down; 0x44 as release 1.1 | as specified (`+test=hysteresis,noise_lock,period_change,predicted_edges`, bench and model) |
 
 ## Using the repository
 
