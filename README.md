@@ -58,10 +58,10 @@ Known weaknesses, besides those three: the integration notes list them
 broadcasts after a source stops (review row MR-3), the scrubber bound's
 conditions (a divider of 6 or more, event times that advance with the local
 time) and the test runs' deviations from the fault cases. The top's draw of
-mutants leaves two survivors in partition logic (the output FIFO's count
-bit 3 and a prediction table term), the partition's three (two registers
-that are never reset, the BIST read enable stuck at 1); no test was added
-for them. The twelve bench runs take about 35 s of sign-off's 40 s budget.
+mutants catches 28 of 30 and 18 of 20, the partition's 28 of 30 and 19 of
+20; the survivors lie in partition logic outside the mends (among them two
+registers that are never reset and the BIST read enable stuck at 1), and no
+test was added for them. The twelve bench runs take about 35 s of sign-off's 40 s budget.
 The testbench repeats two ten-line blocks (`duplicates` against c50531e).
 
 ## Release 1.3
