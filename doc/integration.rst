@@ -9,30 +9,53 @@ port and the memory BIST lies north of them. The ports, registers and
 outcomes are in the interface description. This note gives what you need to
 place, supply, clock, reset, time and test the block in the chip.
 
-This note describes release 1.2. Release 1.2 keeps release 1.1's partitions
-unchanged and adds the lock ECO to release 1.1's top: the ``LOCK`` register
-and the estimator's stored lock flag with hysteresis, made as a scripted ECO
-on the routed release 1.1 top (the specification's section Release 1.2 ECO).
-The ECO moved no existing cell and changed no port, pin, outline or supply
-tap, so the block's abstract is release 1.1's byte for byte.
+This note describes release 1.3. Both levels are laid out anew from the RTL
+frozen at commit 3d6a1d5, which folds in release 1.2's lock change (the
+``LOCK`` register and the estimator's stored lock flag, section Register
+port) and mends three faults of release 1.2 (review rows FX-1 to FX-3):
 
-Every figure of the top below comes from run 047, the release build of
-release 1.2, and from the hand-off that ``make handoff`` gathered from it.
-Run 047 is ``make signoff THREADS=8`` in a fresh clone of commit 59dc790,
-brought to cc72855 after the first build in that clone (run 046) failed its
-clock slew check. Make kept every stage whose inputs' content was unchanged,
-and ran the ECO stage and everything after it again. The release sign-off
-runs of both levels (run 048) read the same build in the same checkout, the
-top's beside run 047's own sign-off of the top, and ``make handoff`` ran there
-at commit 4b698ad, which adds the recorded figures, the run records and a fix
-of the IR and EM report's database line.
+* A core reset during the memory BIST no longer changes an SRAM's BIST_EN
+  within a cycle of an access, because each BIST_EN register now clears at
+  the second ``core_clk`` edge in the reset.
+* A flickering source whose pixels miss some flashes now locks its region. A
+  region votes down at most once per half period, and only a consistent
+  observation on one of the next three predicted edges raises its
+  confidence.
+* Events that an output stall holds back behind the local time still find
+  their pixels, because the scrubber ages the map against the latest event
+  time instead of the local time. A bank is urgent after 38 us instead of
+  46 us, so the epoch bound still holds.
 
-The partition is release 1.1's. Its abstract, timing views, netlist and
-constraints in the hand-off are release 1.1's byte for byte, and its GDS and
-parasitics differ only in the dates that the stream and the extraction write
-into them. Run 047 signed the partition off again and gave exactly the
-figures of run 043, the release build of release 1.1, so the partition's
-figures below are given as run 043's.
+The outline, pins and supply taps of the block and of the partition are
+release 1.1's, as are the constraints as written. Every other file of the
+hand-off is new.
+
+Every figure below comes from run 050, the release build of release 1.3:
+from the sign-off runs of both levels, the project's own checks and the
+reports that ``make power-reports`` and ``make bist-summary`` wrote from
+them. The hand-off of run 050 was not gathered, so the figures that only its
+reports give are not available from run 050, and this note says so where
+they would stand.
+
+Run 050 started from a fresh clone of commit 98dd812 with an empty build
+folder and was brought forward by ``git pull`` while it ran. The commits
+pulled in changed the partition's ECO stage, which now strengthens the clock
+of a bank whose clock pins show a slow slew and repairs that bank's hold
+with more margin, and the top's ECO, which now keeps 150 ps for its own
+rerouting and runs two rounds, the second on the first round's extraction.
+Make therefore ran the partition's ECO stage and everything after it again,
+and the top's stages from global placement on. The partition's sign-off ran
+at commit 73e2e48. The top was laid out by the same flow, and its sign-off
+and the project's own checks ran at a81973e, which adds only run records and
+the pending list.
+
+Neither level is signed off. Sign-off gives the partition SIGNOFF OPEN on
+its utilization goal alone: standard cells take 57.57% of its free core
+against at most 57%. It gives the top SIGNOFF OPEN on its clock slew, up to
+401 ps at the typical corner against 150 ps on 13 clock pins of the
+estimator, and on its levels check, which leaves the top open while the
+partition is. The project's own EM check fails on one Metal1 segment of the
+top. Section Open items gives each item.
 
 Each hand-off writes these figures again in its ``reports/`` folder
 (``pins.txt``, ``port_timing.txt``, ``ir_em.txt`` and ``bist_summary.txt``),
@@ -41,9 +64,11 @@ and those reports take precedence over the figures here.
 Outline and pins
 ----------------
 
-The outline, pins and supply taps are release 1.1's (run 043), and the pin
-report of run 047's hand-off gives them unchanged. The block is 4,007.52 um
-wide and 2,219.28 um tall. Each partition is 961.92 um wide and 1,908.90 um
+The outline, pins and supply taps are release 1.1's, unchanged in
+release 1.3. The hand-off of run 050 was not gathered, so it has no pin
+report, but the abstracts that run 050 wrote for both levels give the same
+outline, pins and supply pins. The block is 4,007.52 um wide and 2,219.28 um
+tall. Each partition is 961.92 um wide and 1,908.90 um
 tall with 501 rows, and its four map SRAMs are turned in a 2 x 2 around a
 centre column. The partitions are placed 1,001.76 um apart, so the channels
 between them are 39.84 um wide, and the top strip above them is 280.14 um
@@ -81,8 +106,8 @@ Supply
 ------
 
 The supply enters at six taps per rail, all on TopMetal2 and 16 um wide,
-three on the north edge and three on the south edge (run 043). You must
-connect every tap, because the IR drop figures below assume all six as ideal
+three on the north edge and three on the south edge. You must connect every
+tap, because the IR drop figures below assume all six as ideal
 sources, each at its centre 0.5 um inside the edge (y 0.50 um on the south
 edge and y 2,218.78 um on the north edge).
 
@@ -96,8 +121,8 @@ VSS   636.28, 2,035.00, 3,339.16 (left edges)     21.07 north, 12.41 south
 Inside the block, 152 TopMetal2 straps run north to south above the
 partitions' TopMetal1 straps of the same rail (4 um wide, 50.4 um apart per
 rail), and TopMetal1 buses join them to the taps along the top strip and the
-30.24 um south margin (run 043). Keep chip-level TopMetal2 out of the block's
-outline.
+30.24 um south margin. Run 050's top has release 1.1's grid. Keep chip-level
+TopMetal2 out of the block's outline.
 
 Clocks
 ------
@@ -115,13 +140,15 @@ timing relation between them is needed. The block contains its own clock
 trees. The top balances its trunks to the four partitions by sizing their
 stages, and the partition's tree has no balancing chains. The port budgets
 below count from the clock at a register clock pin inside the block (the
-registers' mean arrival), not from the clock port. At the slow corner
-``core_clk`` arrives there 2.768 ns after the port edge (2.504 ns early), at
-the fast corner 1.159 ns (1.048 ns early). ``hclk`` arrives 0.466 ns after its
-port edge at slow (0.421 ns early) and 0.185 ns at fast (0.168 ns early), as
-``reports/port_timing.txt`` gives for run 047. Your clock tree must deliver
-the readout's and the formatter's clocks with the same insertion delay, or
-you must shift the budgets by the difference.
+registers' mean arrival), not from the clock port. In run 050 the top's
+sign-off puts the mean arrival at its port registers 2.755 ns after the
+``core_clk`` port edge at the slow corner and 1.131 ns at the fast corner,
+and 0.487 ns and 0.192 ns after the ``hclk`` port edge. The late and early
+arrival at the register that the budgets name are given by the hand-off's
+``reports/port_timing.txt``, which is not available from run 050 (section
+Hand-off contents). Your clock tree must deliver the readout's and the
+formatter's clocks with the same insertion delay, or you must shift the
+budgets by the difference.
 
 Resets
 ------
@@ -158,54 +185,53 @@ scan shift     shift     ``scan_mode`` = 1, ``scan_en`` and ``mbist_en`` free
 Tie ``scan_mode`` and ``scan_en`` low in the application. The 20 scan chains
 are ``scan_in[4b+3:4b]`` for band b, ``scan_in[18:16]`` for the top on
 ``core_clk`` and ``scan_in[19]`` for the top on ``hclk``, with the outputs
-numbered alike. They hold 16,974 flops in run 047, nine more than in
-release 1.1, because the ECO's eight ``LOCK`` flops join the chain of
-``scan_in[16]`` and the stored lock flag joins that of ``scan_in[18]``. Each
-band's chains hold 908, 909, 909 and 909 flops, and the top's chains of
-``scan_in[16]`` to ``scan_in[19]`` hold 785, 777, 778 and 94. Generate your
-scan patterns from release 1.2's netlist, because release 1.1's patterns do
-not fit the chains of ``scan_in[16]`` and ``scan_in[18]``.
+numbered alike. They hold 17,086 flops in run 050, 112 more than in
+release 1.2. Each band's chains hold 913, 914, 914 and 914 flops (3,655 per
+band, 20 more), and the top's chains of ``scan_in[16]`` to ``scan_in[19]``
+hold 790, 791, 791 and 94 (32 more). Generate your scan patterns from
+release 1.3's netlists, because the patterns of earlier releases fit none of
+the ``core_clk`` chains.
 
 Port budgets
 ------------
 
-The table gives each interface's budget and the worst slack of its bits in
-the functional mode at the slow and the fast corner, from the hand-off read
-into OpenSTA as you would read it (``reports/port_timing.txt``, run 047).
-Setup is worst at the slow corner and hold at the fast corner. The BIST mode
-gives the same figures.
+The table gives each interface's budget in the functional mode. The BIST
+mode uses the same budgets.
 
-==============================  ==============  ======  ===========  ===========  ==========  ==========
-Ports                           Clock           Budget  Setup, slow  Setup, fast  Hold, slow  Hold, fast
-==============================  ==============  ======  ===========  ===========  ==========  ==========
-``ev_valid``, ``ev_data`` in    core_clk        4.0 ns  2.286 ns     4.382 ns     0.718 ns    0.327 ns
-``ev_ready`` out                core_clk        4.0 ns  4.510 ns     5.201 ns     0.820 ns    0.332 ns
-``out_valid``, ``out_data``,    core_clk        5.0 ns  2.985 ns     4.082 ns     0.712 ns    0.259 ns
+==============================  ==============  ======
+Ports                           Clock           Budget
+==============================  ==============  ======
+``ev_valid``, ``ev_data`` in    core_clk        4.0 ns
+``ev_ready`` out                core_clk        4.0 ns
+``out_valid``, ``out_data``,    core_clk        5.0 ns
 ``out_keep`` out
-``out_ready`` in                core_clk        5.0 ns  1.876 ns     3.657 ns     1.297 ns    0.531 ns
-AHB-Lite inputs, ``hresetn``    hclk            9.0 ns  8.900 ns     9.803 ns     0.567 ns    0.256 ns
-AHB-Lite outputs                hclk            9.0 ns  9.499 ns     10.064 ns    0.452 ns    0.157 ns
-``mbist_done``, ``mbist_fail``  core_clk        5.0 ns  3.358 ns     4.181 ns     1.115 ns    0.406 ns
-``scan_in``, ``scan_out``       core_clk, hclk  4.0 ns  2.368 ns     4.318 ns     0.538 ns    0.192 ns
-==============================  ==============  ======  ===========  ===========  ==========  ==========
-
-The scan ports' setup figures are those of the ``core_clk`` chains. Their hold
-figure at slow is that of a ``core_clk`` chain (``scan_out[2]``), and at fast
-that of the ``hclk`` chain (bit 19). In scan shift every port has 10 ns at
-40 ns. The least setup slack there is that of ``scan_en``, which is timed
-against both clocks: 8.898 ns at slow and 15.744 ns at fast. The least hold
-slack in scan shift is 0.452 ns at slow and 0.156 ns at fast (run 047).
+``out_ready`` in                core_clk        5.0 ns
+AHB-Lite inputs, ``hresetn``    hclk            9.0 ns
+AHB-Lite outputs                hclk            9.0 ns
+``mbist_done``, ``mbist_fail``  core_clk        5.0 ns
+``scan_in``, ``scan_out``       core_clk, hclk  4.0 ns
+==============================  ==============  ======
 
 An input budget is the latest arrival after the reference clock edge, and an
 output budget is the delay that the chip may spend from the port to its
 capturing register. The smallest input delay is 0.1 ns and the smallest output
-delay 0 ns. A positive slack is what the block leaves you on top of the
-budget: for example ``ev_data`` may arrive up to 8.056 ns after the edge at
-the slow corner, and ``ev_valid`` up to 6.286 ns. Every worst slack in the
-report matches the sign-off run's own sessions. Timed flat, with both levels'
-final netlists and parasitics together, the block's worst setup slack is
-1.097 ns in func and bist at slow and its worst hold slack 0.049 ns at fast
-(run 047). Both lie in the partition, so they are release 1.1's.
+delay 0 ns. In scan shift every port has 10 ns at 40 ns. A positive slack is
+what the block leaves you on top of the budget.
+
+The worst slack of each interface at the slow and the fast corner comes from
+the hand-off read into OpenSTA as you would read it
+(``reports/port_timing.txt``). Run 050's hand-off was not gathered, so those
+slacks are not available from run 050, and release 1.2's do not hold for the
+new layout. The top's sign-off gives the worst of all outputs in func and
+bist: setup slack of 3.043 ns at slow and 4.096 ns at fast (``out_data[51]``),
+and hold slack of 0.393 ns at slow and 0.162 ns at fast (``scan_out[3]``).
+
+Timed flat, with both levels' final netlists and parasitics together, the
+block's worst setup slack is 0.135 ns in func and bist at slow and its
+worst hold slack 0.054 ns at fast (run 050). The setup path lies in the
+top's estimator, where the top's own sign-off finds the same slack, and the
+hold path lies in the partition. In scan shift the flat figures are
+6.775 ns of setup slack at slow and 0.054 ns of hold slack at fast.
 
 Memory BIST
 -----------
@@ -219,11 +245,13 @@ gives each SRAM's flag: bit 4b+k for map bank k of band b, bits 16 and 17 for
 the estimator SRAMs A and B. Both outputs hold until the next core reset.
 After the march the block clears its memories and runs as in the functional
 mode, so a chip can test the memories at power-up and go on without another
-reset. No event is taken during the march.
+reset. No event is taken during the march. A core reset during the march
+stops it and leaves every SRAM idle, and the next release of the reset
+starts the march again while ``mbist_en`` is high.
 
 The BIST was simulated on each level's final netlist with the other level as
-RTL, and on both final netlists together (``bist_summary.txt``, run 047).
-Every run had zero delay and no SDF. The level runs use functional cell
+RTL, and on both final netlists together (``bist_summary.txt`` of run 050,
+written by ``make bist-summary``). Every run had zero delay and no SDF. The level runs use functional cell
 models and start from four states (all ones and three random seeds). The run
 of both final netlists together uses Verilator with cell models from the
 kit's Liberty and starts from one random state (seed 1). Every run below
@@ -257,8 +285,9 @@ early, which changes no port or register behaviour. Software should set
 ``TICK.divider`` must equal the ``core_clk`` frequency in MHz (100 at
 100 MHz) for the local time to run in microseconds.
 
-Release 1.2 adds one register, ``LOCK`` at 0x018, which holds the estimator's
-two lock thresholds. You need not set it.
+Release 1.2 added one register, ``LOCK`` at 0x018, which holds the
+estimator's two lock thresholds, and release 1.3 keeps it. You need not set
+it.
 
 =======  ======  =========  ============  ==================================================
 Offset   Name    Type       Reset         Fields
@@ -269,58 +298,61 @@ Offset   Name    Type       Reset         Fields
 A region locks at an update that leaves its confidence at ``lock_at`` or
 above, and once locked it stays locked while its confidence is at least
 ``unlock_at``. At the reset value both thresholds are 4, which gives release
-1.1's behaviour: a region locks at confidence 4 and unlocks at the first
+1.1's lock rule: a region locks at confidence 4 and unlocks at the first
 update that leaves its confidence below 4. To let a locked region ride out a
-few inconsistent observations, write an ``unlock_at`` below ``lock_at``,
-together with ``WINDOW`` and ``TICK`` before traffic starts. With
-``LOCK`` = 0x14, for example, a region that has just locked stays locked
-through three inconsistent observations and unlocks on the fourth. Note that
-a write changes no region's flag until that region's next update, and only a
-core reset unlocks every region at once. The outcome of every field value
+few votes down, write an ``unlock_at`` below ``lock_at``, together with
+``WINDOW`` and ``TICK`` before traffic starts. With ``LOCK`` = 0x14, for
+example, a region that has just locked stays locked through three votes down
+and unlocks on the fourth. A vote down is an inconsistent observation, or
+one off the predicted edges, that comes at least half a period after the
+region's last vote (specification, section Estimator). Note that a write
+changes no region's flag until that region's next update, and only a core
+reset unlocks every region at once. The outcome of every field value
 and the cycle from which a write counts are in the interface description's
 section Registers, under ``LOCK``.
 
-The ``ID`` register reads the same in release 1.1 and 1.2. To tell them
-apart, write ``LOCK`` with a nonzero value and read it back. Release 1.1
-reads zero at 0x018. Then write the value that you want to run with.
+The ``ID`` register reads the same in releases 1.1, 1.2 and 1.3. To tell
+release 1.1 from the later ones, write ``LOCK`` with a nonzero value and read
+it back. Release 1.1 reads zero at 0x018. Then write the value that you want
+to run with.
 
 Power, IR drop and EM
 ---------------------
 
-At the typical corner, the block takes 92.70 mW with the four-band workload
-(run 047): 20.81 mW in each partition (of which 7.20 mW in its four map
-SRAMs, run 043), 0.56 mW in the estimator SRAMs and 8.91 mW in the top's own
-cells, 0.07 mW more than in release 1.1. That is 77 mA per rail at 1.2 V,
-and 97 mA at 1.25 times. Release 1.2 keeps release 1.1's goal of at most
-95 mW, so this goal is met. The activity comes from the workload test of the
-top's bench (seed 1) on each level's final netlist, with every pin
-annotated and ``LOCK`` at its reset value. The bench measures
-200.0 Mevents/s in its window from 132.0 to 232.0 us, but the power is the
-mean over the whole 236.6 us run, which averages 187.1 Mevents/s. Glitch
-power is left out.
+At the typical corner, the block takes 94.32 mW with the four-band workload
+(run 050): 21.07 mW in each partition (of which 7.11 mW in its four map
+SRAMs), 0.57 mW in the estimator SRAMs and 9.47 mW in the top's own cells.
+That is 79 mA per rail at 1.2 V, and 98 mA at 1.25 times. Release 1.3 keeps
+release 1.1's goal of at most 95 mW, and the block meets it by 0.68 mW. The
+activity comes from the workload test of the top's bench (seed 1) on each
+level's final netlist, with every pin annotated and ``LOCK`` at its reset
+value. The bench measures 200.0 Mevents/s in its window from 132.0 to
+232.0 us, but the power is the mean over the whole 236.6 us run, which
+averages 185.6 Mevents/s. Glitch power is left out.
 
 Sign-off solves the static drop of each rail once, at that power. The drop at
 1.25 times is that solution times 1.25, because the grid is a linear
 resistive network fed by fixed cell currents. The specification allows 2% per
 rail for both levels together, so the sum below adds each level's worst drop
-wherever it lies (``ir_em.txt`` of run 047's hand-off, with the partition's
-drop as in run 043).
+wherever it lies (``ir_em.txt`` of run 050, written by ``make
+power-reports``).
 
 ====  ===========================  ===========================  ============
 Rail  Partition at 1.25 times      Top at 1.25 times            Sum
 ====  ===========================  ===========================  ============
-VDD   0.751 mV, 0.0626%            3.249 mV, 0.2707%            0.3333%
-VSS   1.474 mV, 0.1228%            3.259 mV, 0.2716%            0.3944%
+VDD   1.879 mV, 0.1566%            3.367 mV, 0.2806%            0.4372%
+VSS   0.825 mV, 0.0688%            3.363 mV, 0.2802%            0.3490%
 ====  ===========================  ===========================  ============
 
 Supply EM is judged on sign-off's per-segment currents at 1.25 times against
-0.7 x 0.6 = 42% of each layer's DC current limit in the technology LEF. No
-segment of either level is over that bar (run 047). The partition's worst
-segment is 0.564 of it (Metal1, VSS, a cell's supply finger), of 268,207
-wires and vias judged, as in run 043. The top's worst is 0.896 of it
-(Metal1, VDD, 0.09782 mA in a 0.26 um supply finger from x 2,073.81 um,
-y 2,033.14 um to x 2,074.05 um, y 2,033.64 um, in the top strip), of 321,115
-judged. Every other layer of the top is at most 0.322 of the bar (Metal5).
+0.7 x 0.6 = 42% of each layer's DC current limit in the technology LEF. The
+partition's worst segment is 0.611 of that bar (Metal1, VDD, 0.06669 mA in a
+0.26 um supply finger), of 271,867 wires and vias judged, and none is over
+it. One segment of the top is over the bar, at 1.080 of it (Metal1, VDD,
+0.1179 mA in a 0.26 um supply finger from x 2,035.70 um, y 2,011.70 um to
+x 2,035.87 um, y 2,010.96 um, beside the estimator's SRAM B), of 329,009
+judged, so the project's EM check fails on the top (section Open items).
+Every other layer of the top is at most 0.327 of the bar (Metal5).
 ``ir_em.txt`` lists the worst segment of every metal and via layer of both
 levels.
 
@@ -353,27 +385,22 @@ File                                        Content
 ``MANIFEST``, ``SHA256SUMS``                every file with its size, source and SHA-256
 ==========================================  ============================================================
 
-The hand-off of run 047 holds 77 files besides ``MANIFEST`` and
-``SHA256SUMS``, named as in release 1.1's. Its ``MANIFEST`` gives the hash of
-each judged database and names both levels' sign-off runs as PASS. For the
-top, that is the ECO'd database (``build/aff_top_eco/6_1_eco.odb``) judged
-with the ECO's sign-off configuration. It also names the checkout it was
-gathered in, 4b698ad, with no uncommitted change. After cc72855 the commits
-up to 4b698ad changed only the recorded figures, the run records, the
-README, the design review, the ECO's start check and the IR and EM report's
-choice of database, none of which a sign-off run reads. The SHA-256 of its ``SHA256SUMS`` is
-77c5cd42c474f594fd755ccdc9ba98b5b7650c5c72214579cbfc8b47714e553d. Check that
-hash before you read any of its files, and run ``sha256sum -c SHA256SUMS`` in
-the hand-off's folder to check each file.
+The hand-off of run 050 was not gathered, so its file count, the checkout
+that it names and the SHA-256 of its ``SHA256SUMS`` are not available from
+run 050. When ``make handoff`` gathers it, its ``MANIFEST`` gives the hash of
+each judged database and the verdict of each level's sign-off run, which is
+OPEN for both levels in run 050. For the top, the judged database is
+``build/aff_top/6_1_eco.odb``, judged with ``signoff/aff_top.toml``, because
+release 1.3 builds the top with its own flow and has no ECO'd copy of it. Check
+the SHA-256 of ``SHA256SUMS`` against the one given with the hand-off before
+you read any of its files, and run ``sha256sum -c SHA256SUMS`` in the
+hand-off's folder to check each file.
 
-Against release 1.1's hand-off, the block's abstract, the constraints as
-written and the partition's files are unchanged byte for byte, apart from
-the dates in the partition's GDS and parasitics and the folder and run times
-in its BIST logs. The top's layout, netlist, timing views and parasitics are
-new. So are its effective constraints at the slow and typical corners,
-because the registers' mean clock arrival moved by a few picoseconds and the
-``hclk`` budgets now count from another reference register. Replace every
-file of release 1.1, not only the top's layout.
+Against release 1.2's hand-off, only the constraints as written are
+unchanged. Both levels are new layouts, so their GDS, abstracts, netlists,
+timing views, parasitics, effective constraints and BIST runs are new, and
+the abstracts keep release 1.1's outline and pins. Replace every file of
+release 1.2.
 
 The constraints as written take the port budgets from the registers' mean
 clock arrival through the sign-off tool's ``sdc.tcl``, which you will not
@@ -425,11 +452,11 @@ Known weaknesses
   specified reset lengths: the statistics pulse (``stat_accepted``) and the
   broadcast flag are never reset, and the BIST read enable is stuck at 1.
   Sign-off counts 28 of 30 mutants caught and 19 of 20 control mutants
-  (run 043, and again in run 047).
+  (run 050).
 * The partition's power is that of band 0 in the workload, and the top counts
   every partition with it.
 * The power, and so IR drop and EM, is the workload's mean over its whole
-  run (187.1 Mevents/s), which is 6% below the peak event rate. The drop sum
+  run (185.6 Mevents/s), which is 7% below the peak event rate. The drop sum
   is a bound: it adds the two levels' worst drops, which lie at different
   places. Package and bump resistance is not included.
 * In the partition's own IR solution its TopMetal1 pins are the ideal
@@ -437,7 +464,7 @@ Known weaknesses
   solution carries each partition's current on those straps.
 * The IR solver lumps each cell's supply pins onto one node, so single
   segments of the Metal1 supply fingers read high in the EM check. The worst
-  segments of both levels (0.564 and 0.896 of the bar in run 047) are such
+  segments of both levels (0.611 and 1.080 of the bar in run 050) are such
   fingers.
 * The effective constraints give loads in fF without a units line, as
   section Hand-off contents describes.
@@ -448,20 +475,46 @@ Known weaknesses
 Open items
 ----------
 
-No item is open. The sign-off's pending list is empty, and in run 047 both
-levels give SIGNOFF PASS, the partition with 29 checks passed and the ECO'd
-top (``signoff/aff_top_eco.toml``) with 31, equivalence with the patched
-RTL's synthesis, the ECO's frozen comparison and goals, and the kit's extra
-DRC rules included. Every goal of release 1.1 still holds, the block's
-workload power of 92.70 mW among them, and so do the ECO's own goals (156
-cells added, 7 removed, none resized or moved, 382 nets rerouted). The
-release sign-off runs of both levels (run 048) also give SIGNOFF PASS, with
-30 and 32 checks passed. As for release 1.1, the release runs leave out the
-kit's extra DRC rules, which run 047 covers.
+The pending list names each item below with its reason, so sign-off and
+the project's checks report it as open rather than failed.
 
-The project's own checks of run 047 pass, after one fix to the start check,
-which holds the rebuilt partition and release 1.1's rebuilt top to release
-1.1's files. It first failed on the partition's GDS, which differed from
-release 1.1's only in the dates that the stream writes. The check now leaves
-those dates out, and ``make checks`` on run 047's build then passed, that
-check included.
+* The partition's utilization goal. Standard cells take 57.57% of the
+  partition's free core (426,275 um2) against 55% to 57%, where release 1.1
+  took 56.7% (run 043). Release 1.3's mends add about 230 cells per partition
+  at synthesis (the scrub time with its two subtractions, and BIST_EN's
+  delayed clear), and the partition's ECO buffers bank 0's clock pins and
+  their hold. A power recovery pass on the routed partition, tried to shed
+  area on its setup slack, crashed in the tool. The outline cannot grow
+  alone: three more rows (961.92 x 1,920.24 um) stay within the partition's
+  goal of 1,850,000 um2, but the block then stays within 8,900,000 um2 only
+  if the top's strip gives up the same height (280.14 to 268.80 um). That
+  floorplan was not built.
+* The project's floorplan check holds the routed partition to 56% within
+  one point, and reports the same overrun as open: 57.6% (51.2% after global
+  placement, against that stage's 49.6% within one point).
+* The top's levels check, which leaves the top open while its partition is
+  open.
+* The top's clock slew. At the typical corner 13 register clock pins of the
+  estimator see up to 401 ps of slew against 150 ps (worst
+  ``u_estimator.stored_confidence[1]_reg/CLK``). The tree builder put the
+  stored-state registers, which stand at the two SRAMs' pins from x 1,285 to
+  2,821 um, on one leaf, and the write registers on another leaf spread the
+  same way. Splitting those leaves with copies of their buffers, tried in
+  the top's ECO, cost the update paths 0.2 ns of setup (-0.216 and -0.292 ns
+  after the two ECO rounds) and was reverted. Placing those registers, or
+  clustering the leaves by place in the tree stage with a new route, was not
+  tried. The top's slack check passes with those slews (63 of 63 items,
+  worst setup +0.135 ns at slow).
+* The top's supply EM. One 0.26 um Metal1 supply finger segment beside the
+  estimator's SRAM B is at 1.080 of the bar (release 1.2: 0.896). The IR
+  solver joins each cell's supply pin shapes to one node, so a finger
+  segment beside that node carries the cell's whole current. The segment's
+  true current was not computed, and the grid was not changed. The project's
+  EM check of run 050 failed on it, and the pending list has named it since,
+  so the check now reports it as open.
+
+The project's other checks of run 050 pass: four-state reset on the RTL and
+on both final netlists, scan shift of every chain, flat timing, the flow's
+correlation with sign-off, weak buffers in series and the BIST of both final
+netlists together. The floorplan check passes every item but the
+utilization above. No release sign-off run was made from run 050.
