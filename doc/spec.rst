@@ -798,6 +798,20 @@ reproduce the limit of seven that an earlier run record reported, so the RTL
 was not changed. The same run fails on copies of the RTL that hold seven
 events, which ``tests/cases/bench`` keeps as patches.
 
+Release 1.3's RTL changes each have a failing test. A core reset during the
+March C- cleared BIST_EN with the memory enable, right after an access, and
+all 18 SRAM models reported an access within one cycle of the change
+(``+test=mbist_pass,bist_reset``). Pixels that missed some of a source's
+flashes held its region's confidence near zero, since every inconsistent
+observation counted (``+test=regs,missed_flashes``). The scrubber cleared
+pixels against the local time, which runs ahead of events that an output
+stall holds back, so a late flash found its pixels cleared
+(``+test=table,late_events``). Each run fails on release 1.2's RTL and passes
+on release 1.3's. The review of the mended plan (rows MR-1 to MR-9 of the
+review table) added ``noise_lock``, ``period_change``, ``predicted_edges``
+and ``scrub_order``, and the estimator's update was restructured for timing
+without changing its law (run 049).
+
 Release 1.2
 -----------
 
