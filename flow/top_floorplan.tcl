@@ -21,8 +21,8 @@ proc instances_of {pattern} {
   return [lmap name [lsort -dictionary [dict keys $found]] {dict get $found $name}]
 }
 
-proc place_fixed {inst x y} {
-  $inst setOrient R0
+proc place_fixed {inst x y {orient R0}} {
+  $inst setOrient $orient
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
 }
@@ -113,9 +113,25 @@ set sram_y [expr {$core_bottom + floor(($die_height - $sram_halo - $sram_height 
 set sram_x [list \
   [snap_down [expr {$centre - $sram_gap / 2 - $sram_width}] $track_x] \
   [snap_up [expr {$centre + $sram_gap / 2}] $track_x]]
-foreach inst $srams x $sram_x {
-  place_fixed $inst $x $sram_y
-  puts $report [format "%s at %.2f %.2f R0" [$inst getName] $x $sram_y]
+# In R0 an SRAM's data pins run from bit 0 at its west edge to bit 15 at 284 um and
+# from bit 16 at 418 um to bit 31 at 700 um. State A holds the confidence in bits 3:0,
+# the period and the lock flag in bits 18:4, state B the edge and the vote in bits 31:0.
+# With both in R0 the confidence registers sat at SRAM A's west edge, 2,000 um from the
+# update's logic east of SRAM B, and the update's decision crossed the strip there and
+# back (2.2 ns of wire buffers, run 051). SRAM A is mirrored, so that its bits 18:0 face
+# the gap and SRAM B: every data pin that the update reads or writes then lies within
+# 1,232 um, from state A's lock bit at 1,503 um to state B's bit 31 at 2,735 um.
+set sram_orient [list MY R0]
+foreach inst $srams x $sram_x orient $sram_orient {
+  place_fixed $inst $x $sram_y $orient
+  set box [$inst getBBox]
+  if {abs([ord::dbu_to_microns [$box xMin]] - $x) > 0.001 || abs([ord::dbu_to_microns [$box yMin]] - $sram_y) > 0.001} {
+    error "[$inst getName] placed at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]], not $x $sram_y"
+  }
+  puts $report [format "%s at %.2f %.2f %s" [$inst getName] $x $sram_y $orient]
+}
+if {[[lindex $srams 0] getName] ne "u_estimator.u_state_a.u_sram"} {
+  error "expected SRAM A first, found [[lindex $srams 0] getName]"
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
