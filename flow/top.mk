@@ -83,7 +83,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.hash
 	@python3 scripts/check_sources.py $(TOP_BUILD)/power_sources.toml signoff/aff_top.toml
 
 $(TOP_BUILD)/4_1_gplace.hash: $(TOP_BUILD)/3_pdn.odb FORCE
-	$(call top_hash,flow/top_global_place.tcl flow/scan_chains.tcl flow/load.tcl $(TOP_BUILD)/3_pdn.odb $(TOP_SDC) $(wildcard $(BAND_LIB_SLOW) $(BAND_LIB_FAST)))
+	$(call top_hash,flow/top_global_place.tcl flow/top_regions.tcl flow/scan_chains.tcl flow/load.tcl $(TOP_BUILD)/3_pdn.odb $(TOP_SDC) $(wildcard $(BAND_LIB_SLOW) $(BAND_LIB_FAST)))
 
 $(TOP_BUILD)/4_1_gplace.odb: $(TOP_BUILD)/4_1_gplace.hash
 	$(call top_run,4_1_gplace,$(TOP_OPENROAD) flow/top_global_place.tcl)
