@@ -545,7 +545,11 @@ floorplan check holds the earlier stages to 56% divided by 1.13 and by 1.08
 The top places the four partitions side by side along the south, 39.84 um
 apart, above a 30.24 um south margin for the event nets and the south supply
 buses, with a 268.8 um strip to the north for the top's own logic and its two
-SRAMs (pins facing south, a gap between them for the output bus). The block
+SRAMs (pins facing south, a gap between them for the output bus). SRAM A,
+west of the gap, is mirrored, so that its data bits 0 to 18 (the confidence,
+the period and the lock flag) lie at its east end, toward the gap and SRAM B:
+every data pin that the estimator's update reads or writes then lies within
+1,232 um, from 1,503 to 2,735 um. The block
 is 4,007.52 x 2,219.28 um (8,893,809 um2, against the specification's goal
 of at most 9,480,000 um2 and release 1.1's of 8,900,000 um2). The strip's
 height is set by the estimator SRAMs (136.97 um and their halos) under the
