@@ -183,6 +183,12 @@ $(TOP_BUILD)/6_1_eco.odb: $(TOP_BUILD)/6_1_eco.hash
 	$(call top_checks,check_trunk check_tm2_spacing)
 	@cat $(TOP_BUILD)/reports/eco_summary.txt
 
+# Picture of the estimator's registers in the placed strip, for the run records
+top-estimator-image: $(TOP_BUILD)/reports/estimator.png
+$(TOP_BUILD)/reports/estimator.png: $(TOP_BUILD)/4_place.odb flow/top_estimator_image.py
+	klayout -zz -r flow/top_estimator_image.py -rd def=$(TOP_BUILD)/4_place.def -rd lefs="$(TOP_LEFS)" \
+	  -rd png=$@ -rd box="1000 1940 4007.52 2219.28"
+
 # Channel and TopMetal2 spacing checks on the power grid's database
 top-check: $(TOP_BUILD)/3_pdn.odb
 	ODB=$(TOP_BUILD)/3_pdn.odb $(TOP_OPENROAD) scripts/check_channels.tcl 2>&1 | grep "^check_"
@@ -214,5 +220,5 @@ top-check-selftest: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/6_final.odb
 	@grep "FAIL" $(TOP_BUILD)/logs/check_trunk.broken.log
 	@echo "=== check_trunk failed on the broken copy, as it must"
 
-.PHONY: top-synth top-floorplan top-pdn top-gplace top-place top-cts top-groute top-route top-gds top-eco top-views \
+.PHONY: top-synth top-floorplan top-pdn top-gplace top-place top-cts top-groute top-route top-gds top-eco top-views top-estimator-image \
   top-check top-check-trunk top-check-selftest
