@@ -1,4 +1,5 @@
-# Top-level clock leaves brought to their registers after the ECO
+# Top-level clock leaves brought to their registers, and SRAM inputs buffered at their
+# pins, after the ECO
 
 source [file join [file dirname [info script]] top_load.tcl]
 source [file join [file dirname [info script]] extract.tcl]
@@ -49,7 +50,37 @@ foreach net [$block getNets] {
   }
 }
 puts [format "Clock leaves: %d leaves with registers over 600 um from their driver, hold %.3f ns" [llength $groups] [sta::worst_slack -min]]
-if {![llength $groups] && [sta::worst_slack -min] >= 0} {
+
+# Find the SRAM input pins whose slew at the slow corner is over 90% of the SRAMs' limit,
+# the smallest max_transition of their slow Liberty views (0.5952 ns). The ECO's
+# repair_design times the nets that it changes on estimates, and the last round's
+# rerouting left one write-data pin of SRAM B at 0.621 ns in sign-off, driven from
+# 377 um away (run 052).
+set sram_limit Inf
+foreach macro $::env(MACROS) {
+  set stream [open $sram_views/lib/${macro}_slow_1p08V_125C.lib]
+  foreach {-> value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)"?\s*;} [read $stream]] {
+    set sram_limit [expr {min($sram_limit, $value)}]
+  }
+  close $stream
+}
+if {$sram_limit == Inf} {
+  error "no max_transition in the SRAMs' slow Liberty views"
+}
+set sram_pins {}
+foreach inst [instances_of RM_IHPSG13_*] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew > 0.9 * $sram_limit} {
+      lappend sram_pins [list $net $iterm $slew]
+    }
+  }
+}
+puts [format "SRAM pins: %d inputs over %.3f ns, 90%% of %.4f ns" [llength $sram_pins] [expr {0.9 * $sram_limit}] $sram_limit]
+if {![llength $groups] && ![llength $sram_pins] && [sta::worst_slack -min] >= 0} {
   exit
 }
 
@@ -99,6 +130,20 @@ foreach group $groups {
   lappend touched $net
   incr index
 }
+# Drive each such SRAM pin from a buffer beside it, on its net
+set index 0
+foreach item $sram_pins {
+  lassign $item net iterm slew
+  lassign [pin_centre $iterm] x y
+  set inst [$iterm getInst]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+    -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+    -location [list $x [expr {$y - 3.0}]] -buffer_name sram_pin_buffer_$index -net_name sram_pin_net_$index
+  puts [format "SRAM pins: %s/%s at %.3f ns on a buffer of its own" [$inst getName] [[$iterm getMTerm] getName] $slew]
+  lappend touched $net
+  incr index
+}
+
 # The far registers are clocked later through their buffer, so repair the hold of
 # their inputs, which have over 3 ns of setup slack (run 051). The new nets have
 # no extraction yet, so a second pass repairs on the first pass's.
