@@ -175,7 +175,7 @@ $(TOP_BUILD)/6_1_eco.odb: $(TOP_BUILD)/6_1_eco.hash
 	@for pass in 1 2; do \
 	  $(TOP_ENV) $(TOP_OPENROAD) flow/top_clock_leaves.tcl > $(TOP_BUILD)/logs/6_1_eco_clock_leaves_$$pass.log 2>&1 || \
 	    { tail -n 30 $(TOP_BUILD)/logs/6_1_eco_clock_leaves_$$pass.log; rm -f $@; exit 1; }; \
-	  grep "^Clock leaves:" $(TOP_BUILD)/logs/6_1_eco_clock_leaves_$$pass.log; \
+	  grep -E "^(Clock leaves|SRAM pins):" $(TOP_BUILD)/logs/6_1_eco_clock_leaves_$$pass.log; \
 	done
 	$(TOP_ENV) $(TOP_OPENROAD) flow/top_names.tcl > $(TOP_BUILD)/logs/6_1_eco_names.log 2>&1 || \
 	  { tail -n 30 $(TOP_BUILD)/logs/6_1_eco_names.log; rm -f $@; exit 1; }
