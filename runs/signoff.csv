@@ -21,19 +21,19 @@ aff_top,bench_latency_cycles,10
 aff_top,bench_mevents_per_s,200
 aff_top,bench_window_end_ns,232005
 aff_top,bench_window_start_ns,132005
-aff_top,cell_area_um2,338529
+aff_top,cell_area_um2,335925
 aff_top,core_area_um2,8.57772e+06
 aff_top,die_area_um2,8.89381e+06
-aff_top,excepted_endpoints,8293
+aff_top,excepted_endpoints,8294
 aff_top,exceptions,13
-aff_top,hold_slack_ns,0.133659
+aff_top,hold_slack_ns,0.1505
 aff_top,max_delays_ns,40
 aff_top,period_ns,10
-aff_top,power_mw,93.6964
-aff_top,setup_slack_ns,-0.245834
+aff_top,power_mw,93.2449
+aff_top,setup_slack_ns,0.143216
 aff_top,synth_cells,13886
-aff_top,timed_endpoints,22206
-aff_top,wire_length_um,1.66872e+06
+aff_top,timed_endpoints,22207
+aff_top,wire_length_um,1.69983e+06
 aff_top_eco,bench_latency_cycles,10
 aff_top_eco,bench_mevents_per_s,200
 aff_top_eco,bench_window_end_ns,232005
