@@ -21,8 +21,8 @@ PARTS = ("internal", "switching", "leakage")
 
 # Buffers that placement, repair, ECO and the port and pin buffering insert, by name
 REPAIR_NAME = re.compile(r"^(place|rebuffer|split|hold|eco|input|output|wire|fanout|max_cap|max_length|load_slew|"
-                         r"place_crossing_|repair_crossing_|clock_crossing_|port_buffer_|bank_pin_buffer_|sram_read_buffer_|"
-                         r"sram_input_buffer_)\d+$")
+                         r"place_crossing_|route_crossing_|repair_crossing_|clock_crossing_|port_buffer_|bank_pin_buffer_|"
+                         r"sram_read_buffer_|sram_input_buffer_|sram_pin_buffer_)\d+$")
 SYNTHESIS_NAME = re.compile(r"^_\d+_$")
 
 # Half of the last digit printed in mW
