@@ -34,26 +34,23 @@ Outline and pins). The partition is three rows taller (961.92 x
 the block's outline stays 4,007.52 x 2,219.28 um. Every other file of the
 hand-off is new.
 
-Every figure below comes from run 051, the release build of release 1.4:
-from the sign-off runs of both levels, the project's own checks and the
-reports that ``make power-reports`` and ``make bist-summary`` wrote from
-them. The hand-off of run 051 was not gathered, so the figures that only its
-reports give are not available from run 051, and this note says so where
-they would stand.
+Every figure below comes from release 1.4's build: the partition that run
+051 laid out and the top that run 052 laid out again, from the sign-off runs
+of both levels in run 052, the project's own checks, the reports that ``make
+power-reports`` and ``make bist-summary`` wrote from them, and the hand-off
+that ``make handoff`` gathered from those runs.
 
-Run 051 started from a fresh clone of commit 04fb67c with an empty build
-folder and was brought forward by ``git pull`` while it ran. The partition
-was laid out once more from synthesis after the RTL's last change (4880b38),
-and signed off at commit bbf5433. The top was laid out from that partition's
-views, with the global-route reserve of bbf5433, a third ECO round and the
-clock-leaf passes, and its sign-off and the project's own checks ran at
-commit 884ce2d (runs/051-release-1.4.rst).
+Run 051 laid out the partition from synthesis after the RTL's last change
+(4880b38) and a first top (runs/051-release-1.4.rst), which missed its
+setup at slow by 0.246 ns. Run 052 laid out the top again from its
+floorplan, with estimator SRAM A mirrored, timing-driven global placement
+and the estimator's confidence and lock registers held east of SRAM B
+during it, and signed off both levels (runs/052-release-1.4-top.rst). The
+partition's stages, whose inputs are unchanged, came from run 051's build.
 
-The partition is signed off: SIGNOFF PASS with 29 checks. The top is not.
-Its sign-off gives SIGNOFF OPEN with 29 checks passed, open on the
-estimator's update paths: -0.246 ns of setup slack at the slow corner in
-func and bist. Flat timing fails on the same paths. Section Open items gives
-the item.
+Both levels are signed off: SIGNOFF PASS, the partition with 29 checks and
+the top with 30, and ``signoff run --release`` gives SIGNOFF PASS for both
+(30 and 31 checks). The pending list is empty.
 
 Each hand-off writes these figures again in its ``reports/`` folder
 (``pins.txt``, ``port_timing.txt``, ``ir_em.txt`` and ``bist_summary.txt``),
@@ -65,9 +62,9 @@ Outline and pins
 The block's outline, supply taps and south and north pins are release
 1.1's. Its 126 west pins below the strip's top rows moved with the strip,
 which starts 11.34 um higher: they now lie from y 1,954.68 to 2,059.68 um
-(release 1.1 to 1.3: 1,943.76 to 2,048.76 um), in a new order. The hand-off
-of run 051 was not gathered, so it has no pin report; the positions here come
-from the abstract that run 051 wrote. The block is 4,007.52 um wide and
+(release 1.1 to 1.3: 1,943.76 to 2,048.76 um), in a new order. The positions
+here are those of the hand-off's pin report (``reports/pins.txt``); run 052's
+abstract has every pin where run 051's had it. The block is 4,007.52 um wide and
 2,219.28 um tall. Each partition is 961.92 um wide and 1,920.24 um tall with
 504 rows, and its four map SRAMs are turned in a 2 x 2 around a centre
 column. The partitions are placed 1,001.76 um apart, so the channels between
@@ -120,7 +117,7 @@ VSS   636.28, 2,035.00, 3,339.16 (left edges)     21.07 north, 12.41 south
 Inside the block, 152 TopMetal2 straps run north to south above the
 partitions' TopMetal1 straps of the same rail (4 um wide, 50.4 um apart per
 rail), and TopMetal1 buses join them to the taps along the top strip and the
-30.24 um south margin. Run 051's top adds Metal5 joiners every five rows below
+30.24 um south margin. Release 1.4's top adds Metal5 joiners every five rows below
 the estimator SRAMs between each channel strap and its neighbouring partition
 straps. Keep chip-level
 TopMetal2 out of the block's outline.
@@ -141,13 +138,14 @@ timing relation between them is needed. The block contains its own clock
 trees. The top balances its trunks to the four partitions by sizing their
 stages, and the partition's tree has no balancing chains. The port budgets
 below count from the clock at a register clock pin inside the block (the
-registers' mean arrival), not from the clock port. In run 051 the top's
-sign-off puts the mean arrival at its port registers 2.603 ns after the
-``core_clk`` port edge at the slow corner and 1.070 ns at the fast corner,
-and 0.613 ns and 0.246 ns after the ``hclk`` port edge. The late and early
-arrival at the register that the budgets name are given by the hand-off's
-``reports/port_timing.txt``, which is not available from run 051 (section
-Hand-off contents). Your clock tree must deliver the readout's and the
+registers' mean arrival), not from the clock port. In run 052 the top's
+sign-off puts the mean arrival at its port registers 2.719 ns after the
+``core_clk`` port edge at the slow corner and 1.118 ns at the fast corner,
+and 0.434 ns and 0.172 ns after the ``hclk`` port edge. The hand-off's
+``reports/port_timing.txt`` names the register that the budgets count from
+and its late and early arrival: for ``core_clk`` 2.853 and 2.581 ns at slow
+and 1.174 and 1.062 ns at fast, for ``hclk`` 0.455 and 0.412 ns at slow and
+0.181 and 0.164 ns at fast. Your clock tree must deliver the readout's and the
 formatter's clocks with the same insertion delay, or you must shift the
 budgets by the difference.
 
@@ -187,7 +185,7 @@ scan shift     shift     ``scan_mode`` = 1, ``scan_en`` and ``mbist_en`` free
 Tie ``scan_mode`` and ``scan_en`` low in the application. The 20 scan chains
 are ``scan_in[4b+3:4b]`` for band b, ``scan_in[18:16]`` for the top on
 ``core_clk`` and ``scan_in[19]`` for the top on ``hclk``, with the outputs
-numbered alike. They hold 17,086 flops in run 051, as in release 1.3. Each
+numbered alike. They hold 17,086 flops in run 052, as in release 1.3. Each
 band's chains hold 913, 914, 914 and 914 flops (3,655 per band), and the
 top's chains of ``scan_in[16]`` to ``scan_in[19]`` hold 790, 791, 791 and 94.
 Generate your scan patterns from release 1.4's netlists, because the chains
@@ -219,21 +217,30 @@ capturing register. The smallest input delay is 0.1 ns and the smallest output
 delay 0 ns. In scan shift every port has 10 ns at 40 ns. A positive slack is
 what the block leaves you on top of the budget.
 
-The worst slack of each interface at the slow and the fast corner comes from
-the hand-off read into OpenSTA as you would read it
-(``reports/port_timing.txt``). Run 051's hand-off was not gathered, so those
-slacks are not available from run 051, and earlier releases' do not hold for
-the new layout. The top's sign-off gives the worst of all outputs in func and
-bist: setup slack of 3.001 ns at slow and 4.096 ns at fast (``out_keep[1]``),
-and hold slack of 0.437 ns at slow and 0.152 ns at fast (``hrdata[15]``).
+The worst slack of each interface in func comes from the hand-off read into
+OpenSTA as you would read it (``reports/port_timing.txt`` of run 052; bist
+gives the same figures):
+
+==============================  =====================  ====================
+Ports                           Setup slack slow/fast  Hold slack slow/fast
+==============================  =====================  ====================
+``ev_valid``, ``ev_data`` in    2.682 / 4.524 ns       0.697 / 0.283 ns
+``ev_ready`` out                4.456 / 5.198 ns       0.806 / 0.317 ns
+``out_*`` out                   3.132 / 4.088 ns       0.654 / 0.231 ns
+``out_ready`` in                2.449 / 3.853 ns       1.068 / 0.451 ns
+AHB-Lite inputs, ``hresetn``    8.896 / 9.802 ns       0.564 / 0.251 ns
+AHB-Lite outputs                9.426 / 10.028 ns      0.589 / 0.207 ns
+``mbist_done``, ``mbist_fail``  3.983 / 4.423 ns       0.555 / 0.179 ns
+``scan_in``, ``scan_out``       2.237 / 4.306 ns       0.552 / 0.207 ns
+==============================  =====================  ====================
 
 Timed flat, with both levels' final netlists and parasitics together, the
-block's worst setup slack is -0.246 ns in func and bist at slow and its
-worst hold slack 0.054 ns at fast (run 051). The setup paths lie in the
-top's estimator, where the top's own sign-off finds the same slack (section
-Open items), and the hold path lies in the partition. In scan shift the flat
-figures are 6.650 ns of setup slack at slow and 0.054 ns of hold slack at
-fast.
+block's worst setup slack is 0.143 ns in func and bist at slow and its worst
+hold slack 0.054 ns at fast (run 052). The setup path lies in the top's
+estimator (``u_estimator.fetched_time[3]`` to ``u_estimator.write_edge[5]``),
+where the top's own sign-off finds the same slack, and the hold path lies
+in the partition. In scan shift the flat figures are 4.541 ns of setup
+slack at slow and 0.054 ns of hold slack at fast.
 
 Memory BIST
 -----------
@@ -253,7 +260,7 @@ stops it and leaves every SRAM idle, and the next release of the reset
 starts the march again while ``mbist_en`` is high.
 
 The BIST was simulated on each level's final netlist with the other level as
-RTL, and on both final netlists together (``bist_summary.txt`` of run 051,
+RTL, and on both final netlists together (``bist_summary.txt`` of run 052,
 written by ``make bist-summary``). Every run had zero delay and no SDF. The level runs use functional cell
 models and start from four states (all ones and three random seeds). The run
 of both final netlists together uses Verilator with cell models from the
@@ -323,11 +330,11 @@ to run with.
 Power, IR drop and EM
 ---------------------
 
-At the typical corner, the block takes 93.70 mW with the four-band workload
-(run 051): 20.86 mW in each partition (of which 7.18 mW in its four map
-SRAMs), 0.55 mW in the estimator SRAMs and 9.71 mW in the top's own cells.
-That is 78 mA per rail at 1.2 V, and 98 mA at 1.25 times. Release 1.4 keeps
-release 1.1's goal of at most 95 mW, and the block meets it by 1.30 mW. The
+At the typical corner, the block takes 93.24 mW with the four-band workload
+(run 052): 20.86 mW in each partition (of which 7.18 mW in its four map
+SRAMs), 0.56 mW in the estimator SRAMs and 9.26 mW in the top's own cells.
+That is 78 mA per rail at 1.2 V, and 97 mA at 1.25 times. Release 1.4 keeps
+release 1.1's goal of at most 95 mW, and the block meets it by 1.76 mW. The
 activity comes from the workload test of the top's bench (seed 1) on each
 level's final netlist, with every pin annotated and ``LOCK`` at its reset
 value. The bench measures 200.0 Mevents/s in its window from 132.0 to
@@ -338,13 +345,13 @@ Sign-off solves the static drop of each rail once, at that power. The drop at
 1.25 times is that solution times 1.25, because the grid is a linear
 resistive network fed by fixed cell currents. The specification allows 2% per
 rail for both levels together, so the sum below adds each level's worst drop
-wherever it lies (``ir_em.txt`` of run 051, written by ``make
+wherever it lies (``ir_em.txt`` of run 052, written by ``make
 power-reports``).
 
 ====  ===========================  ===========================  ============
 Rail  Partition at 1.25 times      Top at 1.25 times            Sum
 ====  ===========================  ===========================  ============
-VDD   0.624 mV, 0.0520%            3.386 mV, 0.2822%            0.3342%
+VDD   0.624 mV, 0.0520%            3.312 mV, 0.2760%            0.3280%
 VSS   0.646 mV, 0.0539%            3.243 mV, 0.2702%            0.3241%
 ====  ===========================  ===========================  ============
 
@@ -352,10 +359,10 @@ Supply EM is judged on sign-off's per-segment currents at 1.25 times against
 0.7 x 0.6 = 42% of each layer's DC current limit in the technology LEF. The
 partition's worst segment is 0.518 of that bar (Metal1, VDD, 0.05651 mA in a
 0.26 um supply finger), of 264,175 wires and vias judged, and the top's
-0.781 (Metal1, VDD, 0.08534 mA in a 0.26 um supply finger at x 2,073.75 um,
-y 2,048.76 um, beside the estimator's SRAM B), of 334,104 judged. None is
-over the bar, and every other layer of the top is at most 0.317 of it
-(Metal5). The top's grid joins each channel strap to its neighbouring
+0.637 (Metal1, VSS, 0.06291 mA in a 0.235 um supply finger at x 1,949.7 um,
+y 2,022.3 um, below the east end of the estimator's SRAM A), of 328,777
+judged. None is over the bar, and every other layer of the top is at most
+0.311 of it (Metal5). The top's grid joins each channel strap to its neighbouring
 partition straps on Metal5 every five rows below the SRAMs, which carries the
 current that the Metal1 rails there carried in release 1.3 (1.080 of the bar).
 ``ir_em.txt`` lists the worst segment of every metal and via layer of both
@@ -390,11 +397,8 @@ File                                        Content
 ``MANIFEST``, ``SHA256SUMS``                every file with its size, source and SHA-256
 ==========================================  ============================================================
 
-The hand-off of run 051 was not gathered, so its file count, the checkout
-that it names and the SHA-256 of its ``SHA256SUMS`` are not available from
-run 051. When ``make handoff`` gathers it, its ``MANIFEST`` gives the hash of
-each judged database and the verdict of each level's sign-off run, which is
-PASS for the partition and FAIL for the top in run 051. For the top, the
+The hand-off of run 052 is gathered by ``make handoff``. Its ``MANIFEST`` gives the hash of each judged database and
+the verdict of each level's sign-off run, PASS for both. For the top, the
 judged database is ``build/aff_top/6_1_eco.odb``, judged with
 ``signoff/aff_top.toml``. Check the SHA-256 of ``SHA256SUMS`` against the one
 given with the hand-off before you read any of its files, and run
@@ -478,7 +482,7 @@ Known weaknesses
   specified reset lengths: the statistics pulse (``stat_accepted``) and the
   broadcast flag are never reset, and the BIST read enable is stuck at 1.
   Sign-off counts 28 of 30 mutants caught and 19 of 20 control mutants
-  (run 051).
+  (run 052).
 * The partition's power is that of band 0 in the workload, and the top counts
   every partition with it.
 * The power, and so IR drop and EM, is the workload's mean over its whole
@@ -490,7 +494,7 @@ Known weaknesses
   solution carries each partition's current on those straps.
 * The IR solver lumps each cell's supply pins onto one node, so single
   segments of the Metal1 supply fingers read high in the EM check. The worst
-  segments of both levels (0.518 and 0.781 of the bar in run 051) are such
+  segments of both levels (0.518 and 0.637 of the bar in run 052) are such
   fingers.
 * The effective constraints give loads in fF without a units line, as
   section Hand-off contents describes.
@@ -501,31 +505,18 @@ Known weaknesses
 Open items
 ----------
 
-The pending list names the item below with its reason, so sign-off reports
-it as open rather than failed.
+None: the pending list is empty and both levels give SIGNOFF PASS, in their
+sign-off runs and in ``signoff run --release``. The top's setup at the slow
+corner, open in run 051 at -0.246 ns, is +0.143 ns in run 052 (section Port
+budgets). The top's clock slew, open in release 1.3, is 50 ps at typical:
+the clock tree stage gathers each spread leaf into groups with a buffer
+each, and after the ECO a buffer goes beside registers that stand over
+600 um from their leaf's driver (none in run 052) and beside any SRAM input
+pin whose slew is over 90% of its limit (one in run 052).
 
-* The top's setup at the slow corner in func and bist. The estimator's update
-  paths (``u_estimator.stored_*`` to ``u_estimator.write_*``) miss by up to
-  0.246 ns (24 endpoints, TNS -2.832 ns), where release 1.3 met them with
-  +0.135 ns. Release 1.4's vote-time windows add six sums and the bound behind
-  the vote to the update, and the placer splits the update's logic between
-  the two SRAMs' pin areas, so its decision crosses the strip twice (2.2 ns of
-  wire buffers). The write registers' hold at the fast corner (+0.055 ns after
-  routing) leaves no clock skew to borrow. Three ECO rounds took the paths from
-  -0.619 ns to -0.241 ns (-0.246 ns after the clock-leaf passes), and a fourth
-  stopped in the tool. A placement
-  region for the estimator's cells, or window bounds registered with the
-  stored state a cycle earlier, was not built. The typical and fast corners,
-  scan shift and hold pass.
-
-The top's clock slew, open in release 1.3, passes at 61 ps: the clock tree
-stage gathers each spread leaf into groups with a buffer each, and after the
-ECO a buffer goes beside registers that stand over 600 um from their leaf's
-driver.
-
-The project's other checks of run 051 pass: four-state reset on the RTL and
+The project's other checks of run 052 pass: four-state reset on the RTL and
 on both final netlists, scan shift of every chain, the floorplan, the flow's
-correlation with sign-off, weak buffers in series, supply EM at both levels
-(0.518 and 0.781 of the bar) and the BIST of both final netlists. Flat timing
-fails on the top's setup paths above. No release sign-off run was made from
-run 051.
+correlation with sign-off (partition -0.2 ps, top +11.7 ps over the 100
+worst endpoints), weak buffers in series, supply EM at both levels (0.518
+and 0.637 of the bar), flat timing (above) and the BIST of both final
+netlists.

@@ -45,3 +45,11 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct,notes
 050,2026-12-27,aff_top,signoff,0.135,0.000,0.148,0,0,327151,,release 1.3 build: two top ECO rounds (-0.035 after the first); SIGNOFF OPEN with 28 passed (clock slew 401 ps on 13 estimator pins; levels open with the partition); power 94.32 mW; leaf split tried and reverted (-0.292); EM 1.080 on one Metal1 segment; flat timing +0.135/+0.054
 051,2026-12-27,aff_band,signoff,0.396,0.000,0.054,0,0,413952,55.1,release 1.4 build: fresh clone of 04fb67c brought forward by git pull; RTL 4880b38; 504 rows; SIGNOFF PASS with 29 checks (first run FAIL only on its stale utilization pending row); power 20.86 mW; EM 0.518
 051,2026-12-27,aff_top,signoff,-0.246,-2.832,0.134,0,0,,,release 1.4 build: 268.8 um strip; groute reserve Metal3 0.25 Metal5 0.1 after GRT-0232; route -0.619; ECO rounds -0.487 -0.206 -0.241 (fourth RSZ-0074); first sign-off FAIL (clocks 222 ps on 3 pins); clock-leaf passes; final SIGNOFF OPEN with 29 passed (slack open); clock slew 61 ps; power 93.70 mW; EM 0.781; flat timing -0.246/+0.054
+052,2026-12-27,aff_top,place,-0.198,,,,,,,trial A (8 threads): SRAM A mirrored (MY); tree +0.061; groute -0.152 (overflow 0); route -0.336; ECO stopped in round 1
+052,2026-12-27,aff_top,place,-0.253,,,,,,,trial B (6 threads): A with the ten confidence and lock registers in a region east of SRAM B during global placement; tree +0.170; groute +0.035
+052,2026-12-27,aff_top,place,-2.620,,,,,,,trial C (6 threads): A with the update's whole cone (3830 cells) in a region; DPL-0036 with the region kept; scattered placement with it taken off; dropped
+052,2026-12-27,aff_top,place,0.220,,,,,,,trial D (1 thread to placement then 7): A with timing-driven global placement; tree +0.173; groute GRT-0232 under SRAM B; dropped
+052,2026-12-27,aff_top,place,0.887,,,,,,,trial E (8 threads): B and D; tree +0.899; groute +0.244; placer's buffering used sg13g2_buf_1
+052,2026-12-27,aff_top,groute,0.700,0.000,0.068,0,,,,build (F = E without sg13g2_buf_1, 8 threads): place +0.838; tree +0.901; groute +0.700 (0.464 before repair); route +0.486 hold +0.023
+052,2026-12-27,aff_band,signoff,0.396,0.000,0.054,0,0,413952,55.1,partition of run 051 (stages unchanged) signed off again at 23786a3; SIGNOFF PASS with 29 checks; power 20.86 mW
+052,2026-12-27,aff_top,signoff,0.143,0.000,0.151,0,0,,,top laid out again: ECO rounds -0.067 +0.115 +0.141; first sign-off FAIL on electrical only (SRAM B B_DIN[26] 0.6208 ns against 0.5952); slew-margin ECO trial dropped (+0.063, same pin); post-ECO SRAM pin pass (1 buffer); SIGNOFF PASS with 30 checks at ecec5ff; clock slew 50 ps; port skew 0.390 ns; power 93.24 mW

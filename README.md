@@ -9,7 +9,7 @@ SRAMs) under a top level (`aff_top`) with the flicker estimator (two 256 x 32
 two-port SRAMs), the output merge, an AHB-Lite register port and a March C-
 memory BIST over all 18 SRAMs.
 
-<img src="runs/051-top-route.png" alt="aff_top of release 1.4 after routing: four partitions along the south, the strip with the estimator SRAMs to the north" width="480">
+<img src="runs/052-top-route.png" alt="aff_top of release 1.4 (run 052) after routing: four partitions along the south, the strip with the estimator SRAMs to the north" width="480">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -19,52 +19,57 @@ in [doc/interface.rst](doc/interface.rst), the integration notes in
 ## Status
 
 Release 1.4 changes the estimator and the scrubber (section Release 1.4) and
-lays both levels out anew from the RTL frozen at 4880b38. It is built by run
-051 (runs/051-release-1.4.rst): a fresh clone of commit 04fb67c with an empty
-build folder, brought forward by `git pull` between its steps. The partition's
-figures come from its sign-off at commit bbf5433, the top's and the project's
-checks from commit 884ce2d; later commits change only documents and
-records.
+lays both levels out anew from the RTL frozen at 4880b38. The partition is
+run 051's build (runs/051-release-1.4.rst); the top is laid out again by run
+052 (runs/052-release-1.4-top.rst) from its floorplan, with estimator SRAM A
+mirrored, timing-driven global placement and the estimator's confidence and
+lock registers held east of SRAM B during it. Run 052 ran in one checkout
+with its build folder under `/var/cache`, brought to each commit that its
+record names; make took the partition's stages, whose inputs are unchanged,
+from run 051's build. The partition's sign-off ran at commit 23786a3 and
+the top's at ecec5ff (the commits between change only the top's ECO stage
+and a picture script). The project's own checks and the release runs ran
+at commit f4b852c, the power reports again at a969078 (a fix to the
+report's buffer names).
 
-**Not signed off.** The partition gives **SIGNOFF PASS** (29 checks), its
-utilization back inside its goal (55.11% of the free core on 504 rows). The
-top gives **SIGNOFF OPEN** (29 checks passed): its slack check is open on the
-estimator's update paths, -0.246 ns at slow in func and bist (24 endpoints,
-TNS -2.832 ns), which stand in `signoff/pending`. That miss is new: release
-1.4's vote-time windows lengthen the update, whose decision crosses the
-strip twice between the two SRAMs' pin areas (2.2 ns of wire buffers), and
-release 1.3 met it with +0.135 ns. The top's clock slew, open in release 1.3
-(401 ps on 13 pins), passes at 61 ps, and its EM, over the bar in release
-1.3, passes. The top's third ECO round, its two clock-leaf passes and its
-renaming step were run by hand with make's recipe, which now holds them; no
-clean rebuild confirmed that make gives the same database. No `signoff run
---release` was made and no hand-off was gathered from run 051.
+**Signed off.** Both levels give **SIGNOFF PASS**: the partition with 29
+checks, the top with 30. `signoff run --release`, with the specification's
+lock beside the checkout, gives **SIGNOFF PASS** for both, with 30 and 31
+checks (lock, record, levels and goals included; as in earlier releases,
+sign-off leaves the kit's extra DRC rules out of a release run of over
+10,000 cells, and the two sign-off runs above ran them).
 
-Closed (run 051): at the partition, every sign-off check, among them timing
+Closed (run 052): at the partition, every sign-off check, among them timing
 in func, bist and shift at the slow, typical and fast corners (setup
 +0.396 ns, hold +0.054 ns, TNS 0), the clock slew (73 ps), DRC with the kit's
-extra rules, LVS and IR drop (0.042% VDD, 0.043% VSS); at the top, every check
-but slack: hold (+0.134 ns at fast), setup at typical and fast and in shift,
-the clock tree (slew 61 ps at typical, port skew 0.410 ns), electrical, DRC
-with the kit's extra rules, LVS, IR drop (0.226% VDD, 0.216% VSS),
-equivalence, crossings, the gate-level runs, coverage (99.8% and 99.5%),
-mutants (28 of 30, 18 of 20), the levels check and the goals (block power
-93.70 mW against 95). The project's own checks: four-state reset, scan
-shift through every chain, the floorplan (utilization 55.1% against 56
-within one point), the flow's correlation with sign-off (-0.2 ps partition,
-+23.5 ps top), weak buffers in series and supply EM (partition 0.518 and top
-0.781 of the bar; 1.080 in release 1.3) pass. Flat timing fails on the same
-setup paths (-0.246 ns at slow) with hold +0.054 ns at fast.
+extra rules, LVS and IR drop (0.042% VDD, 0.043% VSS); at the top, every
+check: setup at slow +0.143 ns in func and bist (release 1.4's first layout,
+run 051: -0.246 ns), +3.353 ns at typical and +3.853 ns at fast, +5.473 ns in
+shift, hold +0.151 ns at fast, the clock tree (slew 50 ps at typical, port
+skew 0.390 ns), electrical, DRC with the kit's extra rules, LVS, IR drop
+(0.221% VDD, 0.216% VSS), equivalence, crossings, the gate-level runs,
+coverage (99.8% and 99.5%), mutants (28 of 30, 18 of 20), the levels check
+and the goals (block power 93.24 mW against 95). The project's own checks:
+four-state reset, scan shift through every chain, the floorplan (utilization
+55.1% against 56 within one point), the flow's correlation with sign-off
+(-0.2 ps partition, +11.7 ps top), weak buffers in series, supply EM
+(partition 0.518 and top 0.637 of the bar), flat timing (setup +0.143 ns at
+slow, hold +0.054 ns at fast) and the BIST of both final netlists together
+pass.
 
-Known weaknesses: the integration notes list them (section Known
-weaknesses), among them the old edge that the estimator broadcasts after a
-source stops (review row MR-3), the epoch bound's conditions and the urgent
-slot wait in cycles (rows RV-1 and RV-4), noise density against a locked
-source and noise alone per `lock_at` (rows RV-6 and RV-7), and the map's
-clearing of newer pixels by an out-of-order event's write. The bench's runs
-took 42 s in sign-off's partition run, over its 40 s guidance. The estimator
-repeats its window sums for the edge and for the vote time (`duplicates`
-against f855006), left as frozen.
+Open: nothing in the pending list. Known weaknesses: the integration notes
+list them (section Known weaknesses), among them the old edge that the
+estimator broadcasts after a source stops (review row MR-3), the epoch
+bound's conditions and the urgent slot wait in cycles (rows RV-1 and RV-4),
+noise density against a locked source and noise alone per `lock_at` (rows
+RV-6 and RV-7), a single vote unlocking a region at `LOCK` 0xFF (row RV-8),
+and the map's clearing of newer pixels by an out-of-order
+event's write. The bench's runs took 42 s in sign-off's partition run, over
+its 40 s guidance. The estimator repeats its window sums for the edge and
+for the vote time (`duplicates` against f855006), left as frozen. The top's
+ECO rounds repair hold before the rerouting that moves the paths: run 052's
+first round put two delay cells on an update path and left it at
+-0.067 ns, which the second round mended (runs/052-release-1.4-top.rst).
 
 ## Release 1.4
 
@@ -98,7 +103,17 @@ its ECO runs three rounds and ends by renaming nets that share a cell's
 name, and two passes after the rounds put a buffer beside registers that
 stand far from their clock leaf's driver. These took the top's EM under the
 bar and its clock slew from 401 ps on 13 pins to 61 ps, but the longer update
-leaves the top's setup at -0.246 ns at slow (section Status).
+left the first layout's setup at -0.246 ns at slow (run 051): the update's
+decision crossed the strip from the logic east of SRAM B to the confidence
+registers at SRAM A's west edge and back. Run 052 lays the top out again with
+SRAM A mirrored, so that its confidence, period and lock pins face SRAM B,
+with timing-driven global placement (as in the partition's flow) and with the
+ten confidence and lock registers held in a region east of SRAM B during it.
+Setup at slow after global routing went from -0.007 ns (run 051) to +0.700 ns
+and after the ECO from -0.241 to +0.141 ns. After the ECO rounds, a buffer now
+goes beside any SRAM input pin whose slew is over 90% of its limit (one write
+pin of SRAM B stood at 0.621 ns against 0.595 in the first sign-off of run
+052).
 
 ## Release 1.3
 
@@ -253,7 +268,7 @@ extra DRC rules at the top, which sign-off leaves out of a release over
 
 ## Targets and results
 
-| Target | Specification | Measured (run 051) |
+| Target | Specification | Measured (partition run 051, top run 052; sign-off of both in run 052) |
 | --- | --- | --- |
 | Throughput, four bands | at least 199.9 Mevents/s | 200.0 Mevents/s |
 | Latency without contention | at most 10 cycles | 10 cycles |
@@ -263,24 +278,24 @@ extra DRC rules at the top, which sign-off leaves out of a release over
 | Partition cells at synthesis | about 17,000, ceiling 34,000 | 16,363 (15,123 without buffers) |
 | Top's own cells at synthesis | about 12,500, ceiling 25,000 | 13,886 without ABC's buffers |
 | Partition setup / hold, 3 modes, 3 corners | slack at least 0 | worst +0.396 ns (func, slow) / +0.051 ns (shift, fast), TNS 0 |
-| Top setup / hold, 3 modes, 3 corners | slack at least 0 | setup **-0.246 ns** (func and bist, slow, 24 endpoints, TNS -2.832 ns; open), +2.918 ns typical, +3.575 ns fast; hold +0.134 ns |
-| Flat timing, both levels | slack at least 0 | setup **-0.246 ns** (func and bist, slow; fails), hold +0.054 ns (fast) |
-| Clock-pin slew at typical | at most 150 ps | partition 73 ps; top 61 ps |
-| Port registers' clock skew | at most 0.5 ns from the mean | partition 0.321 ns; top 0.410 ns (func, slow) |
+| Top setup / hold, 3 modes, 3 corners | slack at least 0 | setup +0.143 ns (func and bist, slow; run 051: -0.246 ns), +3.353 ns typical, +3.853 ns fast, +5.473 ns shift; hold +0.151 ns (fast), TNS 0 |
+| Flat timing, both levels | slack at least 0 | setup +0.143 ns (func and bist, slow), hold +0.054 ns (fast); shift +4.541 / +0.054 ns |
+| Clock-pin slew at typical | at most 150 ps | partition 73 ps; top 50 ps |
+| Port registers' clock skew | at most 0.5 ns from the mean | partition 0.321 ns; top 0.390 ns (func, slow) |
 | Partition utilization | 56 % within one point | 55.1 % |
 | Partition die area | at most 1,935,000 um2 (release 1.1: 1,850,000) | 1,847,117 um2 (961.92 x 1,920.24 um) |
 | Block die area | at most 9,480,000 um2 (release 1.1: 8,900,000) | 8,893,809 um2 (4,007.52 x 2,219.28 um) |
 | Channels between partitions | at most 40 um | 39.84 um |
 | Clock trunks | double width and spacing | trunk check passes |
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no violation |
-| Static IR drop per level, 1.0 times | at most 0.8 % | partition 0.0416 % VDD, 0.0431 % VSS; top 0.2258 % VDD, 0.2163 % VSS |
-| Static IR drop, both levels, 1.25 times | at most 2 % per rail | VDD 0.437 %, VSS 0.349 % |
-| Supply EM, 1.25 times the currents | under 42 % of the LEF DC limit | partition 0.518 of that bar; top 0.781 |
+| Static IR drop per level, 1.0 times | at most 0.8 % | partition 0.0416 % VDD, 0.0431 % VSS; top 0.2208 % VDD, 0.2162 % VSS |
+| Static IR drop, both levels, 1.25 times | at most 2 % per rail | VDD 0.328 %, VSS 0.324 % |
+| Supply EM, 1.25 times the currents | under 42 % of the LEF DC limit | partition 0.518 of that bar; top 0.637 |
 | DRC and LVS | no marker | 0 and pass, both levels, with the kit's extra rules |
 | Scan shift | every chain | 4 chains, 3,655 flops (partition); 20 chains, 17,086 flops (block) |
 | Four-state after reset | no unknown control output | none, on RTL and final netlists |
 | Memory BIST on final netlists | all 18 SRAMs | pass and fault runs pass on each level's final netlist and on both together |
-| Power, workload | (release 1.1: block at most 95 mW) | partition 20.86 mW; block 93.70 mW |
+| Power, workload | (release 1.1: block at most 95 mW) | partition 20.86 mW; block 93.24 mW |
 | BIST_EN at a core reset in the March C- | each SRAM idle a cycle before and after | as specified (`+test=mbist_pass,bist_reset`; release 1.2's RTL fails it in all 18 SRAMs) |
 | Flicker with missed flashes | suppressed once the region has seen a few flashes | 3,089 of 3,092 events suppressed from the ninth flash on (`+test=regs,missed_flashes`; release 1.2: 0) |
 | Late events after an output stall | judged at their own time | 24 of 24 suppressed after 7,500 us (`+test=table,late_events`; release 1.2: 0) |
@@ -307,6 +322,7 @@ also needs Debian's `rumur`, which it installs.
 | `make bench` | The testbench on the RTL through sign-off |
 | `make model` | The two Murphi models (map pipeline, register bridge); `make model-selftest` runs their broken variants |
 | `make band-route`, `make top-route` | A level's flow to a stage; the stages are listed in `flow/flow.mk` and `flow/top.mk` |
+| `make top-estimator-image` | The picture of the estimator's registers in the top's placed strip, for the run records |
 | `make checks-selftest`, `make band-check-selftest`, `make top-check-selftest` | The project's own checks on bad inputs, where each must fail |
 
 Make `build/` a link to a folder outside the checkout (for example under
