@@ -397,7 +397,9 @@ File                                        Content
 ``MANIFEST``, ``SHA256SUMS``                every file with its size, source and SHA-256
 ==========================================  ============================================================
 
-The hand-off of run 052 is gathered by ``make handoff``. Its ``MANIFEST`` gives the hash of each judged database and
+The hand-off of run 052, gathered by ``make handoff`` at commit
+e9f3cd9, holds 77 files; the SHA-256 of its ``SHA256SUMS`` is
+``eef7fa0f1ea39ae6059f3a86cc367ed6988884b48854463d6664e8a071ddd579``. Its ``MANIFEST`` gives the hash of each judged database and
 the verdict of each level's sign-off run, PASS for both. For the top, the
 judged database is ``build/aff_top/6_1_eco.odb``, judged with
 ``signoff/aff_top.toml``. Check the SHA-256 of ``SHA256SUMS`` against the one

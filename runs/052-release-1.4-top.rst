@@ -198,7 +198,12 @@ beside it, ``signoff run --release`` gives **SIGNOFF PASS** for
 (31 passed: lock, levels, goals and record included), each into a folder of
 its own (``build/signoff.release/``). Both release runs leave out the kit's
 extra DRC rules, "a release of over 10,000 cells"; the sign-off runs above
-ran them.
+ran them. ``make handoff`` gathered 77 files from the sign-off runs at commit
+e9f3cd9; the SHA-256 of ``SHA256SUMS`` is ``eef7fa0f1ea39ae6059f3a86cc367ed6988884b48854463d6664e8a071ddd579``, and
+``sha256sum -c SHA256SUMS`` passes in the hand-off's folder. A first
+gathering at commit a969078, with these records not yet committed, gave the
+same ``SHA256SUMS``; only its ``MANIFEST`` named that checkout. Its port timing
+gives every worst slack as sign-off did.
 
 Not done and noticed
 --------------------

@@ -30,14 +30,17 @@ from run 051's build. The partition's sign-off ran at commit 23786a3 and
 the top's at ecec5ff (the commits between change only the top's ECO stage
 and a picture script). The project's own checks and the release runs ran
 at commit f4b852c, the power reports again at a969078 (a fix to the
-report's buffer names).
+report's buffer names), and the hand-off at e9f3cd9; later commits
+change only documents and records.
 
 **Signed off.** Both levels give **SIGNOFF PASS**: the partition with 29
 checks, the top with 30. `signoff run --release`, with the specification's
 lock beside the checkout, gives **SIGNOFF PASS** for both, with 30 and 31
 checks (lock, record, levels and goals included; as in earlier releases,
 sign-off leaves the kit's extra DRC rules out of a release run of over
-10,000 cells, and the two sign-off runs above ran them).
+10,000 cells, and the two sign-off runs above ran them). The hand-off,
+gathered by `make handoff` at commit e9f3cd9, holds 77 files; the
+SHA-256 of its `SHA256SUMS` is `eef7fa0f1ea39ae6059f3a86cc367ed6988884b48854463d6664e8a071ddd579`.
 
 Closed (run 052): at the partition, every sign-off check, among them timing
 in func, bist and shift at the slow, typical and fast corners (setup
