@@ -75,7 +75,7 @@
       "+test=resets",
       "+test=mbist_pass,bist_reset",
       "+test=mbist_fault +mbist_fault=10020",
-      "+test=errors,saturation",
+      "+test=errors,saturation,epoch_bound",
       "+test=table,late_events",
       "+test=hysteresis,noise_lock,period_change,predicted_edges"
     ]

@@ -102,7 +102,7 @@ module aff_band
   logic [TIME_BITS-1:0]      local_time;
   logic [TIME_BITS-1:0]      event_time;
   logic [TIME_BITS-1:0]      scrub_time;
-  logic [5:0]                time_advance;
+  logic [TIMESTAMP_BITS-1:0] time_advance;
 
   // Scrubber
   logic [3:0]                scrub_issue;

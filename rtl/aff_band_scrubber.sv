@@ -8,7 +8,7 @@ module aff_band_scrubber
   input  logic                           read_half,
   input  logic                           enable,
   input  logic [3:0]                     event_banks,
-  input  logic [5:0]                     advance,
+  input  logic [TIMESTAMP_BITS-1:0]      advance,
   input  logic                           forward_valid,
   input  logic [1:0]                     forward_bank,
   input  logic [MAP_ADDR_BITS-1:0]       forward_address,
@@ -20,30 +20,37 @@ module aff_band_scrubber
 );
 
   localparam int WAIT_BITS = $clog2(SCRUB_SPACING_SLOTS) + 1;
-  localparam int ELAPSED_BITS = $clog2(SCRUB_TAKE_MICROSECONDS + 1);
-  localparam int SUM_BITS = ELAPSED_BITS + 1;
+  localparam int DEBT_BITS = TIMESTAMP_BITS + 1;
+  localparam int HOLD_BITS = 8;
+  localparam logic [DEBT_BITS-1:0] TAKE_DEBT = DEBT_BITS'(SCRUB_TAKE_MICROSECONDS);
 
   logic [3:0][WAIT_BITS-1:0]     wait_slots;
-  logic [3:0][ELAPSED_BITS-1:0]  elapsed;
-  logic [3:0][SUM_BITS-1:0]      elapsed_sum;
-  logic [3:0][ELAPSED_BITS-1:0]  elapsed_next;
+  logic [3:0][DEBT_BITS-1:0]     debt;
+  logic [3:0][DEBT_BITS-1:0]     debt_paid;
   logic [3:0]                    due;
   logic [3:0]                    urgent;
+  logic [3:0]                    owed;
+  logic                          jump;
   logic [3:0]                    rewrite;
   logic [3:0]                    cancel;
 
-  // Issue to due banks that the event leaves free
+  // Each bank's debt is the forward movement of the wait time (the time unit's advance) that its
+  // scrubs have not yet paid for, whole, jumps included. A scrub pays for 42 us of it. A bank that
+  // owes 42 us is urgent; a debt of 256 us or more, or an advance of 256 us or more in this slot,
+  // holds the next slot for scrubs, so that no event is taken while a bank owes 512 us.
   for (genvar b = 0; b < 4; b++) begin : g_due
     assign due[b] = wait_slots[b][WAIT_BITS-1];
-    assign urgent[b] = (elapsed[b] == ELAPSED_BITS'(SCRUB_TAKE_MICROSECONDS));
-    assign elapsed_sum[b] = {1'b0, elapsed[b]} + SUM_BITS'(advance);
-    assign elapsed_next[b] = (elapsed_sum[b] >= SUM_BITS'(SCRUB_TAKE_MICROSECONDS))
-        ? ELAPSED_BITS'(SCRUB_TAKE_MICROSECONDS) : elapsed_sum[b][ELAPSED_BITS-1:0];
+    assign urgent[b] = (debt[b] >= TAKE_DEBT);
+    assign owed[b] = (debt[b][DEBT_BITS-1:HOLD_BITS] != '0);
     assign issue[b] = read_half && enable && !event_banks[b] && (due[b] || urgent[b]) && !rewrite[b];
+    assign debt_paid[b] = !issue[b] ? debt[b] : (urgent[b] ? debt[b] - TAKE_DEBT : '0);
   end
 
-  // Take the next input slot for an overdue bank
-  assign take = read_half && enable && ((urgent & ~issue) != '0);
+  assign jump = (advance[TIMESTAMP_BITS-1:HOLD_BITS] != '0);
+
+  // Take the next input slot for an urgent bank that this slot's event reads, and while debts
+  // are high. Held slots leave every bank free, so each owing bank is scrubbed every other slot.
+  assign take = read_half && enable && (((urgent & ~issue) != '0) || (owed != '0) || jump);
 
   // Track each scrub to its rewrite
   always_ff @(posedge clock or negedge reset_n) begin
@@ -79,21 +86,25 @@ module aff_band_scrubber
     end
   end
 
-  // Count slots and microseconds since each bank's last scrub
+  // Count slots since each bank's last scrub, and its debt. When an event is taken no debt
+  // reaches 512 us, and that event's reload adds at most 16383 us, so the debt stays below
+  // 2^15 without a limit.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       wait_slots <= '0;
-      elapsed <= '0;
+      debt <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (issue[b] || !enable) begin
+        if (!enable) begin
           wait_slots[b] <= '0;
-          elapsed[b] <= '0;
+          debt[b] <= '0;
         end else begin
-          if (!read_half && !due[b]) begin
+          if (issue[b]) begin
+            wait_slots[b] <= '0;
+          end else if (!read_half && !due[b]) begin
             wait_slots[b] <= wait_slots[b] + 1'b1;
           end
-          elapsed[b] <= elapsed_next[b];
+          debt[b] <= debt_paid[b] + DEBT_BITS'(advance);
         end
       end
     end

@@ -11,7 +11,7 @@ module aff_band_time
   output logic [TIME_BITS-1:0]       local_time,
   output logic [TIME_BITS-1:0]       event_time,
   output logic [TIME_BITS-1:0]       scrub_time,
-  output logic [5:0]                 advance
+  output logic [TIMESTAMP_BITS-1:0]  advance
 );
 
   logic [7:0]                 count;
@@ -21,8 +21,10 @@ module aff_band_time
   logic                       tick;
   logic [TIME_BITS-1:0]       event_lead;
   logic [TIME_BITS-1:0]       scrub_lag;
-  logic [5:0]                 local_lead;
-  logic [5:0]                 scrub_lead;
+  logic                       scrub_follows;
+  logic                       lag_short;
+  logic [TIME_BITS-1:0]       wait_time;
+  logic [TIME_BITS-1:0]       wait_lead;
 
   // Extend the timestamp to the nearest local time
   assign offset = {1'b0, timestamp} - {1'b0, local_time[TIMESTAMP_BITS-1:0]};
@@ -56,6 +58,7 @@ module aff_band_time
   // behind the local time, so no later event in time order is older than the scrub time.
   assign event_lead = event_time - scrub_time;
   assign scrub_lag = local_time - scrub_time;
+  assign scrub_follows = tick && !scrub_lag[TIME_BITS-1] && (scrub_lag[TIME_BITS-2:TIMESTAMP_BITS-1] != '0);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -64,26 +67,30 @@ module aff_band_time
       if (!event_lead[TIME_BITS-1]) begin
         scrub_time <= event_time;
       end
-    end else if (tick && !scrub_lag[TIME_BITS-1] && (scrub_lag[TIME_BITS-2:TIMESTAMP_BITS-1] != '0)) begin
+    end else if (scrub_follows) begin
       scrub_time <= scrub_time + TIME_BITS'(1);
     end
   end
 
-  // Report how far the later of the local time and the scrub time moves forward, saturated.
-  // A step back counts as none, and so does the way back up to the scrub time, so that
-  // timestamps a little out of order add no waiting time.
-  assign local_lead = (offset[TIMESTAMP_BITS-2:6] != '0) ? '1 : offset[5:0];
-  assign scrub_lead = (event_lead[TIME_BITS-2:6] != '0) ? '1 : event_lead[5:0];
+  // The scrubber's wait counts the forward movement, whole, of the wait time: the later of the
+  // local time and the scrub time, but at most 4096 us ahead of the scrub time. A tick moves it
+  // while the local time is less than 4096 us ahead of the scrub time, or while the scrub time
+  // follows the local time. A reload of an event not behind the scrub time moves it to t, by at
+  // most 16383 us (t - S: the event time is at most 8191 us ahead of the local time, and the scrub
+  // time at most 8192 us behind it); a step back moves it by none.
+  assign lag_short = !scrub_lag[TIME_BITS-1] && (scrub_lag[TIME_BITS-2:TIMESTAMP_BITS-2] == '0);
+  assign wait_time = scrub_lag[TIME_BITS-1] ? scrub_time
+                   : lag_short ? local_time
+                   : scrub_time + TIME_BITS'(1 << (TIMESTAMP_BITS - 2));
+  assign wait_lead = event_time - wait_time;
 
   always_comb begin
     if (!reload) begin
-      advance = {5'd0, tick && !scrub_lag[TIME_BITS-1]};
-    end else if (offset[TIMESTAMP_BITS-1] || event_lead[TIME_BITS-1]) begin
+      advance = TIMESTAMP_BITS'(tick && (lag_short || scrub_follows));
+    end else if (event_lead[TIME_BITS-1] || wait_lead[TIME_BITS-1]) begin
       advance = '0;
-    end else if (local_lead < scrub_lead) begin
-      advance = local_lead;
     end else begin
-      advance = scrub_lead;
+      advance = wait_lead[TIMESTAMP_BITS-1:0];
     end
   end
 

@@ -33,7 +33,7 @@ package aff_pkg;
   localparam int MAX_PERIOD_STEPS = 1500;
   localparam int MIN_PERIOD_STEPS = 50;
 
-  // Scrubber spacing, and the local time a bank may wait before the scrubber takes an input slot
+  // Scrubber spacing, and the scrub time's forward movement that one scrub of a bank pays for
   localparam int SCRUB_SPACING_SLOTS = 32;
   localparam int SCRUB_TAKE_MICROSECONDS = 42;
 
