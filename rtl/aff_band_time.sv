@@ -23,7 +23,6 @@ module aff_band_time
   logic [TIME_BITS-1:0]       scrub_lag;
   logic                       scrub_follows;
   logic                       lag_short;
-  logic [TIME_BITS-1:0]       wait_time;
   logic [TIME_BITS-1:0]       wait_lead;
 
   // Extend the timestamp to the nearest local time
@@ -79,10 +78,11 @@ module aff_band_time
   // most 16383 us (t - S: the event time is at most 8191 us ahead of the local time, and the scrub
   // time at most 8192 us behind it); a step back moves it by none.
   assign lag_short = !scrub_lag[TIME_BITS-1] && (scrub_lag[TIME_BITS-2:TIMESTAMP_BITS-2] == '0);
-  assign wait_time = scrub_lag[TIME_BITS-1] ? scrub_time
-                   : lag_short ? local_time
-                   : scrub_time + TIME_BITS'(1 << (TIMESTAMP_BITS - 2));
-  assign wait_lead = event_time - wait_time;
+  // t - V from differences that the unit forms anyway: t - S, or t - L (the offset's low 14 bits,
+  // signed, since the event time lies within 8192 us of the local time), or t - S - 4096
+  assign wait_lead = scrub_lag[TIME_BITS-1] ? event_lead
+                   : lag_short ? {{(TIME_BITS - TIMESTAMP_BITS){offset[TIMESTAMP_BITS-1]}}, offset[TIMESTAMP_BITS-1:0]}
+                   : {event_lead[TIME_BITS-1:TIMESTAMP_BITS-2] - 1'b1, event_lead[TIMESTAMP_BITS-3:0]};
 
   always_comb begin
     if (!reload) begin
