@@ -106,8 +106,9 @@ only when its valid bit is set and ``age <= 1500`` (12.0 ms). A pixel stored
 later than the event's own time (an event out of time order) gets an age
 above 1500 and counts as invalid. The age is exact
 as long as the write's time lies less than 53.5 ms before the event time. The
-scrubber keeps every word within that time of the events that read it, under
-the conditions of section Scrubber.
+scrubber keeps every word within 53.1 ms of every event that the reload
+accepts, at every divider, as long as the events that write come in time
+order or at most 459 us out of it (section Scrubber).
 
 Map update
 ~~~~~~~~~~
@@ -182,15 +183,31 @@ one wait count per bank.
   write has already cleared the word and renewed its epoch. Holding the
   pointer instead would let a stream of events on one word stall the bank's
   scrub for good.
-* A bank's wait counts the forward movement, since its last scrub, of the
-  later of the local time and the scrub time (below), saturating: a divider
-  tick while the local time is not behind the scrub time, and at a reload the
-  smaller of ``t - L`` and ``t - S`` when neither is negative. A step back, and
-  the way back up to the scrub time, count as zero, so timestamps a little out
-  of order add no waiting time. A bank that has waited 42 us is urgent. It is scrubbed
-  in the first slot in which it is free, whatever its 32-slot spacing, and
-  when it is not free the partition holds ``ev_ready`` low for one slot. In
-  that empty slot every bank that is due is scrubbed.
+* A bank's wait counts the forward movement of the wait time ``V``: the later
+  of the local time and the scrub time ``S`` (below), but at most 4096 us
+  ahead of ``S``, so ``V = S + min(max(L - S, 0), 4096)``. A divider tick
+  moves ``V`` while the local time is less than 4096 us ahead of ``S``, or
+  while ``S`` follows the local time; a reload of an event with ``t >= S``
+  moves it to ``t``, by ``t - V`` when that is not negative. A step back, the
+  way back up to ``S``, and the local time's run beyond 4096 us ahead of
+  ``S`` count as zero, so timestamps a little out of order add no waiting
+  time. Every movement is counted whole, whatever its size.
+* A movement below 256 us adds to each bank's elapsed time. A scrub of the
+  bank pays for 42 us of it, or for all of it when it holds less, so the
+  excess carries to the next scrub. A bank whose elapsed time is 42 us or
+  more is urgent: it is scrubbed in the first slot in which it is free,
+  whatever its 32-slot spacing, and when the slot's event reads it the
+  partition holds ``ev_ready`` low for the next slot. In that empty slot
+  every bank that is due is scrubbed. A bank whose elapsed time reaches
+  256 us holds the next slot too.
+* A movement ``m`` of 256 us or more, a jump, holds the next slot and
+  ``(m >> 4) + 30`` slots after it. In held slots every bank is free and is
+  scrubbed every other slot, whatever its spacing: at least ``m / 32 + 13``
+  scrubs, which pay 42 us each for the jump, for an elapsed time below
+  512 us and for the ticks of the hold at a divider of 1. No event is taken
+  during the hold. A jump comes from an event more than 255 us ahead of
+  ``V``, or from the first event after an idle stretch in which the scrub
+  time has fallen more than 4352 us behind the local time.
 * The banks of a missing row (above row 239 or below row 0), and all banks in
   the slot of an invalid event, count as free.
 
@@ -207,25 +224,36 @@ each of them. No pixel in the map was written after the latest event time,
 so none lies after ``S``, and a scrub word fits ``S``'s epoch as an event's
 word fits its own.
 
+Epoch bound: a word that a scrub wrote at scrub time ``W`` is scrubbed again
+after its bank's next 959 scrubs, each of which pays for at most 42 us of
+``V``'s movement, so until then ``V`` moves at most 959 x 42 us = 40,278 us
+plus the bank's elapsed time. When an event reads, that is below 512 us: no
+event is taken while a bank has 256 us or while a hold lasts, and a reload
+that does not hold adds below 256 us. ``V`` lies at most 4096 us ahead of
+``W`` at the scrub. The reading event's time lies at most 8191 us ahead of
+the local time, and the local time at most 4096 us ahead of ``V`` unless no
+event has come for more than 4096 us, in which case every word has been
+scrubbed at its 32-slot spacing within the last 614 us. An event's own write
+takes its time ``t >= S`` as ``W``. So for events in time order a word is
+read at most 8191 + 40,278 + 511 + 4096 + 1 = 53,077 us after its epoch was
+written, within the 53.5 ms of section Reading a pixel's age, at every
+divider and for every event that the reload accepts. A write of an event
+out of time order, ``t`` behind ``S``, leaves its word ``S - t`` older, so
+the bound holds for events up to 459 us out of order.
+
 Worst case: with every event on rows of one residue mod 4, three banks are
-read in every slot. Each is then scrubbed once per 42 us, so a full pass takes
-960 x 42 us = 40.3 ms, and 41.0 ms at a divider of 6, where the slot that an
-urgent bank waits for adds under 0.7 us to each 42 us. A scrub's time is at
-most 8.2 ms behind the local time. A word is therefore read at most 41.0 +
-8.2 = 49.2 ms after its write time, plus the forward jumps at reloads that the
-wait does not count: the reading event's own lead over the local time, and
-within the pass the part of each jump over what its bank's wait could still
-count. The epoch allows 53.5 ms, so the bound holds at a divider of 6 or more
-while those jumps total at most 4.3 ms in a pass (4.9 ms at a divider of
-100). One event up to 4096 us ahead of the local time stays within it. Events
-further ahead, which the reload accepts up to 8191 us ahead, or a readout that
-runs ahead of the local time again and again, can break it, and a word read
-beyond the bound can give a pixel a wrong age. The slots taken cost at most
-one in 2050 at a divider of 100 (one in 2100 while the three banks' waits run
-in step), so in that pattern a band still accepts 49.98 Mevents/s and four
-bands 199.90 Mevents/s. The testbench's run takes 49,977 events a band in
-100,000 cycles, and 9,996 in 20,000 cycles with every other event stamped
-1 us behind the one before.
+read in every slot and are scrubbed only in the slots that the scrubber
+takes, one per 42 us of ``V``'s movement, since the elapsed time carries its
+excess. At a divider of 100 that is one slot in 2100 while the three banks'
+waits run in step, and at most one in 2050 otherwise (a bank scrubbed in a
+free slot within 32 slots of a taken slot starts its wait up to 0.64 us
+late), so a band still accepts 49.98 Mevents/s and four bands 199.90
+Mevents/s. The testbench's run takes 49,977 events a band in 100,000
+cycles, and 9,996 in 20,000 cycles with every other event stamped 1 us
+behind the one before. A jump costs its hold once: ``(m >> 4) + 31`` slots,
+287 for the first event after a long idle stretch (5.7 us at 100 MHz) and
+at most 798 (16.0 us) for an event 8191 us ahead of a local time that runs
+4096 us or more ahead of ``S``, since ``m`` is at most 8191 + 4096 us.
 
 Clear sweep
 ~~~~~~~~~~~
@@ -461,9 +489,11 @@ REGION_SIZE  Cells           Without buffers  Flip-flops
 
 A region of 20 pixels brings the partition nearest the planned 17,000 cells,
 so ``REGION_SIZE`` stays 20 (48 regions per band, 192 in all). With the RTL
-of release 1.4 (run 051) the partition synthesizes to 16,363 cells, 15,123
-without buffers, with 3,655 flip-flops (release 1.3: 17,715, 16,389 and
-3,655; the drop is the mapping's, not the RTL's). The top's own logic
+of release 1.5 (run 053) the partition synthesizes to 16,858 cells, 15,543
+without buffers, with 3,678 flip-flops (release 1.4: 16,363, 15,123 and
+3,655; release 1.3: 17,715, 16,389 and 3,655). The scrubber's elapsed times
+and hold count add 23 flip-flops and synthesize to 14,020 um2 alone against
+9,371 um2 in release 1.4. The top's own logic
 synthesizes to 14,788 cells, 13,886 once the 902 buffers that ABC adds are
 removed, with 2,466 flip-flops, against the planned 12,500 (release 1.1:
 12,184, 11,368 and 2,425; the estimator's edge windows, vote time and
@@ -735,11 +765,12 @@ by cycle at the smallest size at which requests collide. ``make model`` runs
 both with rumur on four threads, each within five minutes, and fails when
 either finds an error. ``make model-selftest`` runs variants with a known
 fault (no forwarding, forwarding on the bank alone, no scrub cancel, a
-cancelled scrub that holds its pointer, no taken slot, a short clear sweep, a
-scrub against the local time, an urgent wait one step longer, an
-acknowledge synchronizer without reset, no drain after ``hresetn``, a core
-reset without an hclk edge, an acknowledge that never falls), and each must
-fail.
+cancelled scrub that holds its pointer, no taken slot for an urgent or owing
+bank, a short clear sweep, a scrub against the local time, an urgent wait
+one step longer, an urgent scrub that clears the elapsed time instead of
+carrying its excess, no hold after a jump, an acknowledge synchronizer
+without reset, no drain after ``hresetn``, a core reset without an hclk
+edge, an acknowledge that never falls), and each must fail.
 
 =================  ===============================================  ================================================
 Model              Size                                             Leaves out
@@ -747,11 +778,13 @@ Model              Size                                             Leaves out
 map pipeline       8 rows in four banks of two words, two pixels    the other three banks' scrubbers, events out of
                    a word, 4-bit step time, 3-bit pixel time,       time order, timestamps that run faster than the
                    2-bit epoch, ages valid to 3 steps, scrub        ticks, two ticks in one slot (a divider of 1),
-                   spacing 2 slots, urgent after 3 steps, scrub     invalid events (they act as empty slots),
-                   time and event times up to 1 step (8192 us)      suppression, prediction and output
-                   from the local time                              back-pressure, the epoch bound of section
-                                                                    Scrubber (the scaled wait orders the scrubs
-                                                                    and does not stand for 42 us)
+                   spacing 2 slots, scrub time and event times up   invalid events (they act as empty slots),
+                   to 1 step (8192 us) from the local time; wait    suppression, prediction and output
+                   and elapsed times in half steps, the wait time   back-pressure, the epoch bound of section
+                   at most half a step (4096 us) ahead of the       Scrubber (the scaled wait orders the scrubs
+                   scrub time, urgent after 3 steps, a bank         and does not stand for 42 us)
+                   holding the next slot at 4 steps, a jump at one
+                   step holding 6 + its advance slots
 register bridge    two registers of three values, both clocks at    AHB pipelining, the two-cycle ERROR, size
                    any ratio, synchronizers whose first stage may   checks, counter increments, a clock stopped
                    settle one edge late, up to three reset          during a reset
@@ -765,11 +798,16 @@ time and a sensor time that runs with the ticks and lies at most one step
 against the local time. It checks that every forwarded read of that word, and
 every event and scrub write to it, equals an ideal map at the event's own time
 or the scrub time, that a bank never takes two writes in one cycle, that
-``ev_ready`` stays low during the sweep, and that the scrubber closes the
-input for at most one slot at a time. A late event is judged at its own time,
+``ev_ready`` stays low during the sweep, that the scrubber closes the input
+for at most a jump's hold (10 slots at the model's size), that no bank's
+elapsed time overflows, and that no event is taken while a jump's movement
+is not yet paid for by scrubs. A late event is judged at its own time,
 so a scrub against the local time would clear pixels that the ideal map still
-counts as valid. With the lag and the lead, the scaled epoch holds while a
-bank is urgent after 3 steps, and a word outlives its epoch after 4. Order is
+counts as valid. The variants with a later urgent wait, an urgent scrub that
+clears its elapsed time and no hold after a jump fail on the last check, which
+restates the scrubber's payment rule; with that check left out, the variant
+that clears its elapsed time showed no map error in 88 million states before
+its five minutes ran out. Order is
 checked through the ideal map,
 which takes the events in acceptance order. The other banks' scrubbers write
 other words, and the slots that they take are among the gaps that the model's
@@ -792,8 +830,9 @@ release 1.1's layouts were built from that RTL. Release 1.3 freezes it a
 fourth time, at commit 3d6a1d5, with release 1.2's lock change folded in
 (section Release 1.2) and three faults mended (below), and a fifth time at
 commit 4880b38 for two costs of those mends and two faults that their review
-found (below). Both levels are laid
-out anew from that RTL. A later change to ``rtl/`` needs a reason from a
+found (below). Release 1.5 freezes it a sixth time, at commit 116f674, for
+the scrubber's wait (section Scrubber, review row CX-3), and lays the
+partition out anew from that RTL; the top's RTL is unchanged. A later change to ``rtl/`` needs a reason from a
 sign-off report, a row of the review table or a failing test.
 
 The register file's change has a written reason. Release 1.0's worst top

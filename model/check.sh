@@ -27,8 +27,8 @@ if ! grep -q "^  VARIANT: $variant;" "$out/$name.m"; then
   echo "model: $model has no VARIANT constant to set"
   exit 1
 fi
-# Keep the states unpacked and size the state set for the map pipeline's 27
-# million states from the start, which trades about 2 GB of memory for speed.
+# Keep the states unpacked and size the state set for the map pipeline's 61
+# million states from the start, which trades memory for speed.
 echo "model: $name: generating the verifier"
 rumur --threads "$threads" --value-type int16_t --pack-state off --set-capacity 1073741824 \
   --output "$out/$name.c" "$out/$name.m"

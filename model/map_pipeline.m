@@ -15,8 +15,8 @@ const
   MAX_AGE: 3;
   MIN_AGE: 1;
 
-  -- Scrubber spacing in slots and wait in ticks of local time. A bank is urgent
-  -- after three ticks, because the scrub time's lag and an event's lead take
+  -- Scrubber spacing in slots and wait in steps of local time. A bank is urgent
+  -- after three steps, because the scrub time's lag and an event's lead take
   -- up the fourth within the range that the epoch can tell apart.
   SCRUB_SPACING: 2;
   SCRUB_TAKE: 3;
@@ -24,6 +24,24 @@ const
   -- scaled 8192 us, the most that the scrub time lags the local time and an
   -- event lags the sensor's time
   LAG: 1;
+
+  -- Wait time and elapsed time count half steps, so that the wait time can
+  -- stop half the lag (scaled 4096 us) ahead of the scrub time.
+  HALVES: 2;
+  WAIT_LEAD_MAX: LAG;
+  TAKE: SCRUB_TAKE * HALVES;
+
+  -- A reload that moves the wait time a whole step or more is a jump. It holds
+  -- the next slot and HOLD_BASE + advance slots after it, in which the bank
+  -- is scrubbed every other slot. Ticks add up to 4 half steps between two
+  -- such scrubs, so each pays 2 net: three bring an elapsed time of up to 10
+  -- below TAKE, and two more pay for the largest jump. A bank holds the next
+  -- slot at OWED, the top bit of its elapsed time.
+  JUMP: HALVES;
+  OWED: 8;
+  HOLD_BASE: 6;
+  ADVANCE_MAX: 3 * LAG;
+  HOLD_MAX: HOLD_BASE + ADVANCE_MAX;
 
   -- variants broken on purpose for the self-test (0 is the design)
   VARIANT: 0;
@@ -35,9 +53,11 @@ const
   SWEEP_SHORT: 6;
   SCRUB_LOCAL_TIME: 7;
   URGENT_LATE: 8;
+  SCRUB_CLEARS_ELAPSED: 9;
+  NO_JUMP_HOLD: 10;
 
-  -- wait of an urgent bank
-  URGENT_WAIT: SCRUB_TAKE + (VARIANT = URGENT_LATE ? 1 : 0);
+  -- elapsed time of an urgent bank
+  URGENT_WAIT: TAKE + (VARIANT = URGENT_LATE ? HALVES : 0);
 
 type
   RowIndex: 0..ROWS-1;
@@ -48,6 +68,9 @@ type
   PixelTime: 0..PIXEL_STEPS-1;
   Epoch: 0..EPOCHS-1;
   Garbage: 0..1;
+  Elapsed: 0..2*OWED-1;
+  Advance: 0..ADVANCE_MAX;
+  Halves: 0..63;
   RowKind: enum { WATCHED_ROW, OTHER_ROW, WATCHED_NEIGHBOUR, OTHER_NEIGHBOUR, AWAY };
 
   Pixel: record
@@ -104,7 +127,7 @@ var
   -- slot control, scrub time and the local time's lead over it
   odd_edge_next: boolean;
   ev_ready: boolean;
-  closed_slots: 0..1;
+  closed_slots: 0..HOLD_MAX+1;
   scrub_time: StepTime;
   lag: 0..LAG;
 
@@ -120,9 +143,16 @@ var
   scrub: Scrub;
   pointer: WordIndex;
   spacing: 0..SCRUB_SPACING;
-  waited: 0..URGENT_WAIT;
+  elapsed: Elapsed;
   sweeping: boolean;
   sweep_word: WordIndex;
+
+  -- The reload's advance in this slot, the slots still held, and the wait
+  -- time that the scrubs have not paid for beyond the elapsed time. The last
+  -- is zero except while a jump is held.
+  reload_advance: Advance;
+  hold: 0..HOLD_MAX;
+  unpaid: 0..2*OWED+ADVANCE_MAX;
 
 -- Time arithmetic
 
@@ -134,6 +164,15 @@ end;
 function local_time(): StepTime;
 begin
   return (scrub_time + lag) % TIME_STEPS;
+end;
+
+-- the wait time's lead over the scrub time, in half steps
+function wait_lead(l: 0..LAG): Halves;
+begin
+  if HALVES * l < WAIT_LEAD_MAX then
+    return HALVES * l;
+  end;
+  return WAIT_LEAD_MAX;
 end;
 
 function lag_after(tick: boolean): 0..LAG;
@@ -385,7 +424,10 @@ begin
   scrub.phase := SCRUB_IDLE;
   pointer := 0;
   spacing := SCRUB_SPACING;
-  waited := 0;
+  elapsed := 0;
+  reload_advance := 0;
+  hold := 0;
+  unpaid := 0;
   sweeping := true;
   sweep_word := 0;
 end;
@@ -410,6 +452,7 @@ procedure even_edge(tick: boolean; accept: boolean; row: RowIndex; pixel: PixelI
                      offset: 0..2*LAG);
 var
   event_time: StepTime;
+  moved: Halves;
 begin
   -- land the writes loaded at the last odd edge
   assert !(write_register.valid & scrub.phase = SCRUB_WRITE) "two writes to one bank in one cycle";
@@ -433,15 +476,20 @@ begin
     end;
   end;
 
-  -- advance local time, and the scrub time once it is LAG behind
+  -- Advance local time, and the scrub time once it is LAG behind. The wait
+  -- time moves with the local time until it is WAIT_LEAD_MAX ahead of the
+  -- scrub time, then with the scrub time.
   if tick then
     if lag < LAG then
+      moved := wait_lead(lag + 1) - wait_lead(lag);
       lag := lag + 1;
     else
+      moved := HALVES;
       scrub_time := scrub_time + 1;
     end;
-    if waited < URGENT_WAIT then
-      waited := waited + 1;
+    if !sweeping then
+      assert elapsed + moved < 2 * OWED "elapsed time overflows";
+      elapsed := elapsed + moved;
     end;
   end;
 
@@ -451,20 +499,20 @@ begin
   front.valid := false;
   if accept then
     assert ev_ready "event accepted while ev_ready is low";
+    assert unpaid = 0 "event accepted while the scrubber owes wait time";
   end;
 
-  -- Reload both times from the event, counting a step forward as waiting time.
-  -- An event further than LAG behind the sensor's time stands for a sensor
-  -- running late, so the sensor's lead stays within LAG.
+  -- Reload both times from the event. The wait time's forward movement is the
+  -- reload's advance, which the odd edge hands to the scrubber. An event
+  -- further than LAG behind the sensor's time stands for a sensor running
+  -- late, so the sensor's lead stays within LAG.
   if accept then
     event_time := scrub_time + offset;
+    if HALVES * offset > wait_lead(lag) then
+      reload_advance := HALVES * offset - wait_lead(lag);
+    end;
     if offset > lag then
       lead := lead - (offset - lag);
-      if waited + offset - lag >= URGENT_WAIT then
-        waited := URGENT_WAIT;
-      else
-        waited := waited + offset - lag;
-      end;
     elsif lead + lag - offset >= LAG then
       lead := LAG;
     else
@@ -502,7 +550,16 @@ var
   old_write: WriteRegister;
   forwarded: Word;
   cancel: boolean;
-  open: boolean;
+  rewriting: boolean;
+  jump: boolean;
+  small: Advance;
+  urgent: boolean;
+  owed: boolean;
+  holding: boolean;
+  issue: boolean;
+  next_elapsed: Halves;
+  debt: Halves;
+  take: boolean;
 begin
   old_write := write_register;
 
@@ -543,6 +600,7 @@ begin
   middle.valid := false;
 
   -- scrub S3: cancel against the write in flight, else refresh the word
+  rewriting := scrub.phase = SCRUB_DATA;
   if scrub.phase = SCRUB_DATA then
     cancel := old_write.valid & old_write.bank = watched_bank & old_write.word = scrub.word
               & VARIANT != SCRUB_NOT_CANCELLED;
@@ -562,12 +620,22 @@ begin
     end;
   end;
 
-  -- scrub read when this slot's event leaves the bank free, spacing aside when urgent
+  -- Split the reload's advance into a jump or a small advance
+  jump := reload_advance >= JUMP;
+  small := jump ? 0 : reload_advance;
+  urgent := elapsed >= URGENT_WAIT;
+  owed := elapsed >= OWED;
+  holding := hold > 0;
+
+  -- Scrub when this slot's event leaves the bank free and no rewrite is due:
+  -- when the spacing has run out, when urgent, or in a held slot
   if spacing < SCRUB_SPACING then
     spacing := spacing + 1;
   end;
-  if !sweeping & (spacing = SCRUB_SPACING | waited = URGENT_WAIT) & scrub.phase = SCRUB_IDLE then
+  issue := false;
+  if !sweeping & (spacing = SCRUB_SPACING | urgent | holding) & scrub.phase = SCRUB_IDLE & !rewriting then
     if !front.valid | !reads_row_bank(front.row, watched_bank) then
+      issue := true;
       scrub.phase := SCRUB_READ;
       scrub.word := pointer;
       scrub.watched := pointer = watched_word;
@@ -575,9 +643,48 @@ begin
         scrub.data := memory;
       end;
       spacing := 0;
-      waited := 0;
     end;
   end;
+
+  -- A jump is paid for by the scrubs of the slots that it holds, not through
+  -- the elapsed time
+  debt := unpaid;
+  if jump & !sweeping then
+    debt := debt + reload_advance;
+    if VARIANT != NO_JUMP_HOLD then
+      hold := HOLD_BASE + reload_advance;
+    end;
+  elsif holding then
+    hold := hold - 1;
+  end;
+
+  -- Pay TAKE of the elapsed time at an urgent scrub and carry the rest. Any
+  -- other scrub clears it, which pays more than it owes.
+  if sweeping then
+    next_elapsed := 0;
+  elsif issue & urgent & VARIANT != SCRUB_CLEARS_ELAPSED then
+    next_elapsed := elapsed + small - TAKE;
+  elsif issue then
+    next_elapsed := small;
+  else
+    next_elapsed := elapsed + small;
+  end;
+  assert next_elapsed < 2 * OWED "elapsed time overflows";
+  if issue then
+    if debt + elapsed + small >= TAKE + next_elapsed then
+      debt := debt + elapsed + small - TAKE - next_elapsed;
+    else
+      debt := 0;
+    end;
+  end;
+  elapsed := next_elapsed;
+  unpaid := debt;
+  reload_advance := 0;
+
+  -- Take the next slot for an urgent bank that was not scrubbed, for a bank
+  -- at OWED, and for a jump and the slots that it holds
+  take := (urgent & !issue | owed) & VARIANT != NO_TAKEN_SLOT
+          | jump & VARIANT != NO_JUMP_HOLD | holding;
 
   -- drop what the watched bank will not see again
   if front.valid then
@@ -590,13 +697,12 @@ begin
     end;
   end;
 
-  -- open the next slot unless the bank has waited too long
-  open := !sweeping & (waited < URGENT_WAIT | VARIANT = NO_TAKEN_SLOT);
-  ev_ready := open;
-  if open | sweeping then
+  -- open the next slot unless the scrubber takes it
+  ev_ready := !sweeping & !take;
+  if ev_ready | sweeping then
     closed_slots := 0;
   else
-    assert closed_slots < 1 "input closed for more than one slot";
+    assert closed_slots <= HOLD_MAX "input closed for longer than the longest hold";
     closed_slots := closed_slots + 1;
   end;
 
@@ -670,7 +776,16 @@ cover "a scrub of the word in flight"
   & write_register.bank = watched_bank & write_register.word = scrub.word;
 
 cover "a slot taken by the scrubber"
-  !odd_edge_next & !ev_ready & !sweeping & waited = URGENT_WAIT;
+  !odd_edge_next & !ev_ready & !sweeping & hold = 0;
+
+cover "a slot held after a jump"
+  !odd_edge_next & hold > 0;
+
+cover "an elapsed time that holds the next slot"
+  elapsed >= OWED;
+
+cover "an urgent scrub that carries elapsed time"
+  scrub.phase = SCRUB_READ & elapsed >= HALVES & hold = 0;
 
 cover "a stale pixel in the watched word"
   memory.pixel[0].valid & !pixel_valid(memory, 0, local_time());

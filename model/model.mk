@@ -2,7 +2,7 @@
 
 MODEL_OUT := build/model
 
-MAP_BROKEN := 1 2 3 4 5 6 7 8
+MAP_BROKEN := 1 2 3 4 5 6 7 8 9 10
 BRIDGE_BROKEN := 1 2 3 4
 
 # Check both models; either failing fails the target
