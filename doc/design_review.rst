@@ -16,7 +16,9 @@ MR-1 to MR-9. Two costs of those mends that failing tests showed are CX-1 and
 CX-2, and the review of their fix, on the requirements and the plan alone,
 added RV-1 to RV-10. The reviews of the ECO plan and of the mended plan were made on
 the requirements and the plan alone, by a reviewer with no part in the plan.
-MR-3, RV-4 and RV-6 to RV-8 are not fixed; their rows give the reasons.
+A cost of the last mend that a failing input showed is CX-3, and its mend
+also closes RV-4. MR-3 and RV-6 to RV-8 are not fixed; their rows give the
+reasons.
 
 Each row names the bench run (by its plusargs), the model or the flow run
 that covers it. A row stays open until that run exists and passes. The status
@@ -78,10 +80,11 @@ results table.
        and an entry aged past 16.384 ms read as 616 us old.
      - moderate
      - Per-bank scrub pointers, any bank that the slot's event leaves free,
-       and a taken input slot once a bank has waited 42 us (CX-2). A full
-       pass takes at most 40.3 ms, which with the scrub time's lag and an
-       event up to 4096 us early stays within the 53.5 ms that the word
-       epoch allows.
+       and a taken input slot once a bank has waited 42 us (CX-2), every
+       forward movement of its wait paid for (CX-3). A full pass takes at
+       most 40.3 ms of the wait time, which with the scrub time's lag
+       allowance and an event up to 8191 us early stays within the 53.5 ms
+       that the word epoch allows.
      - map pipeline model; ``+test=aging``
      - closed
    * - DR-6
@@ -628,18 +631,20 @@ results table.
        event and a pass of 960 scrubs spans 57.6 ms of event time, beyond
        the epoch's 53.5 ms.
      - medium
-     - The bound is stated for events whose times advance with the local
-       time (section Scrubber), as the model's sensor time assumes.
-     - map pipeline model (events at most one step ahead)
+     - The wait counts every forward movement whole and a jump holds slots
+       until it is paid (row CX-3), so the bound holds for such a stream.
+     - ``+test=errors,saturation,epoch_bound``; map pipeline model (events
+       at most one step ahead)
      - closed
    * - MR-5
      - At a divider below 6 the slot that an urgent bank waits for adds up
        to 2 us of local time to each urgent wait, and the epoch bound is no
        longer met.
      - minor
-     - The bound is stated for dividers of 6 and more (section Scrubber);
-       lower dividers serve tests that compress time.
-     - specification text
+     - The elapsed time carries the excess of each wait to the next scrub
+       (row CX-3), so the slot wait adds nothing and the bound holds at every
+       divider.
+     - ``+test=errors,saturation,epoch_bound`` (divider 1)
      - closed
    * - MR-6
      - An OFF event stamped 1 us behind the previous event set the scrub
@@ -708,11 +713,10 @@ results table.
        jump; 958 scrubs later an event 4,096 us ahead reads X at t = 69,588 us
        (56.7 ms after the write) and takes the 68.6 ms old pixel as 381 steps.
      - serious
-     - The bound is stated for forward jumps that the wait does not count,
-       the reading event's lead included, of at most 4.3 ms in a pass (4.9 ms
-       at a divider of 100), section Scrubber.
-     - specification text; no run (a pass takes 242,000 cycles at a divider
-       of 6, beyond the testbench's time)
+     - The wait counts every forward movement whole, jumps included, and
+       holds slots for a jump until it is paid (row CX-3).
+     - ``+test=errors,saturation,epoch_bound`` (its second phase: two events
+       8,000 us ahead, 1,500 us apart, after a pass)
      - closed
    * - RV-2
      - Timestamps alternating T and T - 1 on rows of one residue at a divider
@@ -736,10 +740,11 @@ results table.
      - The slot wait of an urgent bank is given only as under 0.7 us at a
        divider of 6; at 6 cycles the bound of a pass would fail.
      - minor
-     - Not given in cycles: no run measures the cycles from the urgent tick
-       to the scrub.
-     - none
-     - open
+     - The elapsed time keeps the part of the wait that passes before the
+       scrub, so the slot wait no longer lengthens a pass (row CX-3).
+     - ``+test=hazards,scrub_rate`` (taken slots 126 cycles apart at a
+       divider of 3); ``+test=errors,saturation,epoch_bound`` (divider 1)
+     - closed
    * - RV-5
      - Observations of one flash at F + 5, F + 2 and F + 9 us: the second,
        3 us behind the first, read as 65,533 us after it and voted down, so
@@ -795,6 +800,22 @@ results table.
      - minor
      - Stated (section Estimator).
      - specification text
+     - closed
+   * - CX-3
+     - With the urgent wait at 42 us and a reload's jump counted as at most
+       63 us, a word scrubbed after a 20 ms idle stretch carries the scrub
+       time's epoch 8.2 ms behind the local time; 39.2 ms of events in every
+       slot on rows of one residue, then one event 8,149 us ahead, and 56 us
+       later an OFF event reads a probe written 67.3 ms before as valid and
+       220 steps old, and is suppressed.
+     - serious
+     - The wait time is the later of the local and scrub times, at most
+       4096 us ahead of the scrub time; its whole forward movement is paid
+       for, 42 us a scrub with the excess carried, and a movement of 256 us
+       or more holds ``(m >> 4) + 31`` slots in which every bank is scrubbed
+       (section Scrubber): a word is read at most 53.1 ms after its write.
+     - ``+test=errors,saturation,epoch_bound`` (fails on the RTL before
+       commit 1259c5a)
      - closed
 
 The runs ``+test=workload``, ``+test=errors,saturation`` and

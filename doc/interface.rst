@@ -63,9 +63,17 @@ withdraw an event that has not been taken. ``ev_ready`` is low:
 * while ``core_rst_n`` is low, and in the clear sweep that follows its release
   (about 960 cycles);
 * during the memory BIST and the clear sweep after it;
-* for one slot when the scrubber takes it (one slot in 2100 at the reset
-  divider when every event falls on rows of one residue mod 4, fewer
+* for one slot when the scrubber takes it for an urgent bank that the slot's
+  event reads, or for a bank whose wait has reached 256 us (at most one slot
+  in 2050 at the reset divider when every event falls on rows of one residue
+  mod 4, one in 2100 while the three banks' waits run in step, fewer
   otherwise);
+* for ``(m >> 4) + 31`` slots after an event that moves the scrubber's wait
+  time forward by ``m`` >= 256 us at once, while the scrubber pays for it:
+  an event more than 255 us ahead of the local time (at most 798 slots), or
+  the first event after an idle stretch of more than 4.35 ms (at most 287
+  slots, 5.7 us at the reset divider), as the specification's section
+  Scrubber gives;
 * while eight events of the band are in its pipeline and output FIFO
   together, which is how ``out_ready`` back-pressure reaches the input (the
   specification's section Output FIFO).
@@ -83,6 +91,10 @@ An event with a row above 239, or a column outside its band, is taken,
 counted in the band's INVALID counter and dropped. Every other event is valid.
 The filter expects the events of one band in time order. A pixel that was
 stored at a later time than an event's own counts as invalid for that event.
+A band reads a timestamp as lying from 8192 us behind to 8191 us ahead of its
+local time, and ages every pixel exactly for each such event, at every tick
+divider, as long as the ON events of the band come in time order or at most
+459 us out of it (the specification's section Scrubber).
 
 Filtered events out
 ~~~~~~~~~~~~~~~~~~~
