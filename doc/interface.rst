@@ -63,8 +63,10 @@ withdraw an event that has not been taken. ``ev_ready`` is low:
 * while ``core_rst_n`` is low, and in the clear sweep that follows its release
   (about 960 cycles);
 * during the memory BIST and the clear sweep after it;
-* for one slot when the scrubber takes it for an urgent bank that the slot's
-  event reads, or for a bank whose wait has reached 256 us (at most one slot
+* for one slot when the scrubber takes it for an urgent bank that it could
+  not scrub in the slot before (the event read the bank, or the bank was
+  scrubbed in the slot before that), or for a bank whose wait has reached
+  256 us (at most one slot
   in 2050 at the reset divider when every event falls on rows of one residue
   mod 4, one in 2100 while the three banks' waits run in step, fewer
   otherwise);

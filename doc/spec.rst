@@ -196,9 +196,10 @@ one wait count per bank.
   bank pays for 42 us of it, or for all of it when it holds less, so the
   excess carries to the next scrub. A bank whose elapsed time is 42 us or
   more is urgent: it is scrubbed in the first slot in which it is free,
-  whatever its 32-slot spacing, and when the slot's event reads it the
-  partition holds ``ev_ready`` low for the next slot. In that empty slot
-  every bank that is due is scrubbed. A bank whose elapsed time reaches
+  whatever its 32-slot spacing, and when it is not scrubbed in a slot (the
+  slot's event reads it, or it was scrubbed in the slot before, since a bank
+  is scrubbed at most every other slot) the partition holds ``ev_ready`` low
+  for the next slot. In that empty slot every bank that is due is scrubbed. A bank whose elapsed time reaches
   256 us holds the next slot too.
 * A movement ``m`` of 256 us or more, a jump, holds the next slot and
   ``(m >> 4) + 30`` slots after it. In held slots every bank is free and is
