@@ -61,10 +61,10 @@
       "+test=hazards,scrub_rate",
       "+test=aging,scrub_order",
       "+test=regs,missed_flashes",
-      "+test=resets",
+      "+test=resets,scrub_payment",
       "+test=mbist_pass,bist_reset",
       "+test=mbist_fault +mbist_fault=10020",
-      "+test=errors,saturation",
+      "+test=errors,saturation,epoch_bound",
       "+test=table,late_events",
       "+test=hysteresis,noise_lock,period_change,predicted_edges"
     ]
