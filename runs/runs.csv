@@ -53,3 +53,8 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,util_pct,notes
 052,2026-12-27,aff_top,groute,0.700,0.000,0.068,0,,,,build (F = E without sg13g2_buf_1, 8 threads): place +0.838; tree +0.901; groute +0.700 (0.464 before repair); route +0.486 hold +0.023
 052,2026-12-27,aff_band,signoff,0.396,0.000,0.054,0,0,413952,55.1,partition of run 051 (stages unchanged) signed off again at 23786a3; SIGNOFF PASS with 29 checks; power 20.86 mW
 052,2026-12-27,aff_top,signoff,0.143,0.000,0.151,0,0,,,top laid out again: ECO rounds -0.067 +0.115 +0.141; first sign-off FAIL on electrical only (SRAM B B_DIN[26] 0.6208 ns against 0.5952); slew-margin ECO trial dropped (+0.063, same pin); post-ECO SRAM pin pass (1 buffer); SIGNOFF PASS with 30 checks at ecec5ff; clock slew 50 ps; port skew 0.390 ns; power 93.24 mW
+053,2026-12-28,aff_band,place,1.653,0.000,,,,387503,,scrubber of 116f674 (9-bit elapsed times and a shared hold count); the first form (15-bit debts, 1259c5a) placed at 394193 um2 and was replaced
+053,2026-12-28,aff_band,groute,0.077,0.000,-0.093,0,,418393,55.7,partition from synthesis (16858 cells, 15543 without buffers, 3678 flops); route +0.391; ECO after +2.362 (flow)
+053,2026-12-28,aff_band,signoff,0.139,0.000,0.051,0,0,421082,56.1,SIGNOFF PASS with 29 checks at efe5a7f (and at f108230 without the two new tests); power 21.09 mW; clock slew 109 ps; abstract byte-equal to run 051's
+053,2026-12-28,aff_top,groute,0.749,0.000,0.024,0,,,,top from global placement on run 053's partition: place +1.204; tree +1.089; route +0.356; ECO rounds +0.603 +0.598 +0.598
+053,2026-12-28,aff_top,signoff,0.598,0.000,0.150,0,0,,,SIGNOFF PASS with 30 checks at efe5a7f; clock slew 93 ps; port skew 0.408 ns; power 94.13 mW; release runs SIGNOFF PASS (30 and 31)
