@@ -9,23 +9,24 @@ port and the memory BIST lies north of them. The ports, registers and
 outcomes are in the interface description. This note gives what you need to
 place, supply, clock, reset, time and test the block in the chip.
 
-This note describes release 1.4. Both levels are laid out anew from the RTL
-frozen at commit 4880b38, which keeps release 1.3's three mends of release
-1.2's faults (review rows FX-1 to FX-3) and changes four things (rows CX-1,
-CX-2, RV-2 and RV-5):
+This note describes release 1.5. It changes the partition's scrubber alone
+(RTL frozen at commit 116f674, review row CX-3): every forward movement of
+the scrubber's wait time is paid for whole, so a word's epoch stays within
+53.1 ms of every event that a band accepts, at every tick divider.
 
-* A flickering source that comes back after missing flashes, or in a new
-  phase, is taken on again: the flash after its first vote lies on an edge of
-  that vote, which moves the region's edge to it and renews the partition's
-  entry.
-* A flash whose observations arrive out of time order counts once: an
-  observation up to half a period behind the region's last vote votes
-  neither.
-* A bank is urgent after 42 us instead of 38 us, so the scrubber's worst case
-  takes one slot in 2050 at most and four bands take 199.9 Mevents/s.
-* The scrubber's wait counts the forward movement of the later of the local
-  time and the scrub time, so timestamps 1 us out of order no longer cost
-  input slots.
+* The wait time is the later of the local time and the scrub time, but at
+  most 4096 us ahead of the scrub time. Each bank keeps the part of it that
+  its scrubs have not yet paid for, 42 us a scrub, and carries the excess,
+  so a bank is still urgent after 42 us and the worst case still takes at
+  most one slot in 2050.
+* A forward movement of 256 us or more at once, from an event more than
+  255 us ahead of the local time or from the first event after an idle
+  stretch of more than 4.35 ms, holds ``ev_ready`` low for ``(m >> 4) + 31``
+  slots (at most 798, and 287 after an idle stretch), in which the scrubber
+  rewrites words in every bank. Release 1.4's bands hold no such slots.
+
+Release 1.4's estimator and the rest of the partition are unchanged; the top's
+RTL is release 1.4's.
 
 The block's outline and supply taps are release 1.1's, as are its south
 and north pins and the constraints as written; its west pins moved (section
@@ -34,19 +35,13 @@ Outline and pins). The partition is three rows taller (961.92 x
 the block's outline stays 4,007.52 x 2,219.28 um. Every other file of the
 hand-off is new.
 
-Every figure below comes from release 1.4's build: the partition that run
-051 laid out and the top that run 052 laid out again, from the sign-off runs
-of both levels in run 052, the project's own checks, the reports that ``make
-power-reports`` and ``make bist-summary`` wrote from them, and the hand-off
-that ``make handoff`` gathered from those runs.
-
-Run 051 laid out the partition from synthesis after the RTL's last change
-(4880b38) and a first top (runs/051-release-1.4.rst), which missed its
-setup at slow by 0.246 ns. Run 052 laid out the top again from its
-floorplan, with estimator SRAM A mirrored, timing-driven global placement
-and the estimator's confidence and lock registers held east of SRAM B
-during it, and signed off both levels (runs/052-release-1.4-top.rst). The
-partition's stages, whose inputs are unchanged, came from run 051's build.
+Every figure below comes from release 1.5's build, run 053
+(runs/053-release-1.5.rst): the partition that it laid out from synthesis,
+the top that it laid out again from global placement on that partition (the
+top's floorplan and grid are release 1.4's), the sign-off runs of both
+levels, the project's own checks, the reports that ``make power-reports``
+and ``make bist-summary`` wrote from them, and the hand-off that ``make
+handoff`` gathered from those runs.
 
 Both levels are signed off: SIGNOFF PASS, the partition with 29 checks and
 the top with 30, and ``signoff run --release`` gives SIGNOFF PASS for both
@@ -63,8 +58,8 @@ The block's outline, supply taps and south and north pins are release
 1.1's. Its 126 west pins below the strip's top rows moved with the strip,
 which starts 11.34 um higher: they now lie from y 1,954.68 to 2,059.68 um
 (release 1.1 to 1.3: 1,943.76 to 2,048.76 um), in a new order. The positions
-here are those of the hand-off's pin report (``reports/pins.txt``); run 052's
-abstract has every pin where run 051's had it. The block is 4,007.52 um wide and
+here are those of the hand-off's pin report (``reports/pins.txt``); run 053's
+abstracts of both levels are byte-equal to release 1.4's. The block is 4,007.52 um wide and
 2,219.28 um tall. Each partition is 961.92 um wide and 1,920.24 um tall with
 504 rows, and its four map SRAMs are turned in a 2 x 2 around a centre
 column. The partitions are placed 1,001.76 um apart, so the channels between
@@ -138,14 +133,14 @@ timing relation between them is needed. The block contains its own clock
 trees. The top balances its trunks to the four partitions by sizing their
 stages, and the partition's tree has no balancing chains. The port budgets
 below count from the clock at a register clock pin inside the block (the
-registers' mean arrival), not from the clock port. In run 052 the top's
-sign-off puts the mean arrival at its port registers 2.719 ns after the
-``core_clk`` port edge at the slow corner and 1.118 ns at the fast corner,
-and 0.434 ns and 0.172 ns after the ``hclk`` port edge. The hand-off's
+registers' mean arrival), not from the clock port. In run 053 the top's
+sign-off puts the mean arrival at its port registers 2.616 ns after the
+``core_clk`` port edge at the slow corner and 1.080 ns at the fast corner,
+and 0.445 ns and 0.178 ns after the ``hclk`` port edge. The hand-off's
 ``reports/port_timing.txt`` names the register that the budgets count from
-and its late and early arrival: for ``core_clk`` 2.853 and 2.581 ns at slow
-and 1.174 and 1.062 ns at fast, for ``hclk`` 0.455 and 0.412 ns at slow and
-0.181 and 0.164 ns at fast. Your clock tree must deliver the readout's and the
+and its late and early arrival: for ``core_clk`` 2.747 and 2.485 ns at slow
+and 1.134 and 1.026 ns at fast, for ``hclk`` 0.466 and 0.422 ns at slow and
+0.187 and 0.169 ns at fast. Your clock tree must deliver the readout's and the
 formatter's clocks with the same insertion delay, or you must shift the
 budgets by the difference.
 
@@ -185,11 +180,11 @@ scan shift     shift     ``scan_mode`` = 1, ``scan_en`` and ``mbist_en`` free
 Tie ``scan_mode`` and ``scan_en`` low in the application. The 20 scan chains
 are ``scan_in[4b+3:4b]`` for band b, ``scan_in[18:16]`` for the top on
 ``core_clk`` and ``scan_in[19]`` for the top on ``hclk``, with the outputs
-numbered alike. They hold 17,086 flops in run 052, as in release 1.3. Each
-band's chains hold 913, 914, 914 and 914 flops (3,655 per band), and the
-top's chains of ``scan_in[16]`` to ``scan_in[19]`` hold 790, 791, 791 and 94.
-Generate your scan patterns from release 1.4's netlists, because the chains
-are stitched by place, and both levels are placed anew.
+numbered alike. They hold 17,178 flops in run 053. Each band's chains hold
+919, 920, 919 and 920 flops (3,678 per band, 23 more than in release 1.4),
+and the top's chains of ``scan_in[16]`` to ``scan_in[19]`` hold 790, 791,
+791 and 94. Generate your scan patterns from release 1.5's netlists, because
+the chains are stitched by place, and both levels are placed anew.
 
 Port budgets
 ------------
@@ -218,29 +213,30 @@ delay 0 ns. In scan shift every port has 10 ns at 40 ns. A positive slack is
 what the block leaves you on top of the budget.
 
 The worst slack of each interface in func comes from the hand-off read into
-OpenSTA as you would read it (``reports/port_timing.txt`` of run 052; bist
+OpenSTA as you would read it (``reports/port_timing.txt`` of run 053; bist
 gives the same figures):
 
 ==============================  =====================  ====================
 Ports                           Setup slack slow/fast  Hold slack slow/fast
 ==============================  =====================  ====================
-``ev_valid``, ``ev_data`` in    2.682 / 4.524 ns       0.697 / 0.283 ns
-``ev_ready`` out                4.456 / 5.198 ns       0.806 / 0.317 ns
-``out_*`` out                   3.132 / 4.088 ns       0.654 / 0.231 ns
-``out_ready`` in                2.449 / 3.853 ns       1.068 / 0.451 ns
-AHB-Lite inputs, ``hresetn``    8.896 / 9.802 ns       0.564 / 0.251 ns
-AHB-Lite outputs                9.426 / 10.028 ns      0.589 / 0.207 ns
-``mbist_done``, ``mbist_fail``  3.983 / 4.423 ns       0.555 / 0.179 ns
-``scan_in``, ``scan_out``       2.237 / 4.306 ns       0.552 / 0.207 ns
+``ev_valid``, ``ev_data`` in    2.070 / 4.309 ns       0.645 / 0.287 ns
+``ev_ready`` out                4.346 / 5.182 ns       0.931 / 0.352 ns
+``out_*`` out                   3.154 / 4.104 ns       0.627 / 0.190 ns
+``out_ready`` in                2.177 / 3.702 ns       1.189 / 0.554 ns
+AHB-Lite inputs, ``hresetn``    8.823 / 9.773 ns       0.547 / 0.249 ns
+AHB-Lite outputs                9.453 / 10.038 ns      0.587 / 0.209 ns
+``mbist_done``, ``mbist_fail``  3.714 / 4.327 ns       0.647 / 0.238 ns
+``scan_in``, ``scan_out``       2.440 / 4.330 ns       0.455 / 0.157 ns
 ==============================  =====================  ====================
 
 Timed flat, with both levels' final netlists and parasitics together, the
-block's worst setup slack is 0.143 ns in func and bist at slow and its worst
-hold slack 0.054 ns at fast (run 052). The setup path lies in the top's
-estimator (``u_estimator.fetched_time[3]`` to ``u_estimator.write_edge[5]``),
-where the top's own sign-off finds the same slack, and the hold path lies
-in the partition. In scan shift the flat figures are 4.541 ns of setup
-slack at slow and 0.054 ns of hold slack at fast.
+block's worst setup slack is 0.139 ns in func and bist at slow and its worst
+hold slack 0.051 ns at fast (run 053). Both paths lie in a partition (the
+setup path from ``s2_forward[12]`` through the age logic to bank 3's write
+register), where the partition's own sign-off finds the same slacks; the
+top's worst setup path, in the estimator's update, has 0.598 ns. In scan
+shift the flat figures are 3.780 ns of setup slack at slow and 0.051 ns of
+hold slack at fast.
 
 Memory BIST
 -----------
@@ -260,7 +256,7 @@ stops it and leaves every SRAM idle, and the next release of the reset
 starts the march again while ``mbist_en`` is high.
 
 The BIST was simulated on each level's final netlist with the other level as
-RTL, and on both final netlists together (``bist_summary.txt`` of run 052,
+RTL, and on both final netlists together (``bist_summary.txt`` of run 053,
 written by ``make bist-summary``). Every run had zero delay and no SDF. The level runs use functional cell
 models and start from four states (all ones and three random seeds). The run
 of both final netlists together uses Verilator with cell models from the
@@ -297,7 +293,7 @@ changes no port or register behaviour. Software should set
 100 MHz) for the local time to run in microseconds.
 
 Release 1.2 added one register, ``LOCK`` at 0x018, which holds the
-estimator's two lock thresholds, and releases 1.3 and 1.4 keep it. You need not set
+estimator's two lock thresholds, and releases 1.3 to 1.5 keep it. You need not set
 it.
 
 =======  ======  =========  ============  ==================================================
@@ -322,47 +318,48 @@ reset unlocks every region at once. The outcome of every field value
 and the cycle from which a write counts are in the interface description's
 section Registers, under ``LOCK``.
 
-The ``ID`` register reads the same in releases 1.1 to 1.4. To tell
+The ``ID`` register reads the same in releases 1.1 to 1.5. To tell
 release 1.1 from the later ones, write ``LOCK`` with a nonzero value and read
 it back. Release 1.1 reads zero at 0x018. Then write the value that you want
-to run with.
+to run with. No register tells release 1.5 from 1.4; only its scrubber's
+held slots differ at the ports (the list at the head of this note).
 
 Power, IR drop and EM
 ---------------------
 
-At the typical corner, the block takes 93.24 mW with the four-band workload
-(run 052): 20.86 mW in each partition (of which 7.18 mW in its four map
-SRAMs), 0.56 mW in the estimator SRAMs and 9.26 mW in the top's own cells.
-That is 78 mA per rail at 1.2 V, and 97 mA at 1.25 times. Release 1.4 keeps
-release 1.1's goal of at most 95 mW, and the block meets it by 1.76 mW. The
+At the typical corner, the block takes 94.13 mW with the four-band workload
+(run 053): 21.09 mW in each partition (of which 7.16 mW in its four map
+SRAMs), 0.56 mW in the estimator SRAMs and 9.22 mW in the top's own cells.
+That is 78 mA per rail at 1.2 V, and 98 mA at 1.25 times. Release 1.5 keeps
+release 1.1's goal of at most 95 mW, and the block meets it by 0.87 mW. The
 activity comes from the workload test of the top's bench (seed 1) on each
 level's final netlist, with every pin annotated and ``LOCK`` at its reset
 value. The bench measures 200.0 Mevents/s in its window from 132.0 to
 232.0 us, but the power is the mean over the whole 236.6 us run, which
-averages 186.6 Mevents/s. Glitch power is left out.
+averages 186.4 Mevents/s. Glitch power is left out.
 
 Sign-off solves the static drop of each rail once, at that power. The drop at
 1.25 times is that solution times 1.25, because the grid is a linear
 resistive network fed by fixed cell currents. The specification allows 2% per
 rail for both levels together, so the sum below adds each level's worst drop
-wherever it lies (``ir_em.txt`` of run 052, written by ``make
+wherever it lies (``ir_em.txt`` of run 053, written by ``make
 power-reports``).
 
 ====  ===========================  ===========================  ============
 Rail  Partition at 1.25 times      Top at 1.25 times            Sum
 ====  ===========================  ===========================  ============
-VDD   0.624 mV, 0.0520%            3.312 mV, 0.2760%            0.3280%
-VSS   0.646 mV, 0.0539%            3.243 mV, 0.2702%            0.3241%
+VDD   0.791 mV, 0.0659%            3.382 mV, 0.2819%            0.3478%
+VSS   0.754 mV, 0.0628%            3.331 mV, 0.2776%            0.3404%
 ====  ===========================  ===========================  ============
 
 Supply EM is judged on sign-off's per-segment currents at 1.25 times against
 0.7 x 0.6 = 42% of each layer's DC current limit in the technology LEF. The
-partition's worst segment is 0.518 of that bar (Metal1, VDD, 0.05651 mA in a
-0.26 um supply finger), of 264,175 wires and vias judged, and the top's
-0.637 (Metal1, VSS, 0.06291 mA in a 0.235 um supply finger at x 1,949.7 um,
-y 2,022.3 um, below the east end of the estimator's SRAM A), of 328,777
-judged. None is over the bar, and every other layer of the top is at most
-0.311 of it (Metal5). The top's grid joins each channel strap to its neighbouring
+partition's worst segment is 0.604 of that bar (Metal1, VDD, 0.06596 mA in a
+0.26 um supply finger), of 268,397 wires and vias judged, and the top's
+0.667 (Metal1, VSS, 0.07285 mA in a 0.26 um supply finger at x 1,990.8 um,
+y 2,022.0 um, below the estimator's SRAMs), of 329,859 judged. None is over
+the bar, and every other layer of the top is at most 0.314 of it
+(Metal5). The top's grid joins each channel strap to its neighbouring
 partition straps on Metal5 every five rows below the SRAMs, which carries the
 current that the Metal1 rails there carried in release 1.3 (1.080 of the bar).
 ``ir_em.txt`` lists the worst segment of every metal and via layer of both
@@ -397,20 +394,19 @@ File                                        Content
 ``MANIFEST``, ``SHA256SUMS``                every file with its size, source and SHA-256
 ==========================================  ============================================================
 
-The hand-off of run 052, gathered by ``make handoff`` at commit
-e9f3cd9, holds 77 files; the SHA-256 of its ``SHA256SUMS`` is
-``eef7fa0f1ea39ae6059f3a86cc367ed6988884b48854463d6664e8a071ddd579``. Its ``MANIFEST`` gives the hash of each judged database and
+The hand-off of run 053, gathered by ``make handoff`` at commit
+4a2db08, holds 77 files; the SHA-256 of its ``SHA256SUMS`` is
+``8f6df62b2e1767c4977e8f1325245847c1ceecdbae4be3356ffb28f4eb3fa1f6``. Its ``MANIFEST`` gives the hash of each judged database and
 the verdict of each level's sign-off run, PASS for both. For the top, the
 judged database is ``build/aff_top/6_1_eco.odb``, judged with
 ``signoff/aff_top.toml``. Check the SHA-256 of ``SHA256SUMS`` against the one
 given with the hand-off before you read any of its files, and run
 ``sha256sum -c SHA256SUMS`` in the hand-off's folder to check each file.
 
-Against the hand-offs of earlier releases, only the constraints as written
-are unchanged. Both levels are new layouts, so their GDS, abstracts,
+Against release 1.4's hand-off, the constraints as written and both
+levels' abstracts are unchanged. Both levels are new layouts, so their GDS,
 netlists, timing views, parasitics, effective constraints and BIST runs are
-new; the partition's abstract is three rows taller and the block's west pins
-moved. Replace every file.
+new. Replace every file.
 
 The constraints as written take the port budgets from the registers' mean
 clock arrival through the sign-off tool's ``sdc.tcl``, which you will not
@@ -449,15 +445,17 @@ Known weaknesses
   number, no longer advances that edge, and the old grid can suppress ON
   events with two window neighbours for another 15 periods (review row
   MR-3). Releases 1.3 and 1.4 do not change the broadcast or the maintenance.
-* The scrubber's epoch bound holds at a divider of 6 or more while the
-  forward jumps at reloads that its wait does not count, the reading event's
-  lead over the local time included, total at most 4.3 ms in a pass of 960
-  scrubs (specification, section Scrubber). One event up to 4,096 us ahead
-  of the local time stays within it; a readout that runs ahead of the local
-  time again and again, or an event further ahead, can break it, and a word
-  read beyond it can give a pixel a wrong age. No run shows the bound, since
-  a pass takes 242,000 cycles at a divider of 6 (review row RV-1). The slot
-  wait of an urgent bank is given only in microseconds (row RV-4).
+* The scrubber's epoch bound (a word read at most 53.1 ms after its write,
+  against the 53.5 ms that the epoch allows) holds for ON events in time
+  order or at most 459 us out of it; an ON event further out of order
+  leaves its word older by as much, and a word read beyond the bound can
+  give a pixel a wrong age. The bound is a derivation over the scrubber's
+  counts (specification, section Scrubber). The testbench's epoch run
+  checks two inputs that release 1.4's scrubber fails (a 20 ms idle stretch
+  then an event 8,000 us ahead, and two such events 1,500 us apart), at a
+  divider of 1; no run drives a word to the bound itself. A band that resumes after more than 4.35 ms without
+  an event, or takes an event more than 255 us ahead of its local time,
+  holds its input for up to 287 or 798 slots.
 * With every event on rows of one residue mod 4 the scrubber takes at most
   one slot in 2,050 at the reset divider, so four bands then take at least
   199.90 Mevents/s, close to the specification's 199.9.
@@ -483,8 +481,8 @@ Known weaknesses
 * Three mutants of the partition cannot be caught from the ports under the
   specified reset lengths: the statistics pulse (``stat_accepted``) and the
   broadcast flag are never reset, and the BIST read enable is stuck at 1.
-  Sign-off counts 28 of 30 mutants caught and 19 of 20 control mutants
-  (run 052).
+  Sign-off counts 29 of 30 mutants caught and 19 of 20 control mutants in
+  the partition's run, and 28 of 30 and 18 of 20 in the top's (run 053).
 * The partition's power is that of band 0 in the workload, and the top counts
   every partition with it.
 * The power, and so IR drop and EM, is the workload's mean over its whole
@@ -496,7 +494,7 @@ Known weaknesses
   solution carries each partition's current on those straps.
 * The IR solver lumps each cell's supply pins onto one node, so single
   segments of the Metal1 supply fingers read high in the EM check. The worst
-  segments of both levels (0.518 and 0.637 of the bar in run 052) are such
+  segments of both levels (0.604 and 0.667 of the bar in run 053) are such
   fingers.
 * The effective constraints give loads in fF without a units line, as
   section Hand-off contents describes.
@@ -508,17 +506,16 @@ Open items
 ----------
 
 None: the pending list is empty and both levels give SIGNOFF PASS, in their
-sign-off runs and in ``signoff run --release``. The top's setup at the slow
-corner, open in run 051 at -0.246 ns, is +0.143 ns in run 052 (section Port
-budgets). The top's clock slew, open in release 1.3, is 50 ps at typical:
-the clock tree stage gathers each spread leaf into groups with a buffer
-each, and after the ECO a buffer goes beside registers that stand over
-600 um from their leaf's driver (none in run 052) and beside any SRAM input
-pin whose slew is over 90% of its limit (one in run 052).
+sign-off runs (29 and 30 checks) and in ``signoff run --release`` (30 and
+31). The worst setup slack at slow is +0.139 ns in the partition and
++0.598 ns in the top, and the clock slew at typical 109 ps in the partition
+and 93 ps in the top; after the top's ECO no register stood over 600 um
+from its leaf's driver and no SRAM input pin over 90% of its slew limit
+(run 053).
 
-The project's other checks of run 052 pass: four-state reset on the RTL and
-on both final netlists, scan shift of every chain, the floorplan, the flow's
-correlation with sign-off (partition -0.2 ps, top +11.7 ps over the 100
-worst endpoints), weak buffers in series, supply EM at both levels (0.518
-and 0.637 of the bar), flat timing (above) and the BIST of both final
-netlists.
+The project's other checks of run 053 pass: four-state reset on the RTL and
+on both final netlists, scan shift of every chain, the floorplan (56.1% of
+the partition's free core), the flow's correlation with sign-off (partition
+-0.0 ps, top +4.9 ps over the 100 worst endpoints), weak buffers in series,
+supply EM at both levels (0.604 and 0.667 of the bar), flat timing (above)
+and the BIST of both final netlists.

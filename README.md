@@ -9,7 +9,7 @@ SRAMs) under a top level (`aff_top`) with the flicker estimator (two 256 x 32
 two-port SRAMs), the output merge, an AHB-Lite register port and a March C-
 memory BIST over all 18 SRAMs.
 
-<img src="runs/052-top-route.png" alt="aff_top of release 1.4 (run 052) after routing: four partitions along the south, the strip with the estimator SRAMs to the north" width="480">
+<img src="runs/053-top-route.png" alt="aff_top of release 1.5 (run 053) after routing: four partitions along the south, the strip with the estimator SRAMs to the north" width="480">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -18,20 +18,16 @@ in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-Release 1.4 changes the estimator and the scrubber (section Release 1.4) and
-lays both levels out anew from the RTL frozen at 4880b38. The partition is
-run 051's build (runs/051-release-1.4.rst); the top is laid out again by run
-052 (runs/052-release-1.4-top.rst) from its floorplan, with estimator SRAM A
-mirrored, timing-driven global placement and the estimator's confidence and
-lock registers held east of SRAM B during it. Run 052 ran in one checkout
-with its build folder under `/var/cache`, brought to each commit that its
-record names; make took the partition's stages, whose inputs are unchanged,
-from run 051's build. The partition's sign-off ran at commit 23786a3 and
-the top's at ecec5ff (the commits between change only the top's ECO stage
-and a picture script). The project's own checks and the release runs ran
-at commit f4b852c, the power reports again at a969078 (a fix to the
-report's buffer names), and the hand-off at e9f3cd9; later commits
-change only documents and records.
+Release 1.5 changes the partition's scrubber (section Release 1.5) and lays
+the partition out anew from the RTL frozen at 116f674, and the top again
+from its global placement on that partition (run 053,
+runs/053-release-1.5.rst). Run 053 ran in one checkout with its build folder
+under `/var/cache`, brought to each commit that its record names; make took
+the top's synthesis, floorplan and grid from run 052's build, since their
+inputs' content is unchanged. Both levels' sign-offs ran at commit efe5a7f; the
+project's own checks and the release runs ran at the same commit with run
+053's recorded figures beside it, and the hand-off at 4a2db08; later commits change only
+documents and records.
 
 **Signed off.** Both levels give **SIGNOFF PASS**: the partition with 29
 checks, the top with 30. `signoff run --release`, with the specification's
@@ -39,40 +35,67 @@ lock beside the checkout, gives **SIGNOFF PASS** for both, with 30 and 31
 checks (lock, record, levels and goals included; as in earlier releases,
 sign-off leaves the kit's extra DRC rules out of a release run of over
 10,000 cells, and the two sign-off runs above ran them). The hand-off,
-gathered by `make handoff` at commit e9f3cd9, holds 77 files; the
-SHA-256 of its `SHA256SUMS` is `eef7fa0f1ea39ae6059f3a86cc367ed6988884b48854463d6664e8a071ddd579`.
+gathered by `make handoff` at commit 4a2db08, holds 77 files; the SHA-256
+of its `SHA256SUMS` is
+`8f6df62b2e1767c4977e8f1325245847c1ceecdbae4be3356ffb28f4eb3fa1f6`.
 
-Closed (run 052): at the partition, every sign-off check, among them timing
+Closed (run 053): at the partition, every sign-off check, among them timing
 in func, bist and shift at the slow, typical and fast corners (setup
-+0.396 ns, hold +0.054 ns, TNS 0), the clock slew (73 ps), DRC with the kit's
-extra rules, LVS and IR drop (0.042% VDD, 0.043% VSS); at the top, every
-check: setup at slow +0.143 ns in func and bist (release 1.4's first layout,
-run 051: -0.246 ns), +3.353 ns at typical and +3.853 ns at fast, +5.473 ns in
-shift, hold +0.151 ns at fast, the clock tree (slew 50 ps at typical, port
-skew 0.390 ns), electrical, DRC with the kit's extra rules, LVS, IR drop
-(0.221% VDD, 0.216% VSS), equivalence, crossings, the gate-level runs,
-coverage (99.8% and 99.5%), mutants (28 of 30, 18 of 20), the levels check
-and the goals (block power 93.24 mW against 95). The project's own checks:
-four-state reset, scan shift through every chain, the floorplan (utilization
-55.1% against 56 within one point), the flow's correlation with sign-off
-(-0.2 ps partition, +11.7 ps top), weak buffers in series, supply EM
-(partition 0.518 and top 0.637 of the bar), flat timing (setup +0.143 ns at
-slow, hold +0.054 ns at fast) and the BIST of both final netlists together
-pass.
++0.139 ns, hold +0.051 ns, TNS 0), the clock slew (109 ps), DRC with the
+kit's extra rules, LVS and IR drop (0.053% VDD, 0.050% VSS); at the top,
+every check: setup at slow +0.598 ns in func and bist, +3.156 ns at typical
+and +3.702 ns at fast, +4.608 ns in shift, hold +0.150 ns at fast, the clock
+tree (slew 93 ps at typical, port skew 0.408 ns), electrical, DRC with the
+kit's extra rules, LVS, IR drop (0.226% VDD, 0.222% VSS), equivalence,
+crossings, the gate-level runs, coverage (99.8% and 99.5%), mutants (28 of
+30, 18 of 20), the levels check and the goals (block power 94.13 mW against
+95). The project's own checks: four-state reset, scan shift through every
+chain, the floorplan (utilization 56.1% against 56 within one point), the
+flow's correlation with sign-off (-0.0 ps partition, +4.9 ps top), weak
+buffers in series, supply EM (partition 0.604 and top 0.667 of the bar),
+flat timing (setup +0.139 ns at slow, hold +0.051 ns at fast) and the BIST
+of both final netlists together pass.
 
 Open: nothing in the pending list. Known weaknesses: the integration notes
 list them (section Known weaknesses), among them the old edge that the
 estimator broadcasts after a source stops (review row MR-3), the epoch
-bound's conditions and the urgent slot wait in cycles (rows RV-1 and RV-4),
-noise density against a locked source and noise alone per `lock_at` (rows
-RV-6 and RV-7), a single vote unlocking a region at `LOCK` 0xFF (row RV-8),
-and the map's clearing of newer pixels by an out-of-order
-event's write. The bench's runs took 42 s in sign-off's partition run, over
-its 40 s guidance. The estimator repeats its window sums for the edge and
-for the vote time (`duplicates` against f855006), left as frozen. The top's
-ECO rounds repair hold before the rerouting that moves the paths: run 052's
-first round put two delay cells on an update path and left it at
--0.067 ns, which the second round mended (runs/052-release-1.4-top.rst).
+bound's limit on ON events out of time order (459 us), noise density
+against a locked source and noise alone per `lock_at` (rows RV-6 and RV-7),
+a single vote unlocking a region at `LOCK` 0xFF (row RV-8), and the map's
+clearing of newer pixels by an out-of-order event's write. The bench's
+twelve runs took 28.3 s of simulator time together in the top's sign-off
+(the check, with its compile, 78 s). The estimator repeats its window sums
+for the edge and for the vote time (`duplicates`), left as frozen.
+
+## Release 1.5
+
+Release 1.4's scrubber counted a reload's forward jump as at most 63 us and
+let a scrub write the scrub time's epoch up to 8.2 ms behind the local time,
+so with its 42 us urgent wait a word could be read 57.3 ms after its epoch
+was written, past the 53.5 ms that the epoch allows (review row CX-3).
+Release 1.5 mends the scrubber alone; the top's RTL is unchanged.
+
+| Change | Failing input (run) | Mend |
+| --- | --- | --- |
+| A word's epoch aged past 53.5 ms after an idle stretch and an event far ahead of the local time | probes in all 960 words of one bank, 20 ms idle, OFF events in every slot on rows of one residue, one event 8,000 us ahead, probe reads 66.3 ms after their writes; then two events 8,000 us ahead 1,500 us apart (`+test=errors,saturation,epoch_bound`): 17 to 19 errors against the model over five seeds | the wait time is the later of the local and scrub times, at most 4096 us ahead of the scrub time; its whole forward movement is paid for, 42 us a scrub with the excess carried, and a movement of 256 us or more holds `(m >> 4) + 31` slots in which every bank is scrubbed: a word is read at most 53.1 ms after its write, at every divider (all probe reads pass) |
+
+The worst case keeps at most one taken slot in 2050 at the reset divider
+(49,977 events a band in 100,000 cycles, 9,996 in 20,000 with stamps 1 us out
+of order, `+test=hazards,scrub_rate`), and events up to 8192 us behind the
+local time keep their pixels (`+test=table,late_events`). A band that resumes
+after more than 4.35 ms without an event holds its input for up to 287 slots
+(5.7 us at the reset divider), and one that takes an event more than 255 us
+ahead of its local time for up to 798. `+test=resets,scrub_payment` pins the
+payment of an urgent scrub in an event slot (a mutant of it survived the
+first mutation run). The map pipeline's Murphi model follows the mend and
+checks that no event is taken while a jump is unpaid.
+
+The scrubber's elapsed times and hold count add 23 flip-flops a partition;
+its first form, with 15-bit debts, would have put the partition near 58.4%
+of its free core, and the built form leaves it at 56.1% (goal 56 within one
+point). The partition's abstract is byte-equal to release 1.4's, so the
+block's outline, pins, taps and grid stand. Scan chains hold 3,678 flops a
+partition (17,178 in the block).
 
 ## Release 1.4
 
@@ -271,34 +294,34 @@ extra DRC rules at the top, which sign-off leaves out of a release over
 
 ## Targets and results
 
-| Target | Specification | Measured (partition run 051, top run 052; sign-off of both in run 052) |
+| Target | Specification | Measured (run 053: partition and top laid out and signed off) |
 | --- | --- | --- |
 | Throughput, four bands | at least 199.9 Mevents/s | 200.0 Mevents/s |
 | Latency without contention | at most 10 cycles | 10 cycles |
 | Output FIFO under a long stall | eight events per band | eight in every band (`+test=latency,stall`) |
 | Coverage | 90 % lines and branches | top 99.8 % / 99.5 %; partition 100 % / 99.4 % |
-| Mutants | 85 % of 30, 70 % of 20 in control | top 28/30, 18/20; partition 28/30, 19/20 |
-| Partition cells at synthesis | about 17,000, ceiling 34,000 | 16,363 (15,123 without buffers) |
+| Mutants | 85 % of 30, 70 % of 20 in control | top 28/30, 18/20; partition 29/30, 19/20 |
+| Partition cells at synthesis | about 17,000, ceiling 34,000 | 16,858 (15,543 without buffers) |
 | Top's own cells at synthesis | about 12,500, ceiling 25,000 | 13,886 without ABC's buffers |
-| Partition setup / hold, 3 modes, 3 corners | slack at least 0 | worst +0.396 ns (func, slow) / +0.051 ns (shift, fast), TNS 0 |
-| Top setup / hold, 3 modes, 3 corners | slack at least 0 | setup +0.143 ns (func and bist, slow; run 051: -0.246 ns), +3.353 ns typical, +3.853 ns fast, +5.473 ns shift; hold +0.151 ns (fast), TNS 0 |
-| Flat timing, both levels | slack at least 0 | setup +0.143 ns (func and bist, slow), hold +0.054 ns (fast); shift +4.541 / +0.054 ns |
-| Clock-pin slew at typical | at most 150 ps | partition 73 ps; top 50 ps |
-| Port registers' clock skew | at most 0.5 ns from the mean | partition 0.321 ns; top 0.390 ns (func, slow) |
-| Partition utilization | 56 % within one point | 55.1 % |
+| Partition setup / hold, 3 modes, 3 corners | slack at least 0 | worst +0.139 ns (func, slow) / +0.051 ns (fast), TNS 0 |
+| Top setup / hold, 3 modes, 3 corners | slack at least 0 | setup +0.598 ns (func and bist, slow), +3.156 ns typical, +3.702 ns fast, +4.608 ns shift; hold +0.149 ns (shift, fast), TNS 0 |
+| Flat timing, both levels | slack at least 0 | setup +0.139 ns (func and bist, slow), hold +0.051 ns (fast); shift +3.780 / +0.051 ns |
+| Clock-pin slew at typical | at most 150 ps | partition 109 ps; top 93 ps |
+| Port registers' clock skew | at most 0.5 ns from the mean | partition 0.160 ns; top 0.408 ns (func, slow) |
+| Partition utilization | 56 % within one point | 56.1 % |
 | Partition die area | at most 1,935,000 um2 (release 1.1: 1,850,000) | 1,847,117 um2 (961.92 x 1,920.24 um) |
 | Block die area | at most 9,480,000 um2 (release 1.1: 8,900,000) | 8,893,809 um2 (4,007.52 x 2,219.28 um) |
 | Channels between partitions | at most 40 um | 39.84 um |
 | Clock trunks | double width and spacing | trunk check passes |
 | TopMetal2 spacing | 5 um beside wide lines over 50 um | no violation |
-| Static IR drop per level, 1.0 times | at most 0.8 % | partition 0.0416 % VDD, 0.0431 % VSS; top 0.2208 % VDD, 0.2162 % VSS |
-| Static IR drop, both levels, 1.25 times | at most 2 % per rail | VDD 0.328 %, VSS 0.324 % |
-| Supply EM, 1.25 times the currents | under 42 % of the LEF DC limit | partition 0.518 of that bar; top 0.637 |
+| Static IR drop per level, 1.0 times | at most 0.8 % | partition 0.0528 % VDD, 0.0503 % VSS; top 0.2255 % VDD, 0.2221 % VSS |
+| Static IR drop, both levels, 1.25 times | at most 2 % per rail | VDD 0.348 %, VSS 0.340 % |
+| Supply EM, 1.25 times the currents | under 42 % of the LEF DC limit | partition 0.604 of that bar; top 0.667 |
 | DRC and LVS | no marker | 0 and pass, both levels, with the kit's extra rules |
-| Scan shift | every chain | 4 chains, 3,655 flops (partition); 20 chains, 17,086 flops (block) |
+| Scan shift | every chain | 4 chains, 3,678 flops (partition); 20 chains, 17,178 flops (block) |
 | Four-state after reset | no unknown control output | none, on RTL and final netlists |
 | Memory BIST on final netlists | all 18 SRAMs | pass and fault runs pass on each level's final netlist and on both together |
-| Power, workload | (release 1.1: block at most 95 mW) | partition 20.86 mW; block 93.24 mW |
+| Power, workload | (release 1.1: block at most 95 mW) | partition 21.09 mW; block 94.13 mW |
 | BIST_EN at a core reset in the March C- | each SRAM idle a cycle before and after | as specified (`+test=mbist_pass,bist_reset`; release 1.2's RTL fails it in all 18 SRAMs) |
 | Flicker with missed flashes | suppressed once the region has seen a few flashes | 3,089 of 3,092 events suppressed from the ninth flash on (`+test=regs,missed_flashes`; release 1.2: 0) |
 | Late events after an output stall | judged at their own time | 24 of 24 suppressed after 7,500 us (`+test=table,late_events`; release 1.2: 0) |
@@ -306,6 +329,7 @@ extra DRC rules at the top, which sign-off leaves out of a release over
 | Flicker that comes back (release 1.4) | taken on again within a few flashes | 180 of 180 events from the second flash back and 24 of 24 from the fourth in a new phase (`+test=latency,stall,returning_source`; before: 36 and 0) |
 | Scrubber's worst case (release 1.4) | four bands at least 199.9 Mevents/s | 49,977 events a band in 100,000 cycles; 9,996 in 20,000 with stamps 1 us out of order (`+test=hazards,scrub_rate`; before: 49,974 and 9,880) |
 | Flash with observations out of order (release 1.4) | locks as in time order | 36 of 36 ON events suppressed (`+test=latency,stall,returning_source,unordered_flash`; before: 0) |
+| A word's epoch against every accepted event (release 1.5) | a pixel's age exact for every event that the reload accepts | all 1,920 OFF and 960 ON probe reads pass in each band, after an idle stretch and an event 8,000 us ahead, and after two such events (`+test=errors,saturation,epoch_bound`; release 1.4: 17 to 19 errors over five seeds) |
 
 ## Using the repository
 
