@@ -922,6 +922,17 @@ came out of time order voted its region down at every flash and never locked
 it (``+test=latency,stall,returning_source,unordered_flash``: 0 of 36 ON
 events suppressed). Both runs fail on the RTL before that commit.
 
+Release 1.5's change, at commits 1259c5a and 116f674, has a failing test too.
+The scrubber's wait counted a reload's forward jump as at most 63 us, and the
+scrubs of an idle stretch wrote the scrub time's epoch 8.2 ms behind the
+local time, so after a 20 ms idle stretch, 37.2 ms of events in every slot on
+rows of one residue and one event 8,000 us ahead of the local time, probe
+pixels read about 66.3 ms after their writes took small ages
+(``+test=errors,saturation,epoch_bound``, which fails on the RTL before
+1259c5a). The scrubber now pays for every forward movement of its wait time
+(section Scrubber), and ``+test=resets,scrub_payment`` pins the payment of
+an urgent scrub in an event slot.
+
 Release 1.2
 -----------
 
